@@ -1,0 +1,159 @@
+Switch tile design review
+=========================
+
+The switch tile plan was reviewed against the requirements before design
+work began, by working concrete cases through it and recomputing its budgets.
+Each row below is a fault shown by a failing case, with the fix now specified
+in "Switch tile interface" and "Switch tile implementation plan", and the
+test or run that covers it. A row is closed when that test or run passes.
+The bench runs belong to the testbench ``switch_tile_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R1
+     - The tile resets alone while its partner holds four of its flits on
+       one VC. It comes back with that counter at 5 and overruns the
+       partner's region. A packet cut in mid-transfer leaves the partner's
+       VC open for good, and a credit caught in the input register lifts a
+       counter to 6.
+     - high
+     - In reset the tile sends the link-reset code (valid, VC 15) on every
+       ``credit_out``. The partner holds its counters at 0, drops the rest of
+       its packets to the tile and closes packets from it with a poisoned
+       tail. A tile leaving reset alone starts at 0, and its partner returns
+       one credit per free entry. Valid bits reset ("Switch tile interface", Link reset).
+     - Message-protocol Murphi model with a one-sided reset. Bench runs
+       ``reset`` (a partner VC full and a packet half sent in each direction)
+       and ``first_cycle``.
+   * - R2
+     - A request turning down at port 3 is allocated output VC 1 but leaves
+       with VC 0. The partner's VC 0 overflows and VC 1 runs dry after five
+       flits.
+     - high
+     - The output VC is registered with the grant and drives bits [133:130]
+       at the output register ("Switch tile interface", Route compute).
+     - Bench run ``routing``, with flits turning down and the VC of every
+       flit and credit checked.
+   * - R3
+     - A root tile with no up port, or an up-table entry that names a down
+       port, sends an up-phase flit back and forth between two tiles until
+       VC 0 deadlocks.
+     - high
+     - Up-table entries carry a valid bit, reset invalid. An invalid entry,
+       an entry naming a port with an enabled down range, or an output equal
+       to the arrival port makes the packet unroutable, and it is dropped and
+       counted.
+     - Bench run ``drop``: empty up table, entry naming a down port, U-turn.
+   * - R4
+     - Management requests sent on response-class VCs to two neighbouring
+       tiles deadlock both agents, each waiting for a credit that the
+       other's requests hold.
+     - high
+     - Only single-flit request-class packets addressed to ``MGMT_ID`` go to
+       the agent. Any other packet with that DPID is dropped and counted
+       ("Switch tile interface", Route compute).
+     - Message-protocol Murphi model with two agents. Bench run ``mgmt``,
+       sending to ``MGMT_ID`` on every class.
+   * - R5
+     - At ``NUM_VC`` = 12 each VC gets 2 entries instead of 5, two packets of
+       one input VC can take VCs 0 and 6 and overtake each other downstream,
+       and stepping B change 1 needs 56 gates against 30.
+     - medium
+     - ``NUM_VC`` is held at 6. The cell count at 6 is recorded, and the
+       planned size is corrected if it is far from 48,000.
+     - First synthesis cell count record in runs/. Change 1 gate count in
+       the stepping B record.
+   * - R6
+     - Stepping B change 2 as first written sets the flag on every management
+       request from above (down phase, DPID equal to ``MGMT_ID``, outside
+       every range).
+     - medium
+     - The flag is set only when a down-phase packet is dropped because its
+       DPID lies outside every enabled down range ("Switch tile implementation plan", Stepping B).
+     - Stepping B bench run: reads from above leave the flag clear, and a
+       misrouted down-phase packet sets it.
+   * - R7
+     - Single-flit packets back to back on one VC. Each head's VC allocation
+       waits for the previous tail's grant, so the VC carries 0.5 flit per
+       cycle.
+     - medium
+     - VC and switch allocation in one stage, speculative for heads, both
+       separable, input-first and round-robin ("Switch tile implementation plan", Allocation and credit
+       loop).
+     - Bench run ``one_vc``. Python cycle model. Allocation-loop Murphi
+       model.
+   * - R8
+     - Between two tiles the credit loop is 10 cycles against 5 credits, so
+       one VC carries 0.5 flit per cycle.
+     - medium
+     - The credit is returned from the switch grant, which makes the loop 8
+       cycles. "Switch tile interface", section Latency and throughput,
+       states 0.625 flit per cycle for one VC and 1 for two or more, with the
+       partner turnaround that this assumes. No requirement changed.
+     - Bench runs ``one_vc`` and ``two_vc`` against those figures.
+   * - R9
+     - A cycle model of the first plan gave 4.99 to 5.15 flits per cycle
+       against the target of 5. A bench that drives both phases on every
+       input would overstate the figure.
+     - medium
+     - The fixes of R7 and R8, and round-robin pointers that move only on
+       use. The bench drives each input only in its legal phase, with
+       partners at the tile's own turnaround. The Python model must show the
+       target before RTL freeze.
+     - Bench run ``workload`` (``FIGURE flits_per_cycle``, at least 5.0).
+       Python cycle model.
+   * - R10
+     - A 10 um port strip holding 2,288 scan flops, 2,288 port buffers and
+       route compute is 80 to 95% full before hold buffers and the clock
+       spine.
+     - medium
+     - Route compute and the route tables move into channel 0. The strip is
+       sized from its contents at no more than 60% (12.96 um, 54% by the
+       plan's estimate). Input registers are clocked at or before the mean
+       arrival, outputs at or after it.
+     - Placement density map record in runs/. Floorplan target script
+       (scripts/check_floorplan.py).
+   * - R11
+     - The count of wires over macro column 0 left out addresses, credits
+       and route bits (about 218 per row), and the config agent's rows could
+       reach 620 to 856 wires against about 740 tracks.
+     - medium
+     - The plan counts every net crossing each column per row (259 of 340
+       free tracks at column 0, estimate). Route tables and response muxes
+       sit west of column 0, and the agent's buses are spread over all eight
+       rows.
+     - Global-route overflow map record in runs/.
+   * - R12
+     - On a 28 um spare grid the centre of a square is 19.8 um from its
+       clusters, and a legalization shift of 0.6 um breaks the 20 um reach.
+     - medium
+     - Grid lines at most 24 um apart (20.66 by 22.22 um in the plan),
+       clusters fixed before global placement and clear of the macros.
+     - Spare-cell reach script (scripts/check_spares.py) on a 1 um grid,
+       which must be seen to fail on a 30 um grid.
+   * - R13
+     - Feeding the grid over every M9 strap reads a few tenths of a percent
+       and hides the drop, while the macros alone draw 1.9 W/mm2.
+     - medium
+     - The grid is fed only at the assumed bump sites, a 50 um grid per rail
+       with VDD and VSS offset by 25 um, as stated in "Switch tile
+       integration notes". The 3% then covers the whole drop from the bumps.
+     - ``signoff ir`` with ``power.sources`` at the assumed bump sites.
+
+The review also recomputed these and found them sound: the west pin count
+against the M4 and M6 tracks, the flit fields (138 = 3 x 46), uncontested
+latency within 7 cycles, no buffer entry rewritten before it is read, the
+phase of the agent's reply, per-flow order under the up-route hash, the early
+macro clock branch against the macros' 50 ps hold, the port register skew
+bar, the read path (an estimate, because it rests on the typical-only macro
+model) and 16 scan chains at 100 MHz.
+
+A later change to the architecture is reviewed the same way and adds its rows
+here.

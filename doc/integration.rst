@@ -1,0 +1,200 @@
+Switch tile integration notes
+=============================
+
+The switch tile (``switch_tile``) is one of eight identical tiles of the CXL 3
+fabric switch. It is a flat ASAP7 block clocked by ``core_clk`` at 900 MHz,
+with a core of 96.50 by 155.52 um by the plan's estimate. The outline is
+fixed at RTL freeze and given in the LEF of each build. Every flit and credit
+pin is on the west edge, where the hardened port strip abuts. Clock, reset
+and scan pins are on the south edge, and the north and east edges have no
+pins. The behaviour at the ports is specified in "Switch tile interface", and
+the sizes below are derived in "Switch tile implementation plan", section
+Floorplan.
+
+Port strip
+----------
+
+The west edge holds 2,288 pins, 286 per port. Port p owns the row from
+y = 19.44 p to 19.44 (p + 1) um, ports 0 to 7 from south to north. Within a
+port the pins run from south to north in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index in the port
+     - Pins
+   * - 0 to 137
+     - ``flit_in_p[0]`` to ``flit_in_p[137]``
+   * - 138 to 142
+     - ``credit_out_p[0]`` to ``credit_out_p[4]``
+   * - 143 to 280
+     - ``flit_out_p[0]`` to ``flit_out_p[137]``
+   * - 281 to 285
+     - ``credit_in_p[0]`` to ``credit_in_p[4]``
+
+Pins with an even index are on M4 and pins with an odd index on M6. The pins
+of a port are 0.064 um apart and centred in its row, so pin i of port p lies
+at about y = 19.44 (p + 0.5) + 0.064 (i - 142.5) um from the core origin,
+snapped to the nearest track of its layer. These positions are estimates until the outline is fixed,
+and the LEF of the build is the reference.
+
+Every port is registered inside the tile next to its pin. The budgets below
+are the time the strip may take outside the tile. They count from the mean
+clock arrival at the tile's registers, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Budget (ns, min / max)
+     - Assumed driver or load
+   * - ``flit_in_p``
+     - in
+     - 0.0 / 0.400
+     - BUFx4_ASAP7_75t_R
+   * - ``credit_in_p``
+     - in
+     - 0.0 / 0.450
+     - BUFx4_ASAP7_75t_R
+   * - ``flit_out_p``
+     - out
+     - 0.0 / 0.400
+     - 3 fF
+   * - ``credit_out_p``
+     - out
+     - 0.0 / 0.450
+     - 3 fF
+
+On an input, a maximum of 0.400 ns means the strip's data reaches the pin no
+later than 400 ps after the mean arrival, and a minimum of 0 means it changes
+no earlier than the mean arrival. On an output, a maximum of 0.400 ns leaves
+the strip 400 ps of the cycle after the pin, and a minimum of 0 means the
+tile's output does not change before the mean arrival. The strip must carry
+the credit bus unchanged, the link-reset code included.
+
+Clock
+-----
+
+``core_clk`` enters at the south edge, near the boundary between the port
+strip and the first channel. It is 1.111 ns in functional mode and 10 ns in
+scan shift. Inside the tile the port registers stay within 55 ps of the mean
+arrival, input registers at or before it and output registers at or after
+it. The chip must clock the port strip so that its registers are aligned with
+that mean arrival.
+
+The latency from the ``core_clk`` pin to the mean arrival will be measured
+after clock tree synthesis, and written into this section and the Liberty
+views of each build. No figure is given before then. The tile has no other
+clock and no asynchronous input.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. It is timed like data, with a budget
+of 0.0 / 0.550 ns from the mean arrival, so the chip must drive it from a
+register clocked by ``core_clk``, behind a synchronizer if its source is
+asynchronous. Hold it low for at least 8 cycles.
+
+A reset of the tile is a reset of its eight links. While in reset the tile
+sends no valid flit and drives the link-reset code (valid with VC 15,
+``5'b11111``) on every ``credit_out_p``. The code starts in the cycle after
+``rst_n`` is first sampled low and ends in the cycle after it is first
+sampled high. A tile whose partner shows the code holds its counters for that
+link at 0, drops or closes the packets on it, and restarts as stated in
+"Switch tile interface", section Link reset. A tile can be reset alone while
+its partners run. The tile accepts a flit from the first cycle in which
+``rst_n`` is sampled high.
+
+Scan
+----
+
+The tile has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]`` on the
+south edge. Every register is on a chain, spare registers included. With
+``scan_en`` high the chains shift at up to 100 MHz, and the clock gates pass
+the clock. ``scan_en`` must be low in functional mode, where ``scan_out``
+carries no meaning. The chain order and length are given in the chain report
+of each build (about 288 flops a chain by the plan's estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Budget (ns, min / max)
+     - Assumed driver or load
+   * - ``scan_en``
+     - in
+     - 0.0 / 0.550
+     - BUFx4_ASAP7_75t_R
+   * - ``scan_in[15:0]``
+     - in
+     - 0.0 / 0.550
+     - BUFx4_ASAP7_75t_R
+   * - ``scan_out[15:0]``
+     - out
+     - 0.0 / 0.550
+     - 5 fF
+
+Power
+-----
+
+The supply pins VDD and VSS are the tile's M9 straps. The tile's static IR
+analysis feeds its grid only at the chip's assumed bump sites. These lie on a
+50 um grid for each rail, with VDD and VSS offset by 25 um in x and y. The
+analysis puts VDD sites at x = 12.5 and 62.5 um and y = 12.5, 62.5 and
+112.5 um from the core origin, and VSS sites 25 um further in x and y, and
+takes each macro to draw 1.2 mW. If the chip's bumps fall elsewhere, the
+analysis must be run again with the real sites.
+
+The limit of 3% of the supply per rail (21 mV at 0.70 V) covers the whole
+on-die drop from the bumps to the cells. The chip's grid above the tile must
+therefore add no drop between a bump and the tile's M9 strap under it. If it
+does, the chip and the tile must share the 3% budget, and the tile is
+analysed again with its share, because the two drops add.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the routed database of each stepping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the tile's layout merged with the kit's cell layouts
+   * - LEF
+     - outline, pins, supply pins on M9 and obstructions
+   * - Liberty
+     - one file per corner, SS (0.63 V, 100 C) and FF, each written in its
+       own tool session with only that corner loaded
+   * - Netlist
+     - routed Verilog netlist, with spare cells and scan chains
+   * - SPEF
+     - parasitics extracted from the routed layout
+   * - SDC
+     - the constraints the tile is signed off with, for the functional and
+       shift modes
+
+Each Liberty view is written alone so that no arc takes another corner's
+delays. The views are written from constraints without driving cells, so the
+driver of the clock port is not counted into each arc.
+
+The kit has no layout for ``fakeregfile_32x46``. The GDS holds an empty cell
+of that name at each of the 24 macro sites, and the chip must replace it with
+the real memory's layout and check the result.
+
+SRAM model
+----------
+
+The buffer macro ``fakeregfile_32x46`` has only a typical Liberty view
+(0.70 V, 25 C): 218 ps from clock to read data, and 50 ps setup and hold.
+The tile uses the same figures at every corner, with a 10% derate. Every
+figure that rests on them is an estimate. This covers the internal read,
+write and address paths, the hold margin at the macro inputs, and the offset
+of the macro clock branch. The port arcs in the Liberty views run between
+pins and port registers and pass through no macro. The power of 1.2 mW per
+macro is an assumption as well. When a characterized view of the real memory
+is available, the tile must be timed and analysed again with it.

@@ -1,0 +1,644 @@
+Switch tile implementation plan
+===============================
+
+The switch tile (``switch_tile``) is an eight-port, input-queued
+virtual-channel router of a CXL 3 fabric switch, built flat in ASAP7 for a
+900 MHz ``core_clk`` (1.111 ns). Each port has a 32-entry buffer made of three
+``fakeregfile_32x46`` macros, and an 8x8 crossbar, 138 bits wide and cut into
+three 46-bit slices, joins the buffers to registered outputs. Every flit and
+credit pin is on the west edge, where the hardened port strip abuts. What is
+seen at the ports and registers is specified in "Switch tile interface". This
+plan tells you how the tile is built, placed and clocked, and why.
+
+The plan counts about 4,500 flops and 30,000 other cells, about 4,600 um2 of
+cells. Every size below that rests on that count is an estimate. The first
+synthesis and the first placement replace them, and the last section lists
+which run replaces which figure. ``NUM_VC`` stays a parameter but is held at 6
+(Switch tile design review, R5).
+
+Pipeline
+--------
+
+A flit passes five register stages. The table gives the cycle at whose end
+each stage writes its registers, for a flit that is on ``flit_in_N`` in cycle
+t and meets no contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registered at the end of
+     - Work
+     - Placed in
+   * - E1 IR
+     - t
+     - ``flit_in_N`` and ``credit_in_N`` are registered next to their pins
+     - port strip
+   * - E2 RC/BW
+     - t + 1
+     - route compute on head flits, flit written to its VC's region in all
+       three macros at one address, credit counters take ``credit_in``
+     - channel 0, macros, control region
+   * - E3 VA/SA
+     - t + 2
+     - VC and switch allocation. The grant registers the read address, the
+       crossbar select, the output VC and ``credit_out_N``
+     - control region
+   * - E4 BR
+     - t + 3
+     - macros capture the read address
+     - macro columns
+   * - E5 ST/OR
+     - t + 4
+     - read data, crossbar slice, output register on ``flit_out_M``
+     - channels, port strip
+
+The flit is therefore on ``flit_out_M`` in cycle t + 5, against a limit of 7.
+Each stage is there for a reason. E1 and E5 exist because every port is
+registered at its pin. The buffer write needs its own edge, and route compute
+runs beside it. Allocation spans all eight ports and takes a whole cycle. The
+read address is registered at the grant and captured by the macros one edge
+later, because driving the grant straight into 24 macros would add over
+100 um of wire and 100 ps of macro setup (50 ps setup on a clock 50 ps early)
+to the allocation loop. The macro read is synchronous, so its data arrives in
+E5, which also holds the crossbar and the output register.
+
+The same stages set the credit timing. A grant at the end of t + 2 puts the
+credit on ``credit_out_N`` in t + 3, a turnaround of 3 cycles. A credit on
+``credit_in_M`` in cycle c reaches its counter at the end of c + 1, can be
+used by a grant in c + 2, and lets a waiting flit out in c + 5. Between two of
+these tiles the credit loop of one VC is therefore 8 cycles for 5 entries,
+which gives the per-VC figure of "Switch tile interface", section Latency and
+throughput.
+
+Allocation and credit loop
+--------------------------
+
+Allocation reads only registered state. For each input VC this is whether its
+oldest flit is in the buffer and what the packet holds (output port and VC,
+head, tail, drop). For each output VC it is a free bit and a credit-available
+bit (counter above 0). The input stage picks one ready VC per input by
+round-robin. The output stage picks one requester per output, among the eight
+inputs and the config agent's response, also by round-robin. A head's switch
+request counts only if its VC allocation succeeds in the same cycle. Because
+each output VC belongs to one output port, the output arbiter also decides
+between two heads that want the same output VC.
+
+The grant takes a credit, frees the buffer entry, claims the output VC for a
+head and releases it for a tail. The next cycle's free and credit-available
+bits are formed beside the grant, not after it: each is computed for both
+outcomes from the current counter and the arriving credit, and the grant only
+selects one. The loop is then the two arbiters and a mux, so a VC can be
+granted in back-to-back cycles while it holds credits. Round-robin pointers
+move only when their grant is used, which keeps the input arbiters from
+running in step.
+
+The allocators and the credit counters sit in the middle rows of the control
+region (ports 3 and 4), so no request or grant wire is longer than about half
+the tile height. Keep slack on this loop for stepping B change 1, which puts
+a mask in front of each input arbiter.
+
+One VC alone carries at most 0.625 flit per cycle, and a port reaches one
+flit per cycle with two or more active VCs. The tile must carry at least 5
+flits per cycle under the load given in "Switch tile interface", section
+Latency and throughput. The margin is small, so the Python cycle model must
+reach it with the testbench's phases and partner turnaround before the RTL is
+frozen.
+
+Buffers
+-------
+
+Each input has three macros that share one write address and one read
+address. Macro k holds flit bits 46k to 46k + 45, so a flit is written and
+read as three 46-bit slices in the same cycle. The write mask is tied high.
+VC v owns entries 5v to 5v + 4, and entries 30 and 31 are never used. The
+stored VC and valid bits are not sent. The output register takes the valid
+bit from the grant and bits [133:130] from the allocated output VC.
+
+A macro can be written and read in the same cycle at different entries. A
+freed entry is never written before its read. Its credit leaves in the cycle
+after the grant, so a partner's flit reaches the entry no earlier than the
+edge after the output register has taken the read data. The read enable is asserted only for a grant and the write enable only
+for an accepted flit.
+
+Route compute and config agent
+------------------------------
+
+Route compute for port N sits at the west side of channel 0 in port N's row,
+beside the input register. The route-table registers (``MGMT_ID``,
+``DOWN_RANGE_p``, ``UP_ENTRY_h``, 244 bits) sit in the middle rows of
+channel 0 and run north and south to every port's route compute.
+
+The config agent sits in the control region. It reads a granted management
+request through a ninth read tap on the read buses of channels 0 and 1
+(payload [79:12]). Its response enters the output register of the port that
+the request came from through a 2:1 mux in channel 0, west of macro column 0,
+and competes for that output as a ninth requester. Its buses are spread over
+all eight port rows (see Wires across the macro columns).
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The core area follows from the cells and macros at the starting utilization
+of 47%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Basis
+   * - Cell area
+     - 4,600 um2
+     - plan's estimate (4,500 flops, 30,000 other cells)
+   * - Macro area
+     - 2,451 um2
+     - 24 x 6.08 x 16.8 um
+   * - Core area
+     - 15,003 um2
+     - (4,600 + 2,451) / 0.47
+   * - Depth x height
+     - 96.8 x 154.9 um
+     - west edge 1.6 times the depth
+   * - Height as built
+     - 155.52 um
+     - 576 rows of 0.27 um, 72 rows (19.44 um) per port row
+   * - Depth as built
+     - 96.50 um
+     - 1,787 sites of 0.054 um, giving 15,007 um2 and 47.0%
+
+If the first synthesis counts 48,000 cells with the same flops, the cell area
+is about 5,930 um2 and the same rules give a core of about 106 by 169 um. The
+outline is fixed at RTL freeze from the measured area, and every width below
+is derived again then.
+
+Regions, west to east
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x from (um)
+     - Width (um)
+     - Contents
+     - Width set by
+   * - Port strip
+     - 0
+     - 12.96
+     - port buffers, IR and OR registers and their hold buffers, one port per
+       row in pin order, clock spine
+     - cell area at no more than 60% density
+   * - Channel 0
+     - 12.96
+     - 17.28
+     - route compute and route tables (west side), response muxes, crossbar
+       slice for bits 0 to 45 and its write drivers
+     - north-south wires
+   * - Macro column 0
+     - 30.24
+     - 7.70
+     - macro 0 of every port
+     - macro and keep-out
+   * - Channel 1
+     - 37.94
+     - 8.64
+     - crossbar slice for bits 46 to 91, write drivers
+     - north-south wires
+   * - Macro column 1
+     - 46.58
+     - 7.70
+     - macro 1 of every port
+     - macro and keep-out
+   * - Channel 2
+     - 54.28
+     - 8.64
+     - crossbar slice for bits 92 to 137, write drivers
+     - north-south wires
+   * - Macro column 2
+     - 62.92
+     - 7.70
+     - macro 2 of every port
+     - macro and keep-out
+   * - Control region
+     - 70.62
+     - 25.88
+     - input-unit control in each port's row, allocators and credit counters
+       in rows 3 and 4, config agent, status counters
+     - remainder
+
+The control region holds the remaining cells, about 2,040 um2 by the plan's
+estimate, and so runs at about 51%.
+
+Macros
+~~~~~~
+
+Column k holds macro k of every port, stacked south to north in port order,
+in orientation R0 so that the pins face west into channel k. Each macro sits
+in its own port row with a keep-out of 1.08 um on its west side for pin
+access and 0.54 um on its east side, which puts the macro origins at
+x = 31.32, 47.66 and 64.00 um. The floorplan script centres each macro in its
+row and snaps it to the rows and M4 tracks. The 2.64 um gap between two
+macros of a column is a placement blockage.
+
+Pins
+~~~~
+
+The west edge holds 8 x 286 = 2,288 pins, port 0 to port 7 from south to
+north. Within each port the order is ``flit_in``, ``credit_out``,
+``flit_out``, ``credit_in``, each bus from bit 0 upward, and the layers
+alternate between M4 and M6. The edge could take the 2,288 pins at
+155.52 / 2,288 = 0.068 um. The pins are placed at 0.064 um instead, one M6
+pitch of the kit's technology LEF, so each layer has a pin every 0.128 um.
+That is every second M6 track and every 2.67 M4 tracks (0.048 um pitch),
+snapped to the nearest track, which leaves at least one free track between
+neighbours on a layer. A port's 286 pins then span 18.30 um, centred in its
+19.44 um row. The edge uses 1,144 of 3,240 M4 tracks and 1,144 of 2,430 M6
+tracks.
+
+The south edge holds ``core_clk``, ``rst_n`` and ``scan_en`` near the
+boundary between the port strip and channel 0, and the 32 scan pins spread
+along it. The north and east edges have no pins.
+
+Port strip
+~~~~~~~~~~
+
+The strip's width comes from its contents at no more than 60% density
+(Switch tile design review, R10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Contents of one port row
+     - Count
+     - Area (um2)
+   * - IR and OR registers (SDFHx1)
+     - 286
+     - 104.2
+   * - Port buffers (BUFx2)
+     - 286
+     - 20.8
+   * - Hold buffers (HB1xp67, one per input bit at most)
+     - 143
+     - 8.3
+   * - Clock gates, clock buffers and output muxing
+     - about 27
+     - 3.3
+   * - Total
+     -
+     - 136.7
+
+At 60% the row needs 136.7 / (0.6 x 19.44) = 11.72 um. The strip is made
+12.96 um wide (six M5 strap pitches), which gives 54%.
+
+Wires across the macro columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every east-west wire that crosses a macro column must use M6 over the macros
+(the macros block M1 to M4) or M4 in the 2.64 um gap between two macros. Per
+port row that gives 303 M6 tracks, less 16 taken by the two M6 strap pairs,
+plus 53 M4 tracks in the gap, so 340 free tracks. M2 in the gap is left as
+margin. The table counts every net that crosses each column in one port row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets in one port row
+     - Column 0
+     - Column 1
+     - Column 2
+   * - Write data to macros 1 and 2
+     - 92
+     - 46
+     - 0
+   * - Crossbar output of slices 1 and 2 to the output register
+     - 92
+     - 46
+     - 0
+   * - Read address and read enable
+     - 6
+     - 6
+     - 6
+   * - Write address and write enable
+     - 6
+     - 6
+     - 6
+   * - ``credit_in`` to the counters
+     - 5
+     - 5
+     - 5
+   * - ``credit_out`` from the grant
+     - 5
+     - 5
+     - 5
+   * - Arrival fields to input control (valid, head, tail, VC)
+     - 7
+     - 7
+     - 7
+   * - Route result (output port, output VC, agent, drop)
+     - 8
+     - 8
+     - 8
+   * - Output control (valid, VC, tail and poison for a closed packet,
+       inserted flit)
+     - 8
+     - 8
+     - 8
+   * - Crossbar select
+     - 4
+     - 4
+     - 4
+   * - Output register clock gate enable
+     - 1
+     - 1
+     - 1
+   * - Scan, reset and clock
+     - 3
+     - 3
+     - 3
+   * - Subtotal
+     - 237
+     - 145
+     - 53
+   * - Config agent buses, one eighth of 173, 207 and 207
+     - 22
+     - 26
+     - 26
+   * - Total
+     - 259
+     - 171
+     - 79
+   * - Share of the 340 free tracks
+     - 76%
+     - 50%
+     - 23%
+
+The agent's buses are the request tap (34 bits from each of channels 0 and 1,
+and a 3-bit select), the 80-bit response bus into channel 0, and the route
+table write (31) and read (25) buses. Carried in one row they would put
+column 0 at 410 wires, above the 340 tracks, so they are spread evenly over
+the eight port rows. Column 0 is the first place to look in the global-route
+overflow map of the trial placement (Switch tile design review, R11).
+
+Channels
+~~~~~~~~
+
+North-south wiring sets the channel widths. M5 and M7 are open over the
+macros, so a channel can use the column east of it too. After the strap
+pairs, M5 and M7 give about 31.6 free tracks per um. Channel 0 carries about
+692 wires (the eight 46-bit read buses of slice 0, the 244 route-table bits
+and the 80-bit response bus) against about 790 tracks over channel 0 and
+column 0, and about 240 more on M3 if half of M3 in the channel stays free.
+That is 67% with M3 and 88% without, so the route-table bits, which change
+only on a management write, should take M3. Channels 1 and 2 carry their 368
+read-bus wires against about 517 tracks, which is 71%.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare clusters are placed as fixed cells before global placement, clear of
+the macros, on grid lines at most 24 um apart (Switch tile design review,
+R12). The columns sit in the middle of the port strip, of each channel, and
+at x = 76.0 and 90.0 um in the control region, so neighbouring columns are at
+most 20.66 um apart. The seven rows are 22.22 um apart, from y = 11.11 um.
+The farthest point of the core is then 15.15 um from the nearest cluster,
+which leaves 4.85 um for the width of a cluster and legalization against the
+20 um reach. The spare-cell reach script measures it on a 1 um grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clusters
+     - Count
+     - Sets each
+   * - Grid (6 columns x 7 rows)
+     - 42
+     - 2
+   * - Extra, beside the allocators in rows 3 and 4
+     - 6
+     - 3
+
+A set is one each of INVx1, NAND2x1, NOR2x1, AOI22x1, a MUX2 made of AO22x1
+and its own INVx1 (the kit has no MUX2), and SDFHx1, 0.904 um2 in all. The
+102 sets take 92.2 um2, 2.0% of the estimated cell area. Spare inputs are tied
+through tie cells and connected on M2 and above, so a change needs no edit
+through M1. Spare flops sit on ``core_clk`` leaves and on the scan chains.
+
+Clocking
+--------
+
+``core_clk`` enters at the south edge. A scripted trunk runs north along the
+port strip as a spine with one tap per port row, and a branch runs east to
+the channels and the control region, where the tree builder makes the leaves.
+The port registers must stay within 55 ps of the mean clock arrival, the
+larger of 5% of the period and 30 ps. Input registers are aimed at or just
+before the mean and output registers at or just after it, which eases hold
+on the 0 ps minimum input budget.
+
+The 24 macro clock pins hang on a branch of their own, about 50 ps ahead of
+the register mean. This absorbs the macros' 50 ps hold time and gives the
+read path 50 ps more. The macro clock pins are taken off the tree before the
+tree is built and joined to their branch afterwards, so this offset is set by
+the script and reported with every build, not left to the tree builder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock arrival
+   * - Input registers (IR)
+     - mean - 55 ps to mean
+   * - Output registers (OR)
+     - mean to mean + 55 ps
+   * - Macro clock pins
+     - about mean - 50 ps
+   * - Other registers
+     - the tree builder's skew
+   * - Clock pin slew at the typical corner
+     - at most 60 ps
+
+Clock gates are built from the ``clock_gate`` wrapper with its test enable on
+``scan_en``. They gate the IR and OR data banks of every port, the
+configuration registers and the status counters. Valid bits and the credit
+registers load every cycle and are not gated.
+
+The clock latency from the ``core_clk`` pin to the mean arrival is not known
+until clock tree synthesis. It will be measured then and given in "Switch
+tile integration notes".
+
+Scan
+----
+
+Every flop is replaced by SDFH after the floorplan, spare flops included. The
+flops are stitched by location after a first global placement into 16 chains
+of equal length, from ``scan_in[k]`` to ``scan_out[k]`` on the south edge.
+With the plan's 4,500 flops and 102 spare flops, a chain holds about 288
+flops. In shift mode ``scan_en`` is held at 1, ``core_clk`` runs at 100 MHz
+(10 ns) and the clock gates pass the clock. ``scan_en`` gets its own buffer
+tree. The chain order is written in the chain report of each build.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - cell rails
+   * - M5
+     - vertical
+     - 0.12
+     - 2.16
+     - straps, crossing every macro to reach its M4 supply pins
+   * - M6
+     - horizontal
+     - 0.144
+     - 9.72
+     - straps joining M5 to M7, two pairs per port row, crossing every macro
+   * - M7
+     - vertical
+     - 0.288
+     - 10.8
+     - mesh
+   * - M8
+     - horizontal
+     - set by the IR run
+     - 10.8
+     - mesh
+   * - M9
+     - vertical
+     - set by the IR run
+     - 10.8
+     - mesh, and the tile's supply pins
+
+The static drop must stay within 3% of the supply on each rail, 21 mV at the
+typical 0.70 V. Each macro is taken to draw 1.2 mW, so the macros alone draw
+28.8 mW, 1.92 W/mm2 over the core. The cells' power comes from the workload
+run on the final netlist.
+
+The grid is fed only at the chip's assumed bump sites, never over every M9
+strap, which would hide most of the drop (Switch tile design review, R13).
+The bumps are taken to lie on a 50 um grid for each rail, VDD and VSS offset
+by 25 um in x and y. The analysis puts VDD sites at x = 12.5 and 62.5 um and
+y = 12.5, 62.5 and 112.5 um from the core origin, and VSS sites 25 um further
+in x and y, six sites per rail. Each site is one feed point
+(``power.sources``) on the nearest M9 strap of its net. No point of the core
+is more than 55 um from its nearest site. M9 is resistive in this kit, so
+keep its straps wide. The 3% then covers the whole on-die drop from the
+bumps, and "Switch tile integration notes" states this assumption for the
+chip.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers, in both
+modes. The setup corner is SS (0.63 V, 100 C) and hold is checked at SS and
+FF, with 30 ps setup and 8 ps hold uncertainty. Cells and nets are derated by
+5% early and late. The macro has only a typical view, so its arcs are derated
+by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget outside (ps)
+     - Left inside the tile (ps)
+   * - ``flit_in`` to IR
+     - 400
+     - 681, less up to 55 for an early IR clock
+   * - ``credit_in`` to IR
+     - 450
+     - 631, less up to 55
+   * - OR to ``flit_out``
+     - 400
+     - 681, less up to 55 for a late OR clock
+   * - OR to ``credit_out``
+     - 450
+     - 631, less up to 55
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 550
+     - 531 in functional mode
+   * - Register to macro input (write data, addresses, enables)
+     - none
+     - 981, because the macro clock is 50 ps early and setup is 50 ps
+   * - Macro read to OR (E5)
+     - none
+     - about 1,050, of which the plan estimates about 515 are used
+
+All minimum budgets are 0 ps. The inputs meet hold because the IR clock is at
+or before the mean, and the outputs because the OR clock is at or after it.
+At the macro inputs the 50 ps early clock cancels the 50 ps hold time.
+
+The read path starts with the macro's 218 ps clock to read data, which the
+10% derate raises to about 240 ps, and the early macro clock gives back 50 ps.
+Its figures rest on the typical-only macro model and stay estimates until a
+characterized view exists. At most 35% of the cells may be SLVT.
+
+Stepping B
+----------
+
+Stepping B is a metal-only change of the routed stepping A database, signed
+off as ``switch_tile_b`` with the same limits. It makes two changes:
+
+#. At each input, a ready response-class VC masks the request-class VCs at
+   the switch allocation stage, in place of round-robin between them. This is
+   up to 30 gates, in the allocation loop, which is why the spare clusters
+   are densest beside the allocators.
+#. A sticky status flag, read in band, is set when a down-phase packet is
+   dropped because its DPID lies outside every enabled down range. A
+   management request addressed to the tile never sets it. This is one spare
+   flop and up to 30 gates (Switch tile design review, R6).
+
+Only spare cells are used. No cell is added, moved or resized, and no layer
+through M1 changes. Each change is a Tcl script on the routed database, with
+the RTL and test changes as a patch that the build applies to a copy. It is
+proved equivalent to the patched RTL and signed off with the same limits as
+stepping A.
+
+Estimates and the runs that replace them
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan's estimate
+     - Replaced by
+   * - Cell count and cell area
+     - 34,500 cells, 4,600 um2
+     - first synthesis (cell count record)
+   * - Core outline
+     - 96.50 x 155.52 um
+     - RTL freeze, from the measured area
+   * - Port strip density
+     - 54%
+     - placement density map of the trial placement
+   * - Wires over column 0
+     - 259 of 340 tracks per row
+     - global-route overflow map of the trial placement
+   * - Spare reach
+     - 15.15 um
+     - spare-cell reach script on the placed design
+   * - Read path
+     - about 515 of about 1,050 ps
+     - timing after placement, still an estimate (typical-only macro)
+   * - Scan chain length
+     - about 288 flops
+     - chain report after stitching
+   * - Static IR drop
+     - none
+     - sign-off IR analysis with the assumed bump sites
+   * - Clock latency, pin to mean arrival
+     - none
+     - clock tree synthesis
