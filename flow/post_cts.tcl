@@ -1,0 +1,8 @@
+# Port budgets after the clock tree
+
+# Read the constraints again so that port delays count from the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc [file normalize [file join [file dirname [info script]] .. constraints func.sdc]]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
