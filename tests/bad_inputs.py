@@ -1,0 +1,140 @@
+#!/usr/bin/env python3
+"""Doctored copies of the design that each project check must reject."""
+
+import argparse
+import json
+import math
+import os
+import re
+import shutil
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from check_scan import ChainTracer, read_netlist  # noqa: E402
+
+
+def broken_chain(netlist, output, chain):
+    # Swap the scan inputs of two flops a third and two thirds down one chain
+    ports, instances, resolve = read_netlist(netlist)
+    order, _ = ChainTracer(instances, resolve).trace(chain, set())
+    first, second = order[len(order) // 3], order[2 * len(order) // 3]
+    text = open(netlist).read()
+    nets = {}
+    spans = {}
+    for name in (first, second):
+        start = re.search(r"\s" + re.escape(name) + r"\s*\(", text).start()
+        end = text.index(";", start)
+        match = re.search(r"\.SI\(([^)]*)\)", text[start:end])
+        nets[name] = match.group(1)
+        spans[name] = (start + match.start(1), start + match.end(1))
+    # Replace the later one first, so the earlier span stays valid
+    for name, other in sorted(((first, second), (second, first)), key=lambda pair: -spans[pair[0]][0]):
+        start, end = spans[name]
+        text = text[:start] + nets[other] + text[end:]
+    open(output, "w").write(text)
+    print(f"chain {chain}: swapped SI of {first} ({nets[first]}) and {second} ({nets[second]})")
+
+
+def stuck_gate(netlist, output):
+    # Tie the test enable of the first clock gate low, so it stops the clock in shift
+    text = open(netlist).read()
+    low = re.search(r"TIELOx1_ASAP7_75t_\w+\s+\S+\s*\(\s*\.L\(([^)]*)\)", text).group(1)
+    gate = re.search(r"ICGx\w+\s+(\S+)\s*\([^;]*?\.SE\(([^)]*)\)", text)
+    start, end = gate.span(2)
+    open(output, "w").write(text[:start] + low + text[end:])
+    print(f"test enable of {gate.group(1)} moved from {gate.group(2)} to {low}")
+
+
+def missing_reset(design, output):
+    # Drop the reset of the output valid register in a copy of the sources
+    files = json.load(open(design))["files"]
+    os.makedirs(output, exist_ok=True)
+    for name in files:
+        shutil.copy(name, output)
+    target = os.path.join(output, "output_unit.sv")
+    text = open(target).read()
+    line = "            out_valid <= 1'b0;\n"
+    if text.count(line) != 1:
+        raise SystemExit("output_unit.sv no longer has exactly one reset of out_valid")
+    open(target, "w").write(text.replace(line, ""))
+    print(f"copied {len(files)} sources to {output}, reset of out_valid removed")
+
+
+def short_core(def_file, output, share):
+    # Drop the northern rows, which shortens the west edge and raises the utilization
+    text = open(def_file).read()
+    rows = [int(value) for value in re.findall(r"^ROW \S+ \S+ -?\d+ (-?\d+)", text, re.M)]
+    cut = min(rows) + share * (max(rows) - min(rows))
+    kept = re.sub(r"^ROW \S+ \S+ -?\d+ (-?\d+) [^\n]*\n", lambda match: match.group(0) if int(match.group(1)) <= cut else "",
+                  text, flags=re.M)
+    open(output, "w").write(kept)
+    print(f"kept {sum(1 for row in rows if row <= cut)} of {len(rows)} rows")
+
+
+def sparse_spares(def_file, output, pitch):
+    # Keep the spare cluster nearest each point of a coarse grid and delete the rest
+    text = open(def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(
+        r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    places = {}
+    for match in re.finditer(r"^\s*-\s+spare_(\d+)_mux\s+\S+\s+\+\s+\w+\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text, re.M):
+        places[int(match.group(1))] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    kept = set()
+    for i in range(math.ceil((die[2] - die[0]) / pitch)):
+        for j in range(math.ceil((die[3] - die[1]) / pitch)):
+            x, y = die[0] + (i + 0.5) * pitch, die[1] + (j + 0.5) * pitch
+            kept.add(min(places, key=lambda cluster: math.hypot(places[cluster][0] - x, places[cluster][1] - y)))
+    dropped = set(places) - kept
+
+    def dropped_name(name):
+        match = re.match(r"spare_(\d+)_", name)
+        return match and int(match.group(1)) in dropped
+
+    head, rest = text.split("\nCOMPONENTS ", 1)
+    body, tail = rest.split("\nEND COMPONENTS", 1)
+    entries = re.split(r"(?<=;)\n", body.split("\n", 1)[1])
+    entries = [entry for entry in entries if not dropped_name(entry.split()[1] if len(entry.split()) > 1 else "")]
+    count = sum(1 for entry in entries if entry.strip().startswith("-"))
+    tail = re.sub(r"\(\s*(spare_\d+_\w+)\s+\S+\s*\)", lambda match: "" if dropped_name(match.group(1)) else match.group(0), tail)
+    open(output, "w").write(f"{head}\nCOMPONENTS {count} ;\n" + "\n".join(entries) + f"\nEND COMPONENTS{tail}")
+    print(f"kept {len(kept)} of {len(places)} spare clusters, one a {pitch:g} um grid point")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    chain = commands.add_parser("chain")
+    chain.add_argument("netlist")
+    chain.add_argument("output")
+    chain.add_argument("--chain", type=int, default=5)
+    gate = commands.add_parser("gate")
+    gate.add_argument("netlist")
+    gate.add_argument("output")
+    reset = commands.add_parser("reset")
+    reset.add_argument("output")
+    reset.add_argument("--design", default="design.json")
+    rows = commands.add_parser("rows")
+    rows.add_argument("def_file")
+    rows.add_argument("output")
+    rows.add_argument("--share", type=float, default=0.8)
+    spares = commands.add_parser("spares")
+    spares.add_argument("def_file")
+    spares.add_argument("output")
+    spares.add_argument("--pitch", type=float, default=30.0)
+    arguments = parser.parse_args()
+
+    if arguments.command == "chain":
+        broken_chain(arguments.netlist, arguments.output, arguments.chain)
+    elif arguments.command == "gate":
+        stuck_gate(arguments.netlist, arguments.output)
+    elif arguments.command == "reset":
+        missing_reset(arguments.design, arguments.output)
+    elif arguments.command == "rows":
+        short_core(arguments.def_file, arguments.output, arguments.share)
+    else:
+        sparse_spares(arguments.def_file, arguments.output, arguments.pitch)
+
+
+if __name__ == "__main__":
+    main()
