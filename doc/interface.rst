@@ -261,10 +261,18 @@ Latency and throughput
 The throughput figure is measured with down ports 0 to 5 (each with its own
 enabled, disjoint range) and up ports 6 and 7 (up table entries alternating
 between 6 and 7). Inputs 0 to 5 carry up-phase VCs and inputs 6 and 7
-down-phase VCs. Every input always has a packet waiting. Each packet has a
-uniformly chosen class, is 1 or 5 flits long with equal chance, and has a
+down-phase VCs. Each partner keeps a queue for each of the three VCs that its
+link carries, and every queue always holds a packet, as the output buffers of
+an upstream tile would. A partner sends at most one flit per cycle, taking the
+VCs that have a credit in turn (round-robin) and keeping each packet's flits in
+order on its VC. Each packet is 1 or 5 flits long with equal chance and has a
 destination chosen uniformly among the outputs that its phase allows, other than
 its own port. Partners return credits with the 3-cycle turnaround above.
+
+A single queue for each input, with packets of random class, is not used for
+this figure, because it blocks a whole link behind one VC without credits.
+That load gives about 4.6 flits per cycle in the cycle model (Models, section
+Throughput), against 5.1 with a queue for each VC.
 
 Config agent
 ------------
@@ -418,9 +426,18 @@ and the tile acts by when the partner left reset compared with its own reset:
 
 So a tile that resets alone starts with its counters at 0, and its partner
 returns one credit per free entry, because its buffer may still hold this
-tile's earlier flits. Tiles that leave reset together both start full. The free
-entry credits begin 2 cycles after the code ends. A credit from a grant is sent
-first, and the free-entry credits fill the cycles without one.
+tile's earlier flits. Tiles that leave reset together both start full.
+
+The tile sees ``credit_in_N`` through its input register, one cycle late, and
+it compares that with its own code delayed by the same register stage. The two
+codes therefore fall into the same row of the table at both ends of a link,
+even when they end one cycle apart.
+
+The free-entry count includes every entry freed by a grant up to the cycle in
+which the partner's code ends on ``credit_in_N``. An entry freed later returns
+its own credit. The free-entry credits begin 2 cycles after the code ends. A
+credit from a grant is sent first, and the free-entry credits fill the cycles
+without one.
 
 Requests that meet
 ------------------
