@@ -1,0 +1,304 @@
+Switch tile verification
+========================
+
+The switch tile is checked by one self-checking testbench, ``switch_tile_tb``,
+written from the interface specification alone. The testbench surrounds the
+tile with eight link partner models, one per port. Each partner sends packets
+into the tile under the credit rules, takes the flits that the tile sends,
+returns a credit for each one 3 cycles later and follows the link-reset
+protocol in both directions. Like a neighbouring tile, a partner uses a credit
+from the tile 5 cycles after it arrives and sends at most one flit per cycle,
+taking its VCs with a credit in turn. A scoreboard with its own register model predicts
+the route of every packet and checks every output in every cycle. The tile is
+configured only through management packets, as a fabric manager would do it.
+
+Testbench parts
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/tile_packet.sv``
+     - packet record: flits, pacing, route outcome, management response
+   * - ``tb/tile_model.sv``
+     - register model (``MGMT_ID``, route tables, counters, flags), route
+       compute, expected management responses, pseudo-random source
+   * - ``tb/link_partner.sv``
+     - link partner: sending side with its credit counters, receiving side
+       with its 5-entry buffer per VC, link-reset code in both directions,
+       flits and credits that break the protocol on purpose
+   * - ``tb/tile_scoreboard.sv``
+     - flit tracking from input to output, output VC ownership, poisoned
+       closing, management responses
+   * - ``tb/switch_tile_tb.sv``
+     - clock, reset, the ``dut`` instance and the runs
+
+The bench files must be compiled in the order of the table, after the RTL and
+the simulation models of the buffer macro and the clock gate.
+
+Running the testbench
+---------------------
+
+Build the testbench with Verilator as sign-off does, and run it once for each
+test::
+
+    verilator --binary --timing --timescale 1ns/1ps --top-module switch_tile_tb \
+        -Mdir build/tb/obj sim/fakeregfile_32x46.v sim/ICGx1_ASAP7_75t_R.v rtl/*.sv \
+        tb/tile_packet.sv tb/tile_model.sv tb/link_partner.sv tb/tile_scoreboard.sv \
+        tb/switch_tile_tb.sv
+    build/tb/obj/Vswitch_tile_tb +test=workload +period_ns=1.111
+
+The same file list runs in the team's four-state simulator, which gives the
+same output line for line. The plusargs are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Default
+     - Meaning
+   * - ``+test=NAME``
+     - ``workload``
+     - the run, from the table below
+   * - ``+period_ns=P``
+     - 1.111
+     - clock period in ns (each half period is rounded to 1 ps)
+   * - ``+seed=N``
+     - 1
+     - seed of the pseudo-random source
+
+A run prints a line for each step, an ``ERROR`` line with the cycle, the port
+and the expected and seen values for each failed check, ``FIGURE`` lines, and
+``BENCH PASS`` or ``BENCH FAIL`` last. It stops after 40 errors, and a watchdog
+ends it after 40,000 cycles. Cycle numbers in the output count from the start
+of simulation, one per clock period.
+
+Runs
+----
+
+Every run starts with the tile and all partners leaving the power-up reset in
+the same cycle, so both sides start with full counters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does and checks
+     - Design review finding
+   * - ``workload``
+     - Down ports 0 to 5 with disjoint ranges, up ports 6 and 7 with up table
+       entries alternating between them. Each legal VC of each input always
+       has a packet waiting, of 1 or 5 flits with equal chance, to an output
+       chosen uniformly among those its phase allows. Inputs 0 to 5 use
+       up-phase VCs, inputs 6 and 7 down-phase VCs. Flits out are counted over
+       2,000 cycles after 300 cycles of warm-up. The run fails below 5.0 flits
+       per cycle. Idle inputs hold their last flit, so the run also gives the
+       activity for power.
+     - R9
+   * - ``latency``
+     - Single flits between every legal pair of ports, 12 cycles apart, and
+       two 5-flit packets. Each flit must leave exactly 5 cycles after it
+       entered, and its credit must return exactly 3 cycles after it entered.
+       A flit held by an empty counter must leave exactly 5 cycles after the
+       credit that frees it.
+     - none
+   * - ``one_vc``
+     - One VC streams into one output over 800 cycles: single-flit packets,
+       5-flit packets, a stream turning down and a stream going up. Each must
+       reach 0.625 flits per cycle.
+     - R7, R8
+   * - ``two_vc``
+     - Two or three VCs of one input stream into one output over 400 cycles,
+       with single-flit and 5-flit packets. Each must reach 1 flit per cycle.
+     - R8
+   * - ``routing``
+     - Two table sets: overlapping ranges, a one-ID range, a disabled range,
+       up entries on every hash value. Packets aimed at every output and at
+       every range boundary, from inputs in their legal phase, with packets
+       interleaved on two and on three VCs of one input. Every flit is checked for
+       its port and its output VC, and every credit for its VC.
+     - R2
+   * - ``drop``
+     - Empty tables, then each unroutable case: up entry naming a port with an
+       enabled range, invalid entry, U-turn up and down, down phase outside
+       every enabled range, ``MGMT_ID`` on other classes and on a 2-flit
+       packet. Routable packets run beside them, and all 8 inputs drop a
+       packet in the same cycle. ``DROP_COUNT`` is read back after each group.
+     - R3
+   * - ``mgmt``
+     - Reset value, all-ones write and pattern write of every read-write
+       register, writes to read-only registers, unknown opcodes, 13 unmapped
+       addresses, ``MGMT_ID`` moved and a request to the old ID, requests on
+       all six VCs with ``MGMT_ID`` inside an enabled range, five and then
+       sixteen requests at once, ``FLIT_COUNT_p`` after traffic on every port.
+     - R4
+   * - ``credit``
+     - Back-to-back use of one counter with a credit and a grant in the same
+       cycle, a credit that lifts a full counter above 5 (it must be ignored,
+       so the held output takes exactly 5 flits), credits with VC 6, 7 and 14,
+       flits with VC 6 and 15, a flit for a full input VC, flag clearing by
+       writing ones, and a clear that meets new errors.
+     - none
+   * - ``reset``
+     - Tile reset with traffic in flight, a partner VC held full and a 5-flit
+       packet half sent in each direction. Flits and credits are driven into
+       the tile during reset and must be ignored. After reset the held VC must
+       stay unused until the partner frees its entries, and a port restarted
+       from free-entry credits alone must take exactly 5 flits.
+     - R1
+   * - ``link_reset``
+     - Partner 3 resets with a packet half sent each way, and partner 5 resets
+       while a management response waits for a credit on its port. The tile
+       must close the incoming packet with a poisoned tail, drop and count the
+       rest of the outgoing one, discard and count the response and free the
+       agent. Then a tile reset in which partner 0 leaves reset first,
+       partner 1 leaves with the tile and partner 2 leaves after it.
+     - R1
+   * - ``first_cycle``
+     - Partners 0 to 3 leave reset with the tile, partners 4 and 5 before it,
+       6 and 7 do not reset. In the first cycle in which ``rst_n`` is sampled
+       high, three management requests and two data flits enter the tile. The
+       dropped data flits must return their credits exactly 3 cycles later,
+       and every request must be answered. Traffic to every port follows.
+     - R1
+
+Every run ends by draining the tile and reading back ``FLIT_COUNT_0`` to
+``FLIT_COUNT_7``, ``DROP_COUNT`` and ``ERROR_FLAGS`` through management
+requests, which must equal the register model.
+
+Checks made in every cycle
+--------------------------
+
+The scoreboard and the partners check each output in every cycle of every run.
+Each flit carries a unique tag in payload bits [127:96], so the scoreboard
+finds the flit that was sent in.
+
+* A valid flit on ``flit_out_N`` was sent in, leaves on the port that the
+  route tables give, carries the output VC of its route in [133:130], and has
+  its payload, head, tail, poison and QoS unchanged.
+* Flits of one input VC leave in the order in which they entered, none is
+  lost or duplicated, and an output VC carries one packet from head to tail.
+* A flit is sent only on a credit that the partner returned at least 5 cycles
+  earlier, so a counter that counts one too high is found.
+* Credits on ``credit_out_N`` never lift the partner's counter above 5 and
+  carry VC 0 to 5. ``credit_out_N`` is 0 in a cycle without a credit.
+* While ``flit_out_N`` is idle its other bits hold the last flit sent on the
+  port. This is checked from the first flit on, also during reset.
+* During reset every ``credit_out_N`` carries the link-reset code from the
+  cycle after ``rst_n`` is sampled low to the cycle in which it is sampled
+  high, and no flit is valid.
+* Management responses are checked bit for bit against the register model,
+  and each must come back on the port and VC that the request implies.
+* No control output is unknown after the first reset.
+
+Figures
+-------
+
+The runs print these figures, which sign-off takes from the output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Specification
+   * - ``flits_per_cycle``
+     - ``workload``
+     - at least 5.0
+   * - ``latency_cycles``
+     - ``latency``
+     - 5 (limit 7)
+   * - ``one_vc_flits_per_cycle``
+     - ``one_vc``
+     - 0.625
+   * - ``two_vc_flits_per_cycle``
+     - ``two_vc``
+     - 1.0
+   * - ``cycles``
+     - every run
+     - simulated cycles
+
+Results on the current RTL
+--------------------------
+
+All eleven runs were built with Verilator 5.046 and run against the current
+RTL, and the same runs were repeated in the four-state simulator with the same
+output. All eleven runs together take about 1 s in Verilator and 5 s in the
+four-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Figure
+   * - ``workload``
+     - fails (body flits misrouted)
+     - not measured
+   * - ``latency``
+     - passes
+     - 5 cycles, credit 3 cycles, credit to flit 5 cycles
+   * - ``one_vc``
+     - passes
+     - 0.625 flit per cycle
+   * - ``two_vc``
+     - passes
+     - 1.000 flit per cycle
+   * - ``routing``
+     - fails (body flits misrouted)
+     -
+   * - ``drop``
+     - fails (body flits of a dropped packet leave the tile)
+     -
+   * - ``mgmt``
+     - fails (response VC with several requests pending)
+     -
+   * - ``credit``
+     - passes
+     -
+   * - ``reset``
+     - fails (body flits misrouted)
+     -
+   * - ``link_reset``
+     - fails (body flits misrouted)
+     -
+   * - ``first_cycle``
+     - fails (response VC with several requests pending)
+     -
+
+The failures come from two faults of the RTL:
+
+* When two packets are interleaved on different VCs of one input, body flits
+  follow the route of the other VC's packet. In ``routing`` the second flit of a
+  5-flit packet from input 7 VC 3, whose head left on ``flit_out_0``, left on
+  ``flit_out_1`` in cycle 186.
+* When several management requests are pending, a response can leave on the
+  VC that belongs to another request. The output counter that it used differs
+  from its VC field, so the partner's credit sets the credit error flag of that
+  port.
+
+With partners that send each packet whole (a local change, not kept), the
+other checks of ``routing``, ``drop`` and ``credit`` pass, and ``reset`` and
+``link_reset`` show one more fault. In the first cycle of a tile reset, the
+data bits of an idle ``flit_out_N`` change to a flit that was never sent.
+
+Limits
+------
+
+The scoreboard predicts routes, not cycles, so it does not check the order
+between inputs, arbitration fairness or the rule that a round-robin pointer
+moves only on use. Exact cycle counts are checked only in ``latency`` and for
+the first-cycle credits.
+
+After a partner reset, the free-entry credits are checked for their number
+and VC but not for their first cycle. Flits on the port are accepted for 5
+cycles after the partner's code starts, and credits for 4.
+
+The races that the specification leaves free (a status read beside a counter
+update, a table write beside a routed head) are avoided, because every status
+read is made with the tile drained and every table is written before traffic.
+A response is discarded by a partner reset only in the case where it already
+waits for a credit. Counter wrap at 2\ :sup:`32`, scan shift and a
+``+period_ns`` other than the functional clock are not exercised.

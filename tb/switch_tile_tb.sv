@@ -1,0 +1,1357 @@
+// Switch tile testbench
+
+module switch_tile_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int WATCHDOG_CYCLES = 40000;
+  localparam int ERROR_LIMIT = 40;
+
+  localparam logic [15:0] MGMT_ID = 16'h0000;
+  localparam logic [15:0] DOWN_RANGE = 16'h0010;
+  localparam logic [15:0] UP_ENTRY = 16'h0020;
+  localparam logic [15:0] FLIT_COUNT = 16'h0030;
+  localparam logic [15:0] DROP_COUNT = 16'h0040;
+  localparam logic [15:0] ERROR_FLAGS = 16'h0041;
+  localparam logic [7:0] READ = 8'h01;
+  localparam logic [7:0] WRITE = 8'h02;
+
+  logic core_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = 16'h0000;
+  wire [15:0] scan_out;
+  logic [137:0] flit_in[8];
+  logic [4:0] credit_in[8];
+  wire [137:0] flit_out[8];
+  wire [4:0] credit_out[8];
+
+  switch_tile dut (
+      .core_clk    (core_clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .scan_in     (scan_in),
+      .scan_out    (scan_out),
+      .flit_in_0   (flit_in[0]),
+      .credit_out_0(credit_out[0]),
+      .flit_out_0  (flit_out[0]),
+      .credit_in_0 (credit_in[0]),
+      .flit_in_1   (flit_in[1]),
+      .credit_out_1(credit_out[1]),
+      .flit_out_1  (flit_out[1]),
+      .credit_in_1 (credit_in[1]),
+      .flit_in_2   (flit_in[2]),
+      .credit_out_2(credit_out[2]),
+      .flit_out_2  (flit_out[2]),
+      .credit_in_2 (credit_in[2]),
+      .flit_in_3   (flit_in[3]),
+      .credit_out_3(credit_out[3]),
+      .flit_out_3  (flit_out[3]),
+      .credit_in_3 (credit_in[3]),
+      .flit_in_4   (flit_in[4]),
+      .credit_out_4(credit_out[4]),
+      .flit_out_4  (flit_out[4]),
+      .credit_in_4 (credit_in[4]),
+      .flit_in_5   (flit_in[5]),
+      .credit_out_5(credit_out[5]),
+      .flit_out_5  (flit_out[5]),
+      .credit_in_5 (credit_in[5]),
+      .flit_in_6   (flit_in[6]),
+      .credit_out_6(credit_out[6]),
+      .flit_out_6  (flit_out[6]),
+      .credit_in_6 (credit_in[6]),
+      .flit_in_7   (flit_in[7]),
+      .credit_out_7(credit_out[7]),
+      .flit_out_7  (flit_out[7]),
+      .credit_in_7 (credit_in[7])
+  );
+
+  tile_model model;
+  tile_scoreboard scoreboard;
+  link_partner partner[8];
+
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  int unsigned cycle = 0;
+  int unsigned reset_from = 0;
+  int unsigned reset_to = 12;
+  bit rst_driven = 1'b0;
+  bit tile_code = 1'b0;
+  bit started = 1'b0;
+  logic [137:0] last_flit[8];
+  bit last_known[8];
+  int unsigned cut_at[8];
+  bit idle_noise = 1'b1;
+  int request_vc[8];
+  int unsigned packet_count = 0;
+  int mgmt_port = 0;
+
+  bit measuring = 1'b0;
+  int unsigned window_cycles = 0;
+  int unsigned window_flits[8];
+  int unsigned out_cycles[int][$];
+
+  // Generate the clock at the period signoff passes
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    forever begin
+      #(period_ns / 2.0) core_clk = 1'b1;
+      #(period_ns / 2.0) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    for (int p = 0; p < 8; p++) begin
+      flit_in[p] = '0;
+      credit_in[p] = 5'b11111;
+    end
+  end
+
+  // Run one cycle of the link partners
+  always @(negedge core_clk) begin
+    if (started) begin
+      cycle++;
+      tile_model::now = cycle;
+      observe();
+      feed();
+      drive();
+      if (cycle > WATCHDOG_CYCLES) begin
+        tile_model::error("watchdog: run did not finish");
+        finish();
+      end
+      if (tile_model::error_count >= ERROR_LIMIT) begin
+        $display("stopping after %0d errors", tile_model::error_count);
+        finish();
+      end
+    end
+  end
+
+  function automatic void observe();
+    bit code_now;
+
+    // rst_n as sampled at the edge that began this cycle
+    code_now = !rst_driven;
+    if (code_now && !tile_code) begin
+      $display("[%0d] tile reset starts", cycle);
+      scoreboard.tile_reset();
+      model.reset();
+    end
+    if (!code_now && tile_code) $display("[%0d] tile link-reset code ends", cycle);
+
+    for (int p = 0; p < 8; p++) begin
+      logic [4:0] credit;
+      logic [137:0] flit;
+
+      if (partner[p].in_reset(cycle) && !partner[p].in_reset(cycle - 1)) begin
+        $display("[%0d] partner %0d enters reset", cycle, p);
+        scoreboard.partner_reset_input(p, partner[p].current);
+        cut_at[p] = cycle + 6;
+      end
+      if (cut_at[p] == cycle) scoreboard.partner_reset_output(p);
+      partner[p].update(cycle, code_now);
+
+      credit = credit_out[p];
+      if (cycle > 1 && $isunknown(credit)) begin
+        tile_model::error($sformatf("credit_out_%0d is unknown (%b)", p, credit));
+      end else if (cycle > 1 && code_now) begin
+        if (credit != 5'b11111) tile_model::error($sformatf("credit_out_%0d is %b during reset, expected the link-reset code", p, credit));
+      end else if (cycle > 1 && !credit[0]) begin
+        if (credit != 5'b00000) tile_model::error($sformatf("credit_out_%0d is %b without a credit", p, credit));
+      end else if (cycle > 1 && credit[4:1] > 4'd5) begin
+        tile_model::error($sformatf("credit_out_%0d carries VC %0d outside reset", p, credit[4:1]));
+      end else if (cycle > 1) begin
+        partner[p].take_credit(cycle, credit);
+      end
+
+      flit = flit_out[p];
+      if (cycle <= 1) continue;
+      if ($isunknown(flit[134])) begin
+        tile_model::error($sformatf("flit_out_%0d valid bit is unknown", p));
+      end else if (flit[134]) begin
+        if (code_now) begin
+          tile_model::error($sformatf("flit_out_%0d valid during reset: %s", p, tile_scoreboard::describe(flit)));
+        end else if ($isunknown(flit)) begin
+          tile_model::error($sformatf("flit_out_%0d has unknown bits: %b", p, flit));
+        end else begin
+          scoreboard.check_out(p, flit);
+          partner[p].take_flit(cycle, flit);
+          model.flit_count[p]++;
+          out_cycles[p].push_back(cycle);
+          if (measuring) window_flits[p]++;
+        end
+        last_flit[p] = flit;
+        last_known[p] = 1'b1;
+      end else if (last_known[p]) begin
+        logic [137:0] held;
+        held = last_flit[p];
+        held[134] = 1'b0;
+        if (flit !== held) begin
+          tile_model::error($sformatf("idle flit_out_%0d does not hold the last flit\n  expected %s\n  seen     %s", p,
+                                      tile_scoreboard::describe(held), tile_scoreboard::describe(flit)));
+          last_flit[p] = flit;
+        end
+      end
+    end
+    if (measuring) window_cycles++;
+    tile_code = code_now;
+  endfunction
+
+  function automatic void drive();
+    rst_n = !(cycle >= reset_from && cycle < reset_to);
+    rst_driven = rst_n;
+    for (int p = 0; p < 8; p++) begin
+      logic [137:0] flit;
+      tile_packet packet;
+      int index;
+      bit forced;
+
+      credit_in[p] = partner[p].next_credit(cycle);
+      model.error_flags |= partner[p].take_flag();
+      if (partner[p].next_flit(cycle, flit, packet, index, forced)) begin
+        flit_in[p] = flit;
+        if (!forced) scoreboard.sent(p, packet, index, flit);
+        model.error_flags |= partner[p].take_flag();
+      end else begin
+        // Idle inputs carry noise except in the power run
+        if (idle_noise) begin
+          flit_in[p][127:0] = model.random_payload();
+          flit_in[p][137:128] = 10'(model.random());
+        end
+        flit_in[p][134] = 1'b0;
+      end
+    end
+  endfunction
+
+  // Wait for whole cycles
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic finish();
+    $display("FIGURE cycles %0d", cycle);
+    if (tile_model::error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", tile_model::error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Build packets
+  function automatic tile_packet data_packet(int port, int vc, logic [11:0] dpid, logic [11:0] spid, int length);
+    tile_packet packet;
+    packet = new(port, vc);
+    packet.id = ++packet_count;
+    for (int n = 0; n < length; n++) begin
+      logic [127:0] payload;
+      bit poison;
+      logic [1:0] qos;
+      payload = model.random_payload();
+      payload[127:96] = scoreboard.new_tag();
+      if (n == 0) begin
+        payload[11:0] = dpid;
+        payload[23:12] = spid;
+      end
+      poison = model.below(4) == 0;
+      qos = 2'(model.random());
+      packet.flits.push_back(tile_packet::make_flit(payload, n == 0, n == length - 1, vc, poison, qos));
+    end
+    return packet;
+  endfunction
+
+  function automatic tile_packet request_packet(int port, int vc, logic [7:0] opcode, logic [15:0] address,
+                                                logic [31:0] data);
+    tile_packet packet;
+    logic [127:0] payload;
+    logic [11:0] requester;
+    requester = 12'(12'h800 + port * 16 + model.below(16));
+    payload = {scoreboard.new_tag(), 16'(model.random()), data, address, opcode, requester, model.mgmt_id};
+    packet = new(port, vc);
+    packet.id = ++packet_count;
+    packet.flits.push_back(tile_packet::make_flit(payload, 1'b1, 1'b1, vc, 1'b0, 2'(model.random())));
+    return packet;
+  endfunction
+
+  function automatic void send(tile_packet packet);
+    partner[packet.port].enqueue(packet);
+  endfunction
+
+  // Choose IDs that route a packet to one output
+  function automatic bit aim(int port, int vc, int target, output logic [11:0] dpid, output logic [11:0] spid);
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      logic [137:0] flit;
+      int kind;
+      int out_port;
+      int out_vc;
+      dpid = 12'(model.random());
+      spid = 12'(model.random());
+      if (model.range_enabled(target)) begin
+        int unsigned low;
+        int unsigned high;
+        low = model.down_range[target][11:0];
+        high = model.down_range[target][27:16];
+        if (high >= low) dpid = 12'(model.between(low, high));
+      end else begin
+        int entries[$];
+        for (int h = 0; h < 8; h++) begin
+          if (model.up_entry[h][31] && int'(model.up_entry[h][2:0]) == target) entries.push_back(h);
+        end
+        if (entries.size() > 0) begin
+          int h;
+          h = entries[model.below(entries.size())];
+          spid[2:0] = spid[2:0] ^ 3'(tile_model::hash(dpid, spid)) ^ 3'(h);
+        end
+      end
+      flit = tile_packet::make_flit({104'b0, spid, dpid}, 1'b1, 1'b1, vc, 1'b0, 2'b00);
+      model.route(port, flit, kind, out_port, out_vc);
+      if (kind == tile_packet::ROUTED && out_port == target) return 1;
+    end
+    tile_model::error($sformatf("bench found no ID that routes port %0d VC %0d to port %0d", port, vc, target));
+    return 0;
+  endfunction
+
+  function automatic tile_packet aimed_packet(int port, int vc, int target, int length);
+    logic [11:0] dpid;
+    logic [11:0] spid;
+    void'(aim(port, vc, target, dpid, spid));
+    return data_packet(port, vc, dpid, spid, length);
+  endfunction
+
+  // Predict the route of a packet before it is sent
+  function automatic void expect_kind(tile_packet packet, int kind, string what);
+    int predicted;
+    int out_port;
+    int out_vc;
+    model.route(packet.port, packet.flits[0], predicted, out_port, out_vc);
+    if (predicted != kind) tile_model::error($sformatf("bench case '%s' does not give the intended route", what));
+  endfunction
+
+  // Management requests
+  function automatic tile_packet post(int port, int vc, logic [7:0] opcode, logic [15:0] address, logic [31:0] data);
+    tile_packet packet;
+    packet = request_packet(port, vc, opcode, address, data);
+    send(packet);
+    return packet;
+  endfunction
+
+  task automatic await(tile_packet packet, int limit = 400);
+    int waited;
+    waited = 0;
+    while (!packet.answered && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!packet.answered) begin
+      tile_model::error($sformatf("no response to management request %0d from port %0d (opcode %02h address %04h)",
+                                  packet.id, packet.port, packet.flits[0][31:24], packet.flits[0][47:32]));
+    end
+  endtask
+
+  task automatic await_all(tile_packet packets[$]);
+    foreach (packets[n]) await(packets[n], 600);
+  endtask
+
+  task automatic access(logic [7:0] opcode, logic [15:0] address, logic [31:0] data, output logic [31:0] value,
+                        output logic [7:0] status);
+    tile_packet packet;
+    int port;
+    port = mgmt_port;
+    mgmt_port = (mgmt_port + 1) % 8;
+    packet = post(port, request_vc[port], opcode, address, data);
+    await(packet);
+    value = packet.response[79:48];
+    status = packet.response[31:24];
+  endtask
+
+  task automatic write_register(logic [15:0] address, logic [31:0] data);
+    logic [31:0] value;
+    logic [7:0] status;
+    access(WRITE, address, data, value, status);
+  endtask
+
+  task automatic read_register(logic [15:0] address, output logic [31:0] value);
+    logic [7:0] status;
+    access(READ, address, 32'h0, value, status);
+  endtask
+
+  // Read every status register back
+  task automatic check_status(string where);
+    logic [31:0] value;
+    for (int p = 0; p < 8; p++) read_register(FLIT_COUNT + 16'(p), value);
+    read_register(DROP_COUNT, value);
+    read_register(ERROR_FLAGS, value);
+    $display("[%0d] %s: status read back, DROP_COUNT %0d, ERROR_FLAGS %08h", cycle, where, model.drop_count,
+             model.error_flags);
+  endtask
+
+  // Load the route tables through management writes
+  task automatic configure(logic [31:0] ranges[8], logic [31:0] entries[8]);
+    for (int p = 0; p < 8; p++) begin
+      await(post(p, request_vc[p], WRITE, DOWN_RANGE + 16'(p), ranges[p]));
+      await(post(p, request_vc[p], WRITE, UP_ENTRY + 16'(p), entries[p]));
+    end
+    $display("[%0d] route tables written", cycle);
+  endtask
+
+  // Down ports 0 to 5, up ports 6 and 7
+  task automatic configure_standard();
+    logic [31:0] ranges[8];
+    logic [31:0] entries[8];
+    for (int p = 0; p < 8; p++) begin
+      ranges[p] = 0;
+      if (p < 6) ranges[p] = {1'b1, 3'b0, 12'(12'h100 * (p + 1) + 12'hff), 4'b0, 12'(12'h100 * (p + 1))};
+      entries[p] = {1'b1, 28'b0, 3'(6 + p % 2)};
+      request_vc[p] = (p < 6) ? 0 : 1;
+    end
+    configure(ranges, entries);
+  endtask
+
+  // Wait until every flit, credit and response is accounted for
+  task automatic drain(string where, int limit = 1500);
+    int waited;
+    bit done;
+    waited = 0;
+    done = 0;
+    while (!done && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+      done = scoreboard.pending() == 0;
+      for (int p = 0; p < 8; p++) begin
+        if (!partner[p].idle() || !partner[p].settled()) done = 0;
+      end
+    end
+    if (!done) begin
+      tile_model::error($sformatf("%s: traffic did not drain in %0d cycles", where, limit));
+      scoreboard.report_pending();
+      for (int p = 0; p < 8; p++) begin
+        if (!partner[p].settled() || !partner[p].idle()) begin
+          $display("  port %0d idle %0b credits (partner/tile/occupancy):%s", p, partner[p].idle(),
+                   partner[p].credit_state());
+        end
+      end
+    end else begin
+      $display("[%0d] %s: drained, %0d flits and %0d responses checked", cycle, where, scoreboard.routed_seen,
+               scoreboard.responses_seen);
+    end
+  endtask
+
+  // Reset the tile for a number of cycles from the next cycle
+  task automatic reset_tile(int length, output int unsigned high_cycle);
+    reset_from = cycle + 1;
+    reset_to = cycle + 1 + length;
+    high_cycle = reset_to;
+  endtask
+
+  // Throughput windows
+  task automatic measure(int cycles);
+    foreach (window_flits[p]) window_flits[p] = 0;
+    window_cycles = 0;
+    measuring = 1;
+    wait_cycles(cycles);
+    measuring = 0;
+  endtask
+
+  function automatic string rate(int unsigned flits, int unsigned cycles, int digits = 2);
+    real value;
+    value = real'(flits) / real'(cycles);
+    return (digits == 3) ? $sformatf("%0.3f", value) : $sformatf("%0.2f", value);
+  endfunction
+
+  // Keep one packet waiting on each legal VC of each input
+  bit feeding = 1'b0;
+  int feed_vcs[int][$];
+  int feed_targets[int][$];
+  int feed_lengths[$];
+  int feed_gap = 0;
+
+  function automatic void feed();
+    if (!feeding) return;
+    for (int p = 0; p < 8; p++) begin
+      if (tile_code || partner[p].in_reset(cycle)) continue;
+      for (int n = 0; n < feed_vcs[p].size(); n++) begin
+        int v;
+        v = feed_vcs[p][n];
+        if (partner[p].queued(v) == 0 && feed_targets[p].size() > 0) begin
+          tile_packet packet;
+          int target;
+          int length;
+          target = feed_targets[p][model.below(feed_targets[p].size())];
+          length = feed_lengths[model.below(feed_lengths.size())];
+          packet = aimed_packet(p, v, target, length);
+          packet.gap = (feed_gap > 0) ? int'(model.below(feed_gap + 1)) : 0;
+          send(packet);
+        end
+      end
+    end
+  endfunction
+
+  // Legal phases: down ports take up-phase VCs in, up ports down-phase
+  task automatic feed_standard(int first_up);
+    for (int p = 0; p < 8; p++) begin
+      feed_vcs[p].delete();
+      feed_targets[p].delete();
+      for (int v = 0; v < 6; v++) begin
+        if ((v % 2 == 0) == (p < first_up)) feed_vcs[p].push_back(v);
+      end
+      for (int q = 0; q < 8; q++) begin
+        if (q == p) continue;
+        if (p < first_up || q < first_up) feed_targets[p].push_back(q);
+      end
+    end
+  endtask
+
+  // Throughput of the whole tile
+  task automatic run_workload();
+    real flits_per_cycle;
+    int unsigned total;
+
+    idle_noise = 0;
+    configure_standard();
+    drain("configuration");
+    feed_standard(6);
+    feed_lengths = '{1, 5};
+    feeding = 1;
+    $display("[%0d] workload: uniform random load, partners return credits 3 cycles after each flit", cycle);
+    wait_cycles(300);
+    $display("[%0d] workload: measuring 2000 cycles", cycle);
+    measure(2000);
+    feeding = 0;
+    total = 0;
+    foreach (window_flits[p]) total += window_flits[p];
+    for (int p = 0; p < 8; p++) begin
+      $display("  flit_out_%0d: %s flits per cycle", p, rate(window_flits[p], window_cycles));
+    end
+    flits_per_cycle = real'(total) / real'(window_cycles);
+    $display("[%0d] workload: %0d flits in %0d cycles", cycle, total, window_cycles);
+    $display("FIGURE flits_per_cycle %0.2f", flits_per_cycle);
+    if (flits_per_cycle < 5.0) tile_model::error($sformatf("tile carries %0.3f flits per cycle, at least 5 required",
+                                                           flits_per_cycle));
+    drain("workload");
+    check_status("workload");
+  endtask
+
+  // Uncontested latency and turnaround
+  task automatic run_latency();
+    tile_packet packet;
+    int unsigned release_cycle;
+    int unsigned expected_cycle;
+
+    configure_standard();
+    drain("configuration");
+    scoreboard.latency_min = 1 << 30;
+    scoreboard.latency_max = 0;
+    for (int p = 0; p < 8; p++) begin
+      partner[p].credit_delay_min = 1 << 30;
+      partner[p].credit_delay_max = 0;
+    end
+
+    // Send single flits from every input to every legal output
+    for (int p = 0; p < 8; p++) begin
+      for (int q = 0; q < 8; q++) begin
+        if (q == p || (p >= 6 && q >= 6)) continue;
+        packet = aimed_packet(p, model.random_vc(p >= 6), q, 1);
+        send(packet);
+        wait_cycles(12);
+      end
+    end
+    $display("[%0d] latency: single flits between all port pairs done", cycle);
+
+    // Send a five-flit packet back to back
+    packet = aimed_packet(3, 4, 7, 5);
+    send(packet);
+    wait_cycles(20);
+    packet = aimed_packet(7, 3, 0, 5);
+    send(packet);
+    wait_cycles(20);
+    drain("latency");
+
+    $display("[%0d] latency: port to port %0d to %0d cycles, flit to credit %0d to %0d cycles", cycle,
+             scoreboard.latency_min, scoreboard.latency_max, partner_delay_min(), partner_delay_max());
+    $display("FIGURE latency_cycles %0d", scoreboard.latency_max);
+    if (scoreboard.latency_min != 5 || scoreboard.latency_max != 5) begin
+      tile_model::error($sformatf("uncontested latency %0d to %0d cycles, 5 expected", scoreboard.latency_min,
+                                  scoreboard.latency_max));
+    end
+    if (partner_delay_min() != 3 || partner_delay_max() != 3) begin
+      tile_model::error($sformatf("uncontested flit to credit turnaround %0d to %0d cycles, 3 expected",
+                                  partner_delay_min(), partner_delay_max()));
+    end
+
+    // Release one credit to a waiting flit
+    partner[2].hold[1] = 1;
+    for (int n = 0; n < 6; n++) send(aimed_packet(6, 1, 2, 1));
+    wait_cycles(40);
+    if (out_cycles[2].size() == 0) tile_model::error("no flit reached port 2");
+    partner[2].hold_one_release(cycle, 1, release_cycle);
+    wait_cycles(20);
+    expected_cycle = release_cycle + 5;
+    if (out_cycles[2][$] != expected_cycle) begin
+      tile_model::error($sformatf("credit on credit_in_2 in cycle %0d let the waiting flit out in cycle %0d, expected %0d",
+                                  release_cycle, out_cycles[2][$], expected_cycle));
+    end else begin
+      $display("[%0d] latency: credit to flit %0d cycles", cycle, out_cycles[2][$] - release_cycle);
+    end
+    partner[2].release_vc(cycle, 1);
+    drain("credit to flit");
+    check_status("latency");
+  endtask
+
+  function automatic int partner_delay_min();
+    int value;
+    value = 1 << 30;
+    foreach (partner[p]) if (partner[p].credit_delay_min < value) value = partner[p].credit_delay_min;
+    return value;
+  endfunction
+
+  function automatic int partner_delay_max();
+    int value;
+    value = 0;
+    foreach (partner[p]) if (partner[p].credit_delay_max > value) value = partner[p].credit_delay_max;
+    return value;
+  endfunction
+
+  // Stream on one or more VCs of one input to one output
+  task automatic stream(string label, int port, int vc_mask, int target, int length, int cycles, real expected,
+                        output real measured);
+    for (int p = 0; p < 8; p++) begin
+      feed_vcs[p].delete();
+      feed_targets[p].delete();
+    end
+    for (int v = 0; v < 6; v++) begin
+      if (vc_mask[v]) feed_vcs[port].push_back(v);
+    end
+    feed_targets[port].push_back(target);
+    feed_lengths.delete();
+    feed_lengths.push_back(length);
+    feeding = 1;
+    wait_cycles(100);
+    measure(cycles);
+    feeding = 0;
+    measured = real'(window_flits[target]) / real'(window_cycles);
+    $display("[%0d] %s: %0d flits on flit_out_%0d in %0d cycles, %0.3f per cycle (spec %0.3f)", cycle, label,
+             window_flits[target], target, window_cycles, measured, expected);
+    if (window_flits[target] + 1 < int'(expected * real'(window_cycles))) begin
+      tile_model::error($sformatf("%s carries %0.3f flits per cycle, spec %0.3f", label, measured, expected));
+    end
+    drain(label);
+  endtask
+
+  task automatic run_one_vc();
+    real measured;
+    real lowest;
+    configure_standard();
+    drain("configuration");
+    stream("one VC, single-flit packets", 6, 'b10, 2, 1, 800, 0.625, measured);
+    lowest = measured;
+    stream("one VC, five-flit packets", 7, 'b1000, 4, 5, 800, 0.625, measured);
+    if (measured < lowest) lowest = measured;
+    stream("one VC turning down", 0, 'b1, 3, 1, 800, 0.625, measured);
+    if (measured < lowest) lowest = measured;
+    stream("one VC going up", 5, 'b10000, 6, 1, 800, 0.625, measured);
+    if (measured < lowest) lowest = measured;
+    $display("FIGURE one_vc_flits_per_cycle %0.3f", lowest);
+    check_status("one_vc");
+  endtask
+
+  task automatic run_two_vc();
+    real measured;
+    real lowest;
+    configure_standard();
+    drain("configuration");
+    stream("two VCs, single-flit packets", 6, 'b1010, 2, 1, 400, 1.0, measured);
+    lowest = measured;
+    stream("two VCs, five-flit packets", 7, 'b101000, 5, 5, 400, 1.0, measured);
+    if (measured < lowest) lowest = measured;
+    stream("three VCs going up", 1, 'b10101, 7, 1, 400, 1.0, measured);
+    if (measured < lowest) lowest = measured;
+    $display("FIGURE two_vc_flits_per_cycle %0.3f", lowest);
+    check_status("two_vc");
+  endtask
+
+  // Route tables with overlaps, boundaries and turns
+  task automatic routing_traffic(int first_up, int packets_per_port);
+    int boundaries[$];
+    for (int p = 0; p < 8; p++) begin
+      if (!model.range_enabled(p)) continue;
+      boundaries.push_back(model.down_range[p][11:0]);
+      boundaries.push_back(model.down_range[p][27:16]);
+      boundaries.push_back(model.down_range[p][11:0] - 1);
+      boundaries.push_back(model.down_range[p][27:16] + 1);
+    end
+    for (int p = 0; p < 8; p++) begin
+      for (int n = 0; n < packets_per_port; n++) begin
+        tile_packet packet;
+        int vc;
+        int length;
+        vc = 2 * int'(model.below(3)) + ((p < first_up) ? 0 : 1);
+        length = int'(model.between(1, 5));
+        if (model.below(3) == 0) begin
+          logic [11:0] dpid;
+          dpid = 12'(boundaries[model.below(boundaries.size())]);
+          if (dpid == model.mgmt_id) dpid = 12'h7ff;
+          packet = data_packet(p, vc, dpid, 12'(model.random()), length);
+        end else begin
+          int target;
+          target = int'(model.below(8));
+          if (target == p || (p >= first_up && target >= first_up)) target = (p + 1 + int'(model.below(first_up - 1))) % first_up;
+          packet = aimed_packet(p, vc, target, length);
+        end
+        packet.gap = int'(model.below(3));
+        send(packet);
+      end
+    end
+  endtask
+
+  task automatic run_routing();
+    logic [31:0] ranges[8];
+    logic [31:0] entries[8];
+
+    // Overlapping ranges, a one-ID range and a disabled range
+    ranges = '{32'h81ff_0100, 32'h82ff_0200, 32'h83ff_0280, 32'h8400_0400, 32'h05ff_0500, 0, 0, 0};
+    entries = '{32'h8000_0004, 32'h8000_0005, 32'h8000_0006, 32'h8000_0007, 32'h8000_0004, 32'h8000_0005,
+                32'h8000_0006, 32'h8000_0007};
+    for (int p = 0; p < 8; p++) request_vc[p] = (p < 4) ? 0 : 1;
+    configure(ranges, entries);
+    drain("configuration A");
+
+    // Interleave two packets on two VCs of one input
+    send(aimed_packet(7, 3, 0, 5));
+    send(aimed_packet(7, 5, 1, 5));
+    drain("interleaved VCs of one input");
+    send(aimed_packet(2, 0, 6, 5));
+    send(aimed_packet(2, 2, 0, 5));
+    send(aimed_packet(2, 4, 3, 5));
+    drain("interleaved VCs turning down and going up");
+    routing_traffic(4, 40);
+    drain("routing A");
+    check_status("routing A");
+
+    // Rewrite the tables and route again
+    ranges = '{32'h83ff_0380, 0, 32'h82ff_0200, 32'h8000_0000, 32'h85ff_0500, 0, 0, 0};
+    entries = '{32'h8000_0007, 32'h8000_0006, 32'h8000_0005, 32'h8000_0001, 32'h8000_0007, 32'h8000_0006,
+                32'h8000_0005, 32'h8000_0001};
+    for (int p = 0; p < 8; p++) request_vc[p] = (p == 0 || p == 2 || p == 3 || p == 4) ? 0 : 1;
+    configure(ranges, entries);
+    drain("configuration B");
+    routing_traffic_b();
+    drain("routing B");
+    check_status("routing B");
+  endtask
+
+  // Down ports 0, 2, 3 and 4 in the second table set
+  task automatic routing_traffic_b();
+    int down[4] = '{0, 2, 3, 4};
+    int up[4] = '{1, 5, 6, 7};
+    for (int n = 0; n < 30; n++) begin
+      foreach (down[i]) begin
+        int p;
+        int target;
+        int vc;
+        int length;
+        tile_packet packet;
+        p = down[i];
+        target = (model.below(2) == 0) ? 1 : 0;
+        target = (target == 1) ? up[model.below(4)] : down[model.below(4)];
+        if (target == p) target = up[model.below(4)];
+        vc = model.random_vc(0);
+        length = int'(model.between(1, 5));
+        packet = aimed_packet(p, vc, target, length);
+        packet.gap = int'(model.below(2));
+        send(packet);
+      end
+      foreach (up[i]) begin
+        int p;
+        int vc;
+        int target;
+        int length;
+        tile_packet packet;
+        p = up[i];
+        vc = model.random_vc(1);
+        target = down[model.below(4)];
+        length = int'(model.between(1, 5));
+        packet = aimed_packet(p, vc, target, length);
+        send(packet);
+      end
+    end
+  endtask
+
+  // Unroutable packets
+  task automatic drop_case(int port, int vc, logic [11:0] dpid, logic [11:0] spid, int length, string what);
+    tile_packet packet;
+    packet = data_packet(port, vc, dpid, spid, length);
+    expect_kind(packet, tile_packet::DROPPED, what);
+    send(packet);
+  endtask
+
+  function automatic logic [11:0] spid_for(logic [11:0] dpid, int entry);
+    logic [11:0] spid;
+    spid = 12'(model.random());
+    spid[2:0] = spid[2:0] ^ 3'(tile_model::hash(dpid, spid)) ^ 3'(entry);
+    return spid;
+  endfunction
+
+  task automatic run_drop();
+    logic [31:0] ranges[8];
+    logic [31:0] entries[8];
+    logic [31:0] value;
+    tile_packet packet;
+
+    // Empty tables drop everything but management requests
+    for (int p = 0; p < 8; p++) begin
+      logic [11:0] dpid;
+      dpid = 12'(model.between(12'h010, 12'hefe));
+      drop_case(p, 2 * (p % 3), dpid, 12'(model.random()), 1, "empty up table");
+    end
+    wait_cycles(20);
+    for (int p = 0; p < 8; p += 2) begin
+      logic [11:0] dpid;
+      dpid = 12'(model.between(12'h010, 12'hefe));
+      drop_case(p, 2 * (p % 3) + 1, dpid, 12'(model.random()), 5, "empty tables, five flits");
+    end
+    drain("empty tables");
+    read_register(DROP_COUNT, value);
+    $display("[%0d] drop: empty tables, DROP_COUNT %0d", cycle, value);
+
+    ranges = '{32'h81ff_0100, 32'h82ff_0200, 32'h83ff_0300, 32'h04ff_0400, 0, 0, 0, 0};
+    entries = '{32'h8000_0001, 32'h8000_0006, 32'h0000_0007, 32'h8000_0005, 32'h8000_0003, 32'h8000_0006,
+                32'h8000_0007, 32'h8000_0002};
+    for (int p = 0; p < 8; p++) request_vc[p] = (p < 3) ? 0 : 1;
+    configure(ranges, entries);
+    drain("configuration");
+
+    // Each rule that makes a packet unroutable
+    drop_case(4, 0, 12'h900, spid_for(12'h900, 0), 1, "entry naming a down port");
+    drop_case(4, 2, 12'h901, spid_for(12'h901, 7), 3, "entry naming a down port");
+    drop_case(3, 4, 12'h902, spid_for(12'h902, 2), 1, "invalid entry");
+    drop_case(5, 0, 12'habc, spid_for(12'habc, 3), 2, "up U-turn");
+    drop_case(6, 2, 12'h4a0, spid_for(12'h4a0, 1), 1, "up U-turn");
+    drop_case(1, 0, 12'h250, 12'(model.random()), 4, "down U-turn");
+    drop_case(0, 2, 12'h100, 12'(model.random()), 1, "down U-turn at base");
+    drop_case(6, 1, 12'h900, 12'(model.random()), 1, "down phase outside ranges");
+    drop_case(7, 3, 12'h450, 12'(model.random()), 5, "down phase in a disabled range");
+    drop_case(7, 5, 12'h0ff, 12'(model.random()), 1, "down phase below the first range");
+    drop_case(5, 1, 12'h3ff + 12'h1, 12'(model.random()), 1, "down phase above the last range");
+    drop_case(3, 0, model.mgmt_id, 12'(model.random()), 2, "management ID, two flits");
+    drop_case(3, 2, model.mgmt_id, 12'(model.random()), 1, "management ID, response class");
+    drop_case(4, 5, model.mgmt_id, 12'(model.random()), 1, "management ID, snoop class");
+
+    // Routable packets beside them
+    packet = data_packet(4, 4, 12'h910, spid_for(12'h910, 4), 3);
+    expect_kind(packet, tile_packet::ROUTED, "entry naming a port with a disabled range");
+    send(packet);
+    packet = data_packet(6, 1, 12'h150, 12'(model.random()), 2);
+    expect_kind(packet, tile_packet::ROUTED, "down phase in range");
+    send(packet);
+    packet = data_packet(5, 2, 12'h777, spid_for(12'h777, 1), 5);
+    expect_kind(packet, tile_packet::ROUTED, "up entry");
+    send(packet);
+    drain("unroutable cases");
+    read_register(DROP_COUNT, value);
+    $display("[%0d] drop: unroutable cases, DROP_COUNT %0d", cycle, value);
+
+    // Drops on every input in the same cycle
+    for (int p = 0; p < 8; p++) begin
+      logic [11:0] dpid;
+      dpid = 12'hd00 + 12'(p);
+      packet = data_packet(p, (p < 3) ? 0 : 1, dpid, spid_for(dpid, 2), 5);
+      expect_kind(packet, tile_packet::DROPPED, "same-cycle drop");
+      packet.start = cycle + 4;
+      send(packet);
+    end
+    drain("same-cycle drops");
+    check_status("drop");
+  endtask
+
+  // Management agent
+  task automatic expect_status(logic [7:0] opcode, logic [15:0] address, logic [31:0] data, logic [7:0] status);
+    logic [31:0] value;
+    logic [7:0] seen;
+    access(opcode, address, data, value, seen);
+    if (seen != status) begin
+      tile_model::error($sformatf("opcode %02h address %04h gave status %02h, expected %02h", opcode, address, seen,
+                                  status));
+    end
+  endtask
+
+  task automatic run_mgmt();
+    logic [31:0] value;
+    tile_packet packets[$];
+    logic [15:0] unmapped[$];
+    logic [7:0] opcodes[$];
+
+    for (int p = 0; p < 8; p++) request_vc[p] = p % 2;
+
+    // Reset values of every register
+    expect_status(READ, MGMT_ID, 0, 8'h81);
+    for (int p = 0; p < 8; p++) begin
+      expect_status(READ, DOWN_RANGE + 16'(p), 0, 8'h81);
+      expect_status(READ, UP_ENTRY + 16'(p), 0, 8'h81);
+    end
+    check_status("reset values");
+
+    // Write ones and patterns to the read-write registers
+    for (int p = 0; p < 8; p++) begin
+      expect_status(WRITE, DOWN_RANGE + 16'(p), 32'hffff_ffff, 8'h82);
+      expect_status(READ, DOWN_RANGE + 16'(p), 0, 8'h81);
+      expect_status(WRITE, UP_ENTRY + 16'(p), 32'hffff_ffff, 8'h82);
+      expect_status(READ, UP_ENTRY + 16'(p), 0, 8'h81);
+    end
+    for (int p = 0; p < 8; p++) begin
+      expect_status(WRITE, DOWN_RANGE + 16'(p), model.random(), 8'h82);
+      expect_status(WRITE, UP_ENTRY + 16'(p), model.random(), 8'h82);
+    end
+    for (int p = 0; p < 8; p++) begin
+      expect_status(READ, DOWN_RANGE + 16'(p), 0, 8'h81);
+      expect_status(READ, UP_ENTRY + 16'(p), 0, 8'h81);
+    end
+    $display("[%0d] mgmt: read-write registers done", cycle);
+
+    // Read-only registers refuse writes
+    expect_status(WRITE, FLIT_COUNT + 16'd3, 32'h1234_5678, 8'he0);
+    expect_status(WRITE, DROP_COUNT, 32'hffff_ffff, 8'he0);
+    expect_status(WRITE, ERROR_FLAGS, 32'hffff_ffff, 8'h82);
+    check_status("read-only writes");
+
+    // Unknown opcodes and unmapped addresses
+    opcodes = '{8'h00, 8'h03, 8'h81, 8'h82, 8'hff};
+    foreach (opcodes[n]) expect_status(opcodes[n], DOWN_RANGE + 16'd1, 32'h8abc_0123, 8'he0);
+    unmapped = '{16'h0001, 16'h000f, 16'h0018, 16'h001f, 16'h0028, 16'h0038, 16'h0042, 16'h0050, 16'h0110, 16'h8010,
+                 16'h8000, 16'h4020, 16'hffff};
+    foreach (unmapped[n]) begin
+      expect_status(WRITE, unmapped[n], 32'h8555_0555, 8'he0);
+      expect_status(READ, unmapped[n], 0, 8'he0);
+    end
+    expect_status(READ, DOWN_RANGE, 0, 8'h81);
+    expect_status(READ, DOWN_RANGE + 16'd1, 0, 8'h81);
+    expect_status(READ, UP_ENTRY, 0, 8'h81);
+    expect_status(READ, MGMT_ID, 0, 8'h81);
+    $display("[%0d] mgmt: error status cases done", cycle);
+
+    // Clear the tables before the ID moves
+    for (int p = 0; p < 8; p++) begin
+      expect_status(WRITE, DOWN_RANGE + 16'(p), 0, 8'h82);
+      expect_status(WRITE, UP_ENTRY + 16'(p), 0, 8'h82);
+    end
+
+    // Move the management ID
+    expect_status(WRITE, MGMT_ID, 32'hffff_f5a5, 8'h82);
+    expect_status(READ, MGMT_ID, 0, 8'h81);
+    begin
+      tile_packet packet;
+      packet = data_packet(2, 0, 12'hfff, 12'h123, 1);
+      packet.flits[0][47:24] = {16'h0000, READ};
+      expect_kind(packet, tile_packet::DROPPED, "old management ID");
+      send(packet);
+    end
+
+    // Only request-class single flits reach the agent
+    expect_status(WRITE, DOWN_RANGE + 16'd2, 32'h85ff_0500, 8'h82);
+    for (int v = 0; v < 6; v++) begin
+      tile_packet packet;
+      packet = request_packet(4, v, READ, MGMT_ID, 0);
+      if (v < 2) begin
+        send(packet);
+        await(packet);
+      end else begin
+        expect_kind(packet, tile_packet::DROPPED, "management ID on a class other than request");
+        send(packet);
+      end
+    end
+    begin
+      tile_packet packet;
+      packet = request_packet(5, 0, READ, MGMT_ID, 0);
+      packet.flits[0][129] = 1'b0;
+      packet.flits.push_back(tile_packet::make_flit({32'(scoreboard.new_tag()), 96'h0}, 1'b0, 1'b1, 0, 1'b0, 2'b00));
+      expect_kind(packet, tile_packet::DROPPED, "two-flit management packet");
+      send(packet);
+    end
+    drain("management classes");
+    check_status("management classes");
+
+    // Requests that meet at the agent
+    packets.delete();
+    packets.push_back(post(2, 0, READ, UP_ENTRY + 16'd3, 0));
+    packets.push_back(post(5, 1, READ, DOWN_RANGE + 16'd2, 0));
+    packets.push_back(post(3, 0, READ, MGMT_ID, 0));
+    packets.push_back(post(3, 1, WRITE, UP_ENTRY + 16'd6, 32'h8000_0003));
+    packets.push_back(post(7, 1, READ, DOWN_RANGE + 16'd5, 0));
+    await_all(packets);
+    $display("[%0d] mgmt: five requests at once answered", cycle);
+
+    // Every port on both request VCs
+    packets.delete();
+    for (int p = 0; p < 8; p++) begin
+      packets.push_back(post(p, 0, READ, UP_ENTRY + 16'(p), 0));
+      packets.push_back(post(p, 1, READ, DOWN_RANGE + 16'(7 - p), 0));
+    end
+    await_all(packets);
+    drain("all ports");
+
+    // Flit counters after traffic on every output
+    expect_status(WRITE, MGMT_ID, 32'h0000_0fff, 8'h82);
+    configure_standard();
+    drain("configuration");
+    for (int p = 0; p < 8; p++) begin
+      for (int q = 0; q < 8; q++) begin
+        int vc;
+        int length;
+        if (q == p || (p >= 6 && q >= 6)) continue;
+        vc = model.random_vc(p >= 6);
+        length = int'(model.between(1, 5));
+        send(aimed_packet(p, vc, q, length));
+      end
+    end
+    drain("counted traffic");
+    check_status("mgmt");
+  endtask
+
+  // Credit errors and input errors
+  task automatic run_credit();
+    logic [31:0] value;
+    real measured;
+
+    configure_standard();
+    drain("configuration");
+
+    // Back-to-back use of one counter
+    stream("back-to-back credits", 6, 'b10, 2, 5, 200, 0.625, measured);
+
+    // A credit that lifts a full counter above 5 is ignored
+    partner[3].force_credit(cycle + 2, 5'b00011, 32'h0000_0008);
+    wait_cycles(10);
+    partner[3].hold[1] = 1;
+    for (int n = 0; n < 7; n++) send(aimed_packet(6, 1, 3, 1));
+    wait_cycles(60);
+    if (partner[3].held[1] != 5) begin
+      tile_model::error($sformatf("port 3 took %0d flits on VC 1 with 5 credits", partner[3].held[1]));
+    end
+    partner[3].release_vc(cycle, 1);
+    drain("counter overflow");
+    $display("[%0d] credit: overflowing credit ignored", cycle);
+
+    // Credits with VC 6 to 14
+    partner[0].force_credit(cycle + 1, 5'b01101, 32'h0000_0001);
+    partner[4].force_credit(cycle + 1, 5'b01111, 32'h0000_0010);
+    partner[5].force_credit(cycle + 2, 5'b11101, 32'h0000_0020);
+    wait_cycles(10);
+
+    // Flits with VC 6 or above
+    partner[1].force_flit(cycle + 1, tile_packet::make_flit({32'(scoreboard.new_tag()), 96'h0}, 1'b1, 1'b1, 6, 1'b0,
+                                                            2'b00), 32'h0000_0200);
+    partner[2].force_flit(cycle + 2, tile_packet::make_flit({32'(scoreboard.new_tag()), 96'h0}, 1'b1, 1'b1, 15, 1'b0,
+                                                            2'b00), 32'h0000_0400);
+    wait_cycles(10);
+    send(aimed_packet(0, 0, 1, 3));
+    send(aimed_packet(4, 2, 5, 2));
+    send(aimed_packet(5, 4, 7, 1));
+    send(aimed_packet(1, 2, 6, 1));
+    send(aimed_packet(2, 0, 7, 2));
+    drain("bad VC fields");
+    read_register(ERROR_FLAGS, value);
+    $display("[%0d] credit: ERROR_FLAGS %08h after bad VC fields", cycle, value);
+
+    // A flit for a VC whose five entries are in use
+    partner[4].hold[1] = 1;
+    for (int n = 0; n < 10; n++) send(aimed_packet(7, 1, 4, 1));
+    wait_cycles(80);
+    if (partner[7].credits[1] != 0 || partner[7].current[1] != null || partner[7].queued(1) != 0) begin
+      tile_model::error("input 7 VC 1 did not fill");
+    end
+    partner[7].force_flit(cycle + 1, tile_packet::make_flit({32'(scoreboard.new_tag()), 84'h0, 12'h400}, 1'b1, 1'b1,
+                                                            1, 1'b0, 2'b00), 32'h0000_8000);
+    wait_cycles(10);
+    partner[4].release_vc(cycle, 1);
+    drain("full VC");
+    read_register(ERROR_FLAGS, value);
+
+    // Clear flags with write-one-to-clear
+    write_register(ERROR_FLAGS, 32'hffff_0208);
+    read_register(ERROR_FLAGS, value);
+    write_register(ERROR_FLAGS, 32'h0001_ffff);
+    read_register(ERROR_FLAGS, value);
+    $display("[%0d] credit: flags cleared, ERROR_FLAGS %08h", cycle, value);
+
+    // A clear that meets new errors leaves the flag set
+    for (int n = 0; n < 80; n++) partner[0].force_credit(cycle + 2 + n, 5'b10011, 32'h0000_0001);
+    wait_cycles(20);
+    write_register(ERROR_FLAGS, 32'h0000_0001);
+    wait_cycles(80);
+    read_register(ERROR_FLAGS, value);
+    if (!value[0]) tile_model::error("ERROR_FLAGS bit 0 clear although errors went on during the clear");
+    write_register(ERROR_FLAGS, 32'h0000_0001);
+    read_register(ERROR_FLAGS, value);
+    drain("credit");
+    check_status("credit");
+  endtask
+
+  // Reset of the tile in mid-traffic
+  task automatic run_reset();
+    int unsigned high;
+    tile_packet packet;
+    tile_packet inbound;
+    tile_packet outbound;
+    int unsigned seen;
+
+    configure_standard();
+    drain("configuration");
+
+    // Fill VC 1 at partner 2 and keep it full across the reset
+    partner[2].hold[1] = 1;
+    for (int n = 0; n < 5; n++) send(aimed_packet(7, 1, 2, 1));
+    for (int n = 0; n < 100 && partner[2].held[1] < 5; n++) wait_cycles(1);
+
+    // Background load and two slow packets, one each way
+    feed_standard(6);
+    feed_vcs[0].delete();
+    feed_vcs[6].delete();
+    feed_lengths = '{1, 5};
+    feed_gap = 2;
+    feeding = 1;
+    wait_cycles(60);
+    inbound = aimed_packet(0, 0, 3, 5);
+    inbound.gap = 6;
+    send(inbound);
+    outbound = aimed_packet(6, 3, 4, 5);
+    outbound.gap = 6;
+    send(outbound);
+    wait_cycles(20);
+    half_sent(inbound, outbound, "tile reset");
+    if (partner[2].held[1] != 5) tile_model::error($sformatf("partner 2 holds %0d flits on VC 1, 5 expected",
+                                                             partner[2].held[1]));
+
+    // Flits and credits during reset must be ignored
+    packet = aimed_packet(5, 0, 1, 1);
+    partner[5].force_flit(cycle + 3, packet.flits[0], 0);
+    partner[3].force_credit(cycle + 4, 5'b00111, 0);
+    reset_tile(10, high);
+    packet = aimed_packet(5, 2, 2, 1);
+    partner[5].force_flit(high - 1, packet.flits[0], 0);
+    partner[4].force_credit(high - 1, 5'b00011, 0);
+    packet = aimed_packet(6, 1, 1, 1);
+    partner[6].force_flit(high - 1, packet.flits[0], 0);
+    feeding = 0;
+    $display("[%0d] reset: tile reset with traffic in flight, rst_n high in cycle %0d", cycle, high);
+    wait_cycles(12);
+    for (int p = 0; p < 8; p++) partner[p].clear_queues();
+    configure_standard();
+
+    // VC 1 at port 2 has no free entry, so the tile must wait for released entries
+    for (int n = 0; n < 6; n++) send(aimed_packet(6, 1, 2, 1));
+
+    // Port 4 starts from its free-entry credits alone
+    partner[4].hold[1] = 1;
+    for (int n = 0; n < 7; n++) send(aimed_packet(7, 1, 4, 1));
+    wait_cycles(60);
+    seen = partner[4].held[1];
+    if (seen != 5) tile_model::error($sformatf("port 4 took %0d flits on VC 1 after reset, 5 free-entry credits", seen));
+    if (partner[2].held[1] != 5) tile_model::error("partner 2 received flits on VC 1 without a credit");
+    $display("[%0d] reset: counters after reset respected", cycle);
+    partner[2].release_vc(cycle, 1);
+    partner[4].release_vc(cycle, 1);
+    drain("after reset");
+
+    // Traffic after reset
+    feeding = 1;
+    feed_gap = 0;
+    wait_cycles(150);
+    feeding = 0;
+    drain("traffic after reset");
+    check_status("reset");
+  endtask
+
+  // Check that a reset will cut both packets
+  function automatic void half_sent(tile_packet inbound, tile_packet outbound, string what);
+    $display("[%0d] %s: %0d of 5 flits sent in on port %0d, %0d of 5 seen out on port %0d", cycle, what, inbound.sent,
+             inbound.port, outbound.seen, outbound.out_port);
+    if (inbound.sent == 0 || inbound.done_sending() || outbound.seen == 0 || outbound.seen == 5) begin
+      tile_model::error($sformatf("bench: packets not half sent at the %s", what));
+    end
+  endfunction
+
+  // Partner resets
+  task automatic partner_reset(int port, int unsigned first, int unsigned last);
+    partner[port].code_from = first;
+    partner[port].code_until = last;
+  endtask
+
+  task automatic run_link_reset();
+    int unsigned high;
+    tile_packet inbound;
+    tile_packet outbound;
+    tile_packet request;
+    tile_packet probe;
+
+    configure_standard();
+    drain("configuration");
+
+    // One packet each way with partner 3 when it resets
+    inbound = aimed_packet(3, 0, 1, 5);
+    inbound.gap = 10;
+    send(inbound);
+    outbound = aimed_packet(7, 1, 3, 5);
+    outbound.gap = 10;
+    send(outbound);
+
+    // A response stuck behind a full VC at port 5
+    partner[5].hold[3] = 1;
+    for (int n = 0; n < 5; n++) send(aimed_packet(6, 3, 5, 1));
+    wait_cycles(14);
+    request = post(5, 0, READ, UP_ENTRY + 16'd1, 0);
+    wait_cycles(20);
+    if (request.answered) tile_model::error("response on port 5 went out although VC 3 had no credit");
+    half_sent(inbound, outbound, "partner 3 reset");
+    partner_reset(3, cycle + 1, cycle + 12);
+    partner_reset(5, cycle + 1, cycle + 10);
+    wait_cycles(2);
+
+    // Queue flits toward port 3 while it is in reset
+    send(aimed_packet(6, 1, 3, 2));
+    wait_cycles(30);
+    if (request.answered) tile_model::error("discarded response appeared on port 5");
+    probe = post(1, 0, READ, MGMT_ID, 0);
+    await(probe);
+    drain("partner reset while the tile runs");
+    $display("[%0d] link_reset: %0d packet closed with a poisoned tail, DROP_COUNT %0d", cycle, scoreboard.closes_seen,
+             model.drop_count);
+    if (scoreboard.closes_seen != 1) tile_model::error("the packet cut by the partner reset was not closed");
+    check_status("partner reset while the tile runs");
+
+    // Partner code ending before, with and after the tile's own
+    feed_standard(6);
+    feed_lengths = '{1, 5};
+    feed_gap = 1;
+    feeding = 1;
+    wait_cycles(50);
+    partner_reset(0, cycle + 1, cycle + 12);
+    reset_tile(14, high);
+    partner_reset(1, cycle + 3, high);
+    partner_reset(2, cycle + 6, high + 6);
+    feeding = 0;
+    $display("[%0d] link_reset: tile reset with partner 0 ending early, 1 together and 2 late", cycle);
+    wait_cycles(16);
+    for (int p = 0; p < 8; p++) partner[p].clear_queues();
+    wait_cycles(10);
+    configure_standard();
+    drain("after the three cases");
+    feeding = 1;
+    wait_cycles(150);
+    feeding = 0;
+    drain("link_reset");
+    check_status("link_reset");
+  endtask
+
+  // Accesses in the first cycle after reset
+  task automatic run_first_cycle();
+    int unsigned high;
+    tile_packet requests[$];
+    tile_packet data[$];
+    int flits_before;
+
+    partner_reset(4, cycle + 1, cycle + 10);
+    partner_reset(5, cycle + 1, cycle + 10);
+    wait_cycles(4);
+    reset_tile(10, high);
+    for (int p = 0; p < 4; p++) partner_reset(p, cycle + 2, high);
+
+    // Partner 0 and 1 together, 4 early, 6 and 7 not in reset
+    requests.push_back(request_packet(0, 0, READ, MGMT_ID, 0));
+    requests.push_back(request_packet(4, 0, READ, DOWN_RANGE + 16'd3, 0));
+    requests.push_back(request_packet(7, 1, WRITE, UP_ENTRY + 16'd5, 32'h8000_0006));
+    data.push_back(data_packet(6, 1, 12'h234, 12'h055, 1));
+    data.push_back(data_packet(2, 2, 12'h975, 12'h0aa, 1));
+    foreach (requests[n]) begin
+      tile_packet packet;
+      packet = requests[n];
+      packet.early = 1;
+      packet.start = high;
+      send(packet);
+    end
+    foreach (data[n]) begin
+      tile_packet packet;
+      packet = data[n];
+      packet.early = 1;
+      packet.start = high;
+      send(packet);
+    end
+    for (int p = 0; p < 8; p++) begin
+      partner[p].credit_delay_min = 1 << 30;
+      partner[p].credit_delay_max = 0;
+    end
+    wait_cycles(14);
+    wait_cycles(10);
+    foreach (data[n]) begin
+      tile_packet packet;
+      int p;
+      packet = data[n];
+      p = packet.port;
+      if (packet.sent_cycle.size() == 0 || packet.sent_cycle[0] != high) begin
+        tile_model::error($sformatf("bench did not send the first-cycle flit on port %0d", p));
+      end
+      if (partner[p].credit_delay_min != 3 || partner[p].credit_delay_max != 3) begin
+        tile_model::error($sformatf("credit for the first-cycle flit on port %0d after %0d cycles, 3 expected", p,
+                                    partner[p].credit_delay_max));
+      end
+    end
+    await_all(requests);
+    $display("[%0d] first_cycle: requests sent in cycle %0d answered in cycles %0d, %0d and %0d", cycle, high,
+             requests[0].response_cycle, requests[1].response_cycle, requests[2].response_cycle);
+    drain("first cycle");
+    check_status("first cycle");
+
+    // Normal traffic to every port after the mixed restart
+    configure_standard();
+    drain("configuration");
+    feed_standard(6);
+    feed_lengths = '{1, 5};
+    feeding = 1;
+    wait_cycles(150);
+    feeding = 0;
+    drain("first_cycle");
+    check_status("first_cycle");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    model = new(seed);
+    scoreboard = new(model);
+    for (int p = 0; p < 8; p++) begin
+      partner[p] = new(p);
+      partner[p].code_from = 0;
+      partner[p].code_until = 12;
+      last_known[p] = 0;
+      cut_at[p] = 0;
+      request_vc[p] = 0;
+      out_cycles[p] = {};
+      feed_vcs[p] = {};
+      feed_targets[p] = {};
+    end
+    $display("switch_tile_tb: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    started = 1;
+
+    // Leave the power-up reset together with every partner
+    wait_cycles(16);
+    $display("[%0d] out of reset", cycle);
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "one_vc": run_one_vc();
+      "two_vc": run_two_vc();
+      "routing": run_routing();
+      "drop": run_drop();
+      "mgmt": run_mgmt();
+      "credit": run_credit();
+      "reset": run_reset();
+      "link_reset": run_link_reset();
+      "first_cycle": run_first_cycle();
+      default: tile_model::error($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(5);
+    finish();
+  end
+
+endmodule
