@@ -267,7 +267,8 @@ an upstream tile would. A partner sends at most one flit per cycle, taking the
 VCs that have a credit in turn (round-robin) and keeping each packet's flits in
 order on its VC. Each packet is 1 or 5 flits long with equal chance and has a
 destination chosen uniformly among the outputs that its phase allows, other than
-its own port. Partners return credits with the 3-cycle turnaround above.
+its own port. Partners return credits with the 3-cycle turnaround above and
+send on a returned credit 5 cycles after it arrives, as this tile does.
 
 A single queue for each input, with packets of random class, is not used for
 this figure, because it blocks a whole link behind one VC without credits.
