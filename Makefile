@@ -1,0 +1,94 @@
+# Switch tile build
+
+SHELL := bash
+.DEFAULT_GOAL := ci
+
+include flow/Makefile.inc
+-include model/model.mk
+-include scripts/checks.mk
+
+SIGNOFF_CONFIG = signoff/switch_tile.toml
+PLACED_STAGE = 3_5_place_dp
+PLACED_DEF = $(FLOW_RESULTS)/$(PLACED_STAGE).def
+EARLY_DIR ?= build/signoff_early
+
+.PHONY: bench eq early placed-checks signoff
+
+build:
+	mkdir -p $@
+
+# Testbench runs
+bench: | build
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+
+# Placed design against the constraints, the macro rules and the supplies
+placed-checks: place
+	$(call placed_checks_command,$(PLACED_STAGE))
+
+# Equivalence of the last placed netlist with the RTL
+eq: place
+	mkdir -p $(EQ_DIR)/in
+	$(call netlist_command,$(PLACED_STAGE))
+	$(eq_reference_command)
+	$(call eq_job_command,$(FLOW_RESULTS)/$(PLACED_STAGE).v)
+	$(eq_command)
+
+# Constraints and taps on the placed DEF
+early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(EARLY_DIR)
+
+# Full sign-off, defined with the routing targets in flow/Makefile.inc
+signoff: signoff-full
+
+# An explicit signoff-full rule in flow/Makefile.inc takes precedence over this pattern.
+signoff-%:
+	@echo "make: no rule for $@ in flow/Makefile.inc, so the full sign-off can't run" >&2
+	@exit 1
+
+# CI
+#
+# Mutants join the function checks from the first landing at which every bench run
+# passes (CI_FUNCTION_CHECKS = lock,design,bench,mutants), and coverage joins them
+# from RTL freeze on (lock,design,bench,mutants,coverage).
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_DIR ?= build/ci
+CI_SETTINGS = SYNTH_DIR=$(CI_DIR)/synth FLOW_WORK=$(CURDIR)/$(CI_DIR)/flow \
+	EQ_DIR=$(CI_DIR)/eq EARLY_DIR=$(CI_DIR)/signoff_early
+CI_PLACED_STEPS = ci-placed-checks ci-eq ci-early ci-floorplan
+CI_STEPS = ci-bench ci-place $(CI_PLACED_STEPS)
+
+.PHONY: ci $(CI_STEPS)
+
+# Run every step and fail at the end if any failed. The steps after ci-place need its database.
+ci: | build
+	@$(ci_tools_command)
+	@test -f "$(FLOW_HOME)/Makefile" || { echo "ci: no flow scripts in FLOW_HOME ($(FLOW_HOME))" >&2; exit 1; }
+	@failed=""; summary=""; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if [[ " $$failed " == *" ci-place "* && " $(CI_PLACED_STEPS) " == *" $$step "* ]]; then \
+	    result="not run"; failed+=" $$step"; \
+	  else \
+	    echo "ci: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed+=" $$step"; fi; \
+	  fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "ci: $$step $$result in $$seconds s"; \
+	  summary+=$$(printf '%-18s %-8s %5d s' $$step "$$result" $$seconds)$$'\n'; \
+	done; \
+	echo; echo -n "$$summary"; printf '%-27s %5d s\n' total $$(( $$(date +%s) - begin )); \
+	if [ -n "$$failed" ]; then echo "ci: FAILED:$$failed"; exit 1; fi; \
+	echo "ci: passed"
+
+ci-bench: | build
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff_bench
+
+ci-place: | build
+	$(MAKE) --no-print-directory place $(CI_SETTINGS)
+
+# Run the later steps on what ci-place left, without placing again
+ci-placed-checks ci-eq ci-early: | build
+	$(MAKE) --no-print-directory -o place $(patsubst ci-%,%,$@) $(CI_SETTINGS)
+
+ci-floorplan: | build
+	$(MAKE) --no-print-directory -o place check-floorplan $(CI_SETTINGS)
