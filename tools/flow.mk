@@ -24,7 +24,7 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/switch_tile/$(FLOW_VARIANT)
 flow_command = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(LAYPNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
-	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(1)
+	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(FLOW_OLD_FILES)) $(1)
 
 # A stage's database as DEF, which openroad and sign-off read
 def_command = STAGE_ODB=$(FLOW_RESULTS)/$(1).odb STAGE_DEF=$(FLOW_RESULTS)/$(1).def \
@@ -34,9 +34,18 @@ def_command = STAGE_ODB=$(FLOW_RESULTS)/$(1).odb STAGE_DEF=$(FLOW_RESULTS)/$(1).
 route_estimate_command = STAGE_ODB=$(FLOW_RESULTS)/$(1).odb STAGE_REPORT=$(FLOW_WORK)/$(FLOW_VARIANT)_congestion.rpt \
 	$(LAYPNR_EXE) -no_init -threads $(THREADS) -exit flow/route_estimate.tcl > $(FLOW_LOGS)/$(1)_route_estimate.log 2>&1
 
-# Layout picture from a DEF, by openroad
+# Layout picture from a DEF, by openroad, optionally of a given height in pixels
 image_command = QT_QPA_PLATFORM=offscreen STAGE_DEF=$(FLOW_RESULTS)/$(1).def STAGE_IMAGE=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(OPENROAD_IMAGE_EXE) -no_init -exit flow/image.tcl > $(FLOW_LOGS)/$(1)_image.log 2>&1
+	IMAGE_HEIGHT=$(3) $(OPENROAD_IMAGE_EXE) -no_init -exit flow/image.tcl > $(FLOW_LOGS)/$(1)_image.log 2>&1
+
+# Clock report of a stage database at each corner, by laypnr
+CLOCK_CORNERS ?= slow typical fast
+clock_report_command = for corner in $(CLOCK_CORNERS); do \
+	  STAGE_ODB=$(FLOW_RESULTS)/$(1).odb CLOCK_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR_EXE) -no_init -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 | tee $(FLOW_LOGS)/$(1)_clock_$$corner.log \
+	  | grep -v '^\(read\|generated\|\[\)'; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; exit $${status:-0}
 
 # Equivalence of the last placed netlist with the RTL, with scan held off and its outputs removed
 EQ_DIR ?= build/eq
@@ -47,3 +56,58 @@ eq_command = cd $(EQ_DIR) && eqcheck --config job.yaml
 # Four-state simulation
 POPPY_SEED ?= 1
 poppy_command = poppy sim -f $(1) --top $(2) --seed $(POPPY_SEED)
+
+# ---------------------------------------------------------------------------
+# Project checks: scan shift and four-state simulation
+# ---------------------------------------------------------------------------
+
+# scripts/checks.mk passes these command lines to the check scripts, which run them in their work folder.
+rtl_sim_command = $(call poppy_command,$(1),$(2))
+
+# A netlist runs from X with the kit's cell models and without timing.
+netlist_sim_command = poppy sim -f $(1) --top $(2) --seed $(POPPY_SEED) -nospecify --timescale 1ns/10ps
+KIT_CELL_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
+
+# ---------------------------------------------------------------------------
+# CI: placed checks, placed netlist and equivalence
+# ---------------------------------------------------------------------------
+
+# Log lines of a constraint that names nothing, from synthesis (SDC-002) and from the layout steps
+UNMATCHED_PATTERN = \[SDC-002\]|\[WARNING STA-[0-9]+\].*(not found|names nothing|does nothing)
+
+placed_checks_command = CHECK_STAGE=$(1) CHECK_SDC="$(abspath $(SYNTH_SDC))" \
+	CHECK_LOGS="$(abspath $(SYNTH_DIR)/synth.log) $(FLOW_LOGS)" CHECK_UNMATCHED='$(UNMATCHED_PATTERN)' \
+	$(call flow_command,run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=$(1)_checks)
+
+# A stage's database as Verilog, without taps and fill
+netlist_command = STAGE_ODB=$(FLOW_RESULTS)/$(1).odb STAGE_NETLIST=$(FLOW_RESULTS)/$(1).v \
+	$(LAYPNR_EXE) -no_init -threads $(THREADS) -exit flow/write_netlist.tcl > $(FLOW_LOGS)/$(1)_netlist.log 2>&1 \
+	|| (tail -20 $(FLOW_LOGS)/$(1)_netlist.log; exit 1)
+
+# Libraries of every cell in the placed netlist
+EQ_LIBS = $(wildcard $(foreach flavour,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+EQ_BUDGET_S ?= 900
+
+# These replace the reference and check commands above. The RTL instantiates the kit's clock gate,
+# so the reference needs the sequential library as well as the macro's, and gatesyn ref stops without it.
+EQ_REFERENCE_LIBS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+eq_reference_command = gatesyn ref --top switch_tile $(addprefix --lib ,$(EQ_REFERENCE_LIBS)) --remove-port scan_out \
+	--findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	|| (tail -20 $(EQ_DIR)/ref.log; exit 1)
+
+# Scan is held off and its outputs are taken off both sides. The stages of synthesis guide the search.
+eq_job_command = python3 tools/eq_job.py --dir $(EQ_DIR) --top switch_tile --netlist $(1) \
+	--hints $(SYNTH_DIR)/stages --findings $(EQ_DIR)/in/ref.findings --clock core_clk \
+	--constant scan_en=0 --remove-port scan_out --liberty $(EQ_LIBS) --budget $(EQ_BUDGET_S) --threads $(THREADS)
+
+# eqcheck refuses a path through a symbolic link, so it runs in the physical folder (cd -P).
+# Only exit 0 is a proof: 1 is a difference, 2 no answer, 3 to 5 a refused input or a crash.
+eq_command = cd -P $(EQ_DIR) && { eqcheck --config job.yaml > eq.log 2>&1; status=$$?; tail -25 eq.log; \
+	echo "eqcheck exit $$status"; exit $$status; }
+
+# Tools that come with the machine, not from the distribution
+CI_TOOLS = gatesyn laypnr eqcheck
+ci_tools_command = for tool in $(CI_TOOLS); do \
+	command -v $$tool > /dev/null || { echo "ci: $$tool is not installed" >&2; exit 1; }; done
