@@ -376,6 +376,7 @@ module config_agent (
     logic        write_done;
     logic        request_failed;
     logic [31:0] response_data;
+    logic [2:0]  flit_vc;
 
     clock_gate u_response_gate (
         .clk         (clk),
@@ -389,17 +390,20 @@ module config_agent (
         write_done     <= is_write & address_writable;
         request_failed <= ~((is_read & address_known) | (is_write & address_writable));
         response_data  <= is_read ? read_data : '0;
+        flit_vc        <= response_vc;
     end
 
     // Build the response flit. The reply SPID is the live MGMT_ID register,
     // which already holds this request's write and cannot change before the
-    // next request.
+    // next request. The VC field comes from its own copy, because the next
+    // request can be taken, and response_vc reloaded, while the output unit
+    // still reads this flit.
     logic [7:0]  response_status;
     logic [79:0] response_payload;
 
     assign response_status  = {1'b1, request_failed, request_failed, 3'd0, write_done, read_done};
     assign response_payload = {response_data, request_address, response_status, mgmt_id, request_spid};
 
-    assign response_flit = {2'b00, 1'b0, 1'b1, {1'b0, response_vc}, 1'b1, 1'b1, 48'd0, response_payload};
+    assign response_flit = {2'b00, 1'b0, 1'b1, {1'b0, flit_vc}, 1'b1, 1'b1, 48'd0, response_payload};
 
 endmodule

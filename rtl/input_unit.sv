@@ -358,7 +358,9 @@ module input_unit #(
                 hold_drop = front_drop[v] | converted;
             end
 
-            // With a grant the next stored entry or the arriving flit comes to the front
+            // With a grant the next stored entry or the arriving flit comes to the front.
+            // A VC that empties keeps its route for the rest of its packet, so only a
+            // head written to this VC replaces it.
             grant_count = written ? count[v] : {1'b0, count[v][DEPTH-1:1]};
             grant_head = several ? entry_is_head : write_head;
             grant_tail = several ? |(entry_tail[v] & next_read) : write_tail;
@@ -367,7 +369,7 @@ module input_unit #(
                 grant_down = |(entry_down[v] & next_read);
                 grant_agent = |(entry_agent[v] & next_read);
                 grant_drop = |(entry_drop[v] & next_read);
-            end else if (~several & write_head) begin
+            end else if (~several & written & write_head) begin
                 grant_port = route_port_select;
                 grant_down = route_down;
                 grant_agent = route_agent;

@@ -38,6 +38,7 @@ module output_unit #(
     logic         out_valid;
     logic [2:0]   out_upper;
     logic [133:0] out_lower;
+    logic         send;
     logic         output_clk;
 
     // Encode allocated output VC
@@ -87,10 +88,13 @@ module output_unit #(
         end
     end
 
-    // Load output register, data bank only with a flit
+    // Load output register, data bank only with a flit.
+    // A flit in the pipe when reset starts is never sent, so its data must not load.
+    assign send = data_valid & rst_n;
+
     clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (data_valid),
+        .enable      (send),
         .test_enable (scan_en),
         .gated_clk   (output_clk)
     );
