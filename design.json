@@ -24,7 +24,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=one_vc", "+test=two_vc", "+test=routing", "+test=drop",
-                 "+test=mgmt", "+test=credit", "+test=reset", "+test=link_reset", "+test=first_cycle"]
+                 "+test=mgmt", "+test=credit", "+test=reset", "+test=link_reset", "+test=first_cycle",
+                 "+test=all_vcs"]
   },
   "spec": "doc/interface.rst",
   "model": "model/switch_model.py",

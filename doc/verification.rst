@@ -163,6 +163,19 @@ the same cycle, so both sides start with full counters.
        dropped data flits must return their credits exactly 3 cycles later,
        and every request must be answered. Traffic to every port follows.
      - R1
+   * - ``all_vcs``
+     - Every input uses all six VCs, whatever the phase of its link. All
+       partners hold their entries until each of the 48 input VCs holds five
+       flits, then random 1-, 2- and 5-flit packets run back to back on all
+       VCs. Write and read-back of all-ones, all-zeros and alternating
+       patterns from every port, and data and requests back to back on one
+       VC. Round-robin service at outputs 7, 0 and 3 with every other input
+       contending. Partner 7 resets with 1 to 5 entries in use on its six
+       VCs, partner 2 resets while heads wait for its credits, and partner 6
+       resets with a packet open on every VC. Last, a tile reset with a
+       response pending, in which partners 0 to 4 end their codes 2 and 1
+       cycles before, with, and 1 and 2 cycles after the tile.
+     - none
 
 Every run ends by draining the tile and reading back ``FLIT_COUNT_0`` to
 ``FLIT_COUNT_7``, ``DROP_COUNT`` and ``ERROR_FLAGS`` through management
@@ -191,6 +204,8 @@ finds the flit that was sent in.
   high, and no flit is valid.
 * Management responses are checked bit for bit against the register model,
   and each must come back on the port and VC that the request implies.
+* In ``all_vcs``, while n inputs keep one output busy, no input waits for
+  more than n - 1 flits of the others between two of its own.
 * No control output is unknown after the first reset.
 
 Figures
@@ -223,73 +238,79 @@ The runs print these figures, which sign-off takes from the output.
 Results on the current RTL
 --------------------------
 
-All eleven runs were built with Verilator 5.046 and run against the current
+All twelve runs were built with Verilator 5.046 and run against the current
 RTL, and the same runs were repeated in the four-state simulator with the same
-output. All eleven runs together take about 1 s in Verilator and 5 s in the
-four-state simulator.
+output. All twelve runs together take about 1 s in Verilator and 3.5 s in the
+four-state simulator, of which ``all_vcs`` takes 0.2 s and 0.6 s.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Result
+     - Cycles
      - Figure
    * - ``workload``
-     - fails (body flits misrouted)
-     - not measured
+     - passes
+     - 2,640
+     - 5.06 flits per cycle
    * - ``latency``
      - passes
+     - 1,037
      - 5 cycles, credit 3 cycles, credit to flit 5 cycles
    * - ``one_vc``
      - passes
+     - 3,924
      - 0.625 flit per cycle
    * - ``two_vc``
      - passes
+     - 1,820
      - 1.000 flit per cycle
    * - ``routing``
-     - fails (body flits misrouted)
+     - passes
+     - 1,038
      -
    * - ``drop``
-     - fails (body flits of a dropped packet leave the tile)
+     - passes
+     - 358
      -
    * - ``mgmt``
-     - fails (response VC with several requests pending)
+     - passes
+     - 2,174
      -
    * - ``credit``
      - passes
+     - 1,017
      -
    * - ``reset``
-     - fails (body flits misrouted)
+     - passes
+     - 832
      -
    * - ``link_reset``
-     - fails (body flits misrouted)
+     - passes
+     - 919
      -
    * - ``first_cycle``
-     - fails (response VC with several requests pending)
+     - passes
+     - 631
      -
+   * - ``all_vcs``
+     - passes
+     - 4,874
+     - at most 6 other flits between two of one input, with 7 contending
 
-The failures come from two faults of the RTL:
-
-* When two packets are interleaved on different VCs of one input, body flits
-  follow the route of the other VC's packet. In ``routing`` the second flit of a
-  5-flit packet from input 7 VC 3, whose head left on ``flit_out_0``, left on
-  ``flit_out_1`` in cycle 186.
-* When several management requests are pending, a response can leave on the
-  VC that belongs to another request. The output counter that it used differs
-  from its VC field, so the partner's credit sets the credit error flag of that
-  port.
-
-With partners that send each packet whole (a local change, not kept), the
-other checks of ``routing``, ``drop`` and ``credit`` pass, and ``reset`` and
-``link_reset`` show one more fault. In the first cycle of a tile reset, the
-data bits of an idle ``flit_out_N`` change to a flit that was never sent.
+With ``all_vcs`` added, the sign-off mutant check catches 26 of the 30
+mutants drawn over all modules (21 before) and 17 of the 20 in control logic
+(13 before). The survivors are listed under Limits.
 
 Limits
 ------
 
 The scoreboard predicts routes, not cycles, so it does not check the order
-between inputs, arbitration fairness or the rule that a round-robin pointer
-moves only on use. Exact cycle counts are checked only in ``latency`` and for
+between inputs or the rule that a round-robin pointer moves only on use.
+Fairness is checked only in the contention phase of ``all_vcs``, where every
+contender always has a flit and a credit, so the order must be a strict
+rotation. Exact cycle counts are checked only in ``latency`` and for
 the first-cycle credits.
 
 After a partner reset, the free-entry credits are checked for their number
@@ -302,3 +323,14 @@ read is made with the tile drained and every table is written before traffic.
 A response is discarded by a partner reset only in the case where it already
 waits for a credit. Counter wrap at 2\ :sup:`32`, scan shift and a
 ``+period_ns`` other than the functional clock are not exercised.
+
+Seven mutants survive. The free-entry count of input 7 (11) and the lost
+``in_progress`` clear on inputs 6 and 7 (25, 91) act only on one VC that the
+partner-reset and waiting-head cases do not yet load in the needed state. The
+stored down flag of input 0 (101) needs an up-going head stored behind
+another flit on its one VC and entry. The mark bit of an added closing tail on
+input 6 (17) appears to have no visible effect, because an added tail is
+already written with poison set. Bit 22 of ``FLIT_COUNT_7`` (23) needs
+2\ :sup:`22` flits on one port, and the
+agent's ``awaiting`` flag without reset (93) only gates request data, which
+never arrives without a new take.

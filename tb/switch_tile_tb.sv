@@ -92,6 +92,8 @@ module switch_tile_tb;
   int unsigned window_cycles = 0;
   int unsigned window_flits[8];
   int unsigned out_cycles[int][$];
+  bit tracking = 1'b0;
+  int out_sources[int][$];
 
   // Generate the clock at the period signoff passes
   initial begin
@@ -176,6 +178,7 @@ module switch_tile_tb;
           tile_model::error($sformatf("flit_out_%0d has unknown bits: %b", p, flit));
         end else begin
           scoreboard.check_out(p, flit);
+          if (tracking) out_sources[p].push_back(source_port(flit));
           partner[p].take_flit(cycle, flit);
           model.flit_count[p]++;
           out_cycles[p].push_back(cycle);
@@ -479,6 +482,8 @@ module switch_tile_tb;
           int target;
           int length;
           target = feed_targets[p][model.below(feed_targets[p].size())];
+          // Down-phase VCs only reach ports with an enabled range
+          if (v % 2 == 1 && !model.range_enabled(target)) continue;
           length = feed_lengths[model.below(feed_lengths.size())];
           packet = aimed_packet(p, v, target, length);
           packet.gap = (feed_gap > 0) ? int'(model.below(feed_gap + 1)) : 0;
@@ -1313,6 +1318,277 @@ module switch_tile_tb;
     check_status("first_cycle");
   endtask
 
+  // Input port of a flit seen on an output, 8 for a response or an added tail
+  function automatic int source_port(logic [137:0] flit);
+    int unsigned tag;
+    tag = flit[127:96];
+    if (tag != 0 && scoreboard.by_tag.exists(tag)) return scoreboard.by_tag[tag].port;
+    return 8;
+  endfunction
+
+  // Draw an output that VC v of input p can reach under the standard tables
+  function automatic int any_target(int p, int v);
+    int target;
+    target = int'(model.below(8));
+    while (target == p || (v % 2 == 1 && target >= 6)) target = int'(model.below(8));
+    return target;
+  endfunction
+
+  // Every input VC filled to its five entries
+  task automatic fill_every_vc();
+    for (int q = 0; q < 8; q++) begin
+      for (int w = 0; w < 6; w++) partner[q].hold[w] = 1;
+    end
+    for (int p = 0; p < 8; p++) begin
+      for (int v = 0; v < 6; v++) begin
+        for (int n = 0; n < 6; n++) begin
+          int target;
+          int length;
+          target = any_target(p, v);
+          length = (n % 2 == 0) ? 5 : int'(model.between(1, 3));
+          send(aimed_packet(p, v, target, length));
+        end
+      end
+    end
+    wait_cycles(150);
+
+    // Five flits without a credit back means five entries in use
+    for (int p = 0; p < 8; p++) begin
+      for (int v = 0; v < 6; v++) begin
+        if (partner[p].credits[v] != 0) begin
+          tile_model::error($sformatf("bench: input %0d VC %0d holds %0d of its 5 entries", p, v,
+                                      5 - partner[p].credits[v]));
+        end
+      end
+    end
+    $display("[%0d] all_vcs: all 48 input VCs hold five flits", cycle);
+    for (int q = 0; q < 8; q++) begin
+      for (int w = 0; w < 6; w++) partner[q].release_vc(cycle, w);
+    end
+    drain("every VC full");
+  endtask
+
+  // Random load on all six VCs of every input
+  task automatic load_every_vc(int cycles);
+    for (int p = 0; p < 8; p++) begin
+      feed_vcs[p].delete();
+      feed_targets[p].delete();
+      for (int v = 0; v < 6; v++) feed_vcs[p].push_back(v);
+      for (int q = 0; q < 8; q++) if (q != p) feed_targets[p].push_back(q);
+    end
+    feed_lengths = '{1, 2, 5};
+    feed_gap = 0;
+    feeding = 1;
+    wait_cycles(cycles);
+    feeding = 0;
+    drain("all six VCs");
+  endtask
+
+  // Register patterns through the request tap of every port
+  task automatic tap_patterns();
+    logic [31:0] patterns[4] = '{32'hffff_ffff, 32'h0000_0000, 32'haaaa_aaaa, 32'h5555_5555};
+    for (int p = 0; p < 8; p++) begin
+      foreach (patterns[n]) begin
+        await(post(p, p % 2, WRITE, DOWN_RANGE + 16'(p), patterns[n]));
+        await(post(p, 1 - p % 2, READ, DOWN_RANGE + 16'(p), 0));
+        await(post(p, p % 2, WRITE, UP_ENTRY + 16'(7 - p), patterns[n]));
+        await(post(p, 1 - p % 2, READ, UP_ENTRY + 16'(7 - p), 0));
+      end
+      await(post(p, p % 2, WRITE, MGMT_ID, 32'hffff_ffff));
+      await(post(p, p % 2, WRITE, ERROR_FLAGS, 32'hffff_ffff));
+    end
+    $display("[%0d] all_vcs: ones, zeros and alternating patterns from every port", cycle);
+  endtask
+
+  // A data flit and a request back to back on one VC
+  task automatic back_to_back_requests();
+    for (int p = 0; p < 8; p++) begin
+      for (int v = 0; v < 2; v++) begin
+        tile_packet request;
+        send(aimed_packet(p, v, any_target(p, v), 1));
+        request = post(p, v, READ, UP_ENTRY + 16'(p), 0);
+        await(request);
+        request = post(p, v, READ, DOWN_RANGE + 16'(p), 0);
+        send(aimed_packet(p, v, any_target(p, v), 1));
+        await(request);
+        send(aimed_packet(p, v, any_target(p, v), 3));
+        request = post(p, v, READ, MGMT_ID, 0);
+        await(request);
+      end
+    end
+    drain("requests behind data");
+  endtask
+
+  // Round-robin service of one output under full contention
+  task automatic fairness(int target);
+    int contenders[$];
+    int sources[$];
+    int last_seen[int];
+    int worst;
+    for (int p = 0; p < 8; p++) begin
+      feed_vcs[p].delete();
+      feed_targets[p].delete();
+      if (p == target) continue;
+      contenders.push_back(p);
+      feed_vcs[p].push_back(2 * (p % 3) + ((target < 6) ? 1 : 0));
+      feed_targets[p].push_back(target);
+    end
+    feed_lengths = '{1};
+    feed_gap = 0;
+    feeding = 1;
+    wait_cycles(60);
+    out_sources[target].delete();
+    tracking = 1;
+    wait_cycles(140);
+    tracking = 0;
+    feeding = 0;
+    sources = out_sources[target];
+
+    // Every contender is served once in each turn of the pointer
+    foreach (contenders[n]) last_seen[contenders[n]] = -1;
+    worst = 0;
+    foreach (sources[k]) begin
+      int source;
+      source = sources[k];
+      if (!last_seen.exists(source)) continue;
+      if (k - last_seen[source] - 1 > worst) worst = k - last_seen[source] - 1;
+      last_seen[source] = k;
+    end
+    foreach (contenders[n]) begin
+      int gap;
+      gap = sources.size() - last_seen[contenders[n]] - 1;
+      if (gap > worst) worst = gap;
+    end
+    $display("[%0d] all_vcs: flit_out_%0d, %0d flits from %0d inputs, at most %0d others between two of one input",
+             cycle, target, sources.size(), contenders.size(), worst);
+    if (worst > contenders.size() - 1) begin
+      tile_model::error($sformatf("flit_out_%0d: an input waited %0d grants with %0d inputs contending", target, worst,
+                                  contenders.size()));
+    end
+    drain("fairness");
+  endtask
+
+  // Partner 7 resets while entries of every input VC are in use
+  task automatic reset_with_entries_used();
+    int occupied[6] = '{1, 2, 3, 4, 5, 3};
+    for (int v = 0; v < 6; v++) begin
+      partner[v].hold[(v / 2) * 2 + 1] = 1;
+      for (int n = 0; n < 5 + occupied[v]; n++) send(aimed_packet(7, v, v, 1));
+    end
+    wait_cycles(60);
+    for (int v = 0; v < 6; v++) begin
+      if (partner[7].credits[v] != 5 - occupied[v] || partner[7].queued(v) != 0) begin
+        tile_model::error($sformatf("bench: input 7 VC %0d not at %0d entries in use", v, occupied[v]));
+      end
+    end
+    partner_reset(7, cycle + 1, cycle + 10);
+    wait_cycles(30);
+    $display("[%0d] all_vcs: partner 7 reset with 1 to 5 entries in use on each VC", cycle);
+    for (int v = 0; v < 6; v++) partner[v].release_vc(cycle, (v / 2) * 2 + 1);
+    drain("free-entry credits");
+  endtask
+
+  // A head waits for a credit while its output link resets
+  task automatic head_waits_across_link_reset();
+    tile_packet waiting[$];
+    partner[2].hold[1] = 1;
+    for (int n = 0; n < 5; n++) send(aimed_packet(0, 1, 2, 1));
+    for (int n = 0; n < 100 && partner[2].held[1] < 5; n++) wait_cycles(1);
+    for (int p = 0; p < 8; p++) begin
+      tile_packet packet;
+      if (p == 2) continue;
+      send(aimed_packet(p, 1, (p == 4) ? 5 : 4, 2));
+      packet = aimed_packet(p, 1, 2, 2);
+      send(packet);
+      waiting.push_back(packet);
+    end
+    wait_cycles(50);
+    foreach (waiting[n]) begin
+      if (waiting[n].seen != 0) tile_model::error("bench: a waiting packet reached port 2 without a credit");
+    end
+    partner_reset(2, cycle + 1, cycle + 10);
+    wait_cycles(30);
+    drain("heads waiting across a link reset");
+  endtask
+
+  // Partner 6 resets with a packet open on every VC
+  task automatic close_every_vc();
+    tile_packet inbound[$];
+    int unsigned closes;
+    int expected;
+    for (int v = 0; v < 6; v++) begin
+      tile_packet packet;
+      packet = aimed_packet(6, v, any_target(6, v), 5);
+      packet.gap = 5 + 2 * v;
+      send(packet);
+      inbound.push_back(packet);
+    end
+    wait_cycles(22);
+    closes = scoreboard.closes_seen;
+    partner_reset(6, cycle + 1, cycle + 10);
+    wait_cycles(3);
+    expected = 0;
+    foreach (inbound[n]) if (inbound[n].closing) expected++;
+    wait_cycles(30);
+    drain("packets closed on every VC");
+    $display("[%0d] all_vcs: partner 6 reset, %0d of %0d packets closed with a poisoned tail", cycle,
+             scoreboard.closes_seen - closes, expected);
+    if (expected == 0) tile_model::error("bench: no packet open at the partner 6 reset");
+    if (scoreboard.closes_seen - closes != expected) begin
+      tile_model::error($sformatf("%0d packets closed, %0d expected", scoreboard.closes_seen - closes, expected));
+    end
+  endtask
+
+  // Tile reset with partner codes around its end and a response pending
+  task automatic reset_boundaries();
+    int unsigned high;
+    tile_packet request;
+    tile_packet first;
+
+    partner[5].hold[3] = 1;
+    for (int n = 0; n < 5; n++) send(aimed_packet(6, 3, 5, 1));
+    for (int n = 0; n < 100 && partner[5].held[3] < 5; n++) wait_cycles(1);
+    request = post(5, 0, READ, UP_ENTRY + 16'd1, 0);
+    wait_cycles(20);
+    if (request.answered) tile_model::error("response on port 5 went out although VC 3 had no credit");
+
+    reset_tile(12, high);
+    for (int p = 0; p < 5; p++) partner_reset(p, cycle + 3, high - 2 + p);
+    first = request_packet(6, 1, READ, MGMT_ID, 0);
+    first.early = 1;
+    first.start = high;
+    send(first);
+    $display("[%0d] all_vcs: tile reset, partner codes end 2 and 1 cycles before, with, and 1 and 2 cycles after its own",
+             cycle);
+    wait_cycles(40);
+    partner[5].release_vc(cycle, 3);
+    await(first);
+    drain("reset boundaries");
+    check_status("reset boundaries");
+  endtask
+
+  task automatic run_all_vcs();
+    tap_patterns();
+    check_status("request tap");
+    configure_standard();
+    drain("configuration");
+    fill_every_vc();
+    load_every_vc(300);
+    back_to_back_requests();
+    fairness(7);
+    fairness(0);
+    fairness(3);
+    reset_with_entries_used();
+    head_waits_across_link_reset();
+    close_every_vc();
+    check_status("link resets on every VC");
+    reset_boundaries();
+    configure_standard();
+    drain("configuration");
+    load_every_vc(150);
+    check_status("all_vcs");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1326,6 +1602,7 @@ module switch_tile_tb;
       cut_at[p] = 0;
       request_vc[p] = 0;
       out_cycles[p] = {};
+      out_sources[p] = {};
       feed_vcs[p] = {};
       feed_targets[p] = {};
     end
@@ -1348,6 +1625,7 @@ module switch_tile_tb;
       "reset": run_reset();
       "link_reset": run_link_reset();
       "first_cycle": run_first_cycle();
+      "all_vcs": run_all_vcs();
       default: tile_model::error($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(5);
