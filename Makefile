@@ -47,10 +47,8 @@ signoff-%:
 
 # CI
 #
-# Mutants join the function checks from the first landing at which every bench run
-# passes (CI_FUNCTION_CHECKS = lock,design,bench,mutants), and coverage joins them
-# from RTL freeze on (lock,design,bench,mutants,coverage).
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# Mutants run in CI since every bench run passes; coverage joins them from RTL freeze on
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 CI_DIR ?= build/ci
 CI_SETTINGS = SYNTH_DIR=$(CI_DIR)/synth FLOW_WORK=$(CURDIR)/$(CI_DIR)/flow \
 	EQ_DIR=$(CI_DIR)/eq EARLY_DIR=$(CI_DIR)/signoff_early
