@@ -294,6 +294,12 @@ The strip's width comes from its contents at no more than 60% density
 At 60% the row needs 136.7 / (0.6 x 19.44) = 11.72 um. The strip is made
 12.96 um wide (six M5 strap pitches), which gives 54%.
 
+Each port row of the strip is a region that only its group may enter. The
+group holds the row's IR and OR registers and its port buffers, and each port
+buffer is placed at the strip's west edge at the height of its pin. Left out
+of the group, the buffers were placed just east of the strip, and every flit
+wire crossed the strip's east edge three times.
+
 Wires across the macro columns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -383,6 +389,10 @@ column 0 at 410 wires, above the 340 tracks, so they are spread evenly over
 the eight port rows. Column 0 is the first place to look in the global-route
 overflow map of the trial placement (Switch tile design review, R11).
 
+Global routing keeps the platform's reserve of 25% on M2 to M5, where cell
+pins are reached, and reserves 10% on M6 and M7. These layers hold no cell
+pin, and M6 carries every east-west wire over a macro column.
+
 Channels
 ~~~~~~~~
 
@@ -430,44 +440,72 @@ through M1. Spare flops sit on ``core_clk`` leaves and on the scan chains.
 Clocking
 --------
 
-``core_clk`` enters at the south edge. A scripted trunk runs north along the
-port strip as a spine with one tap per port row, and a branch runs east to
-the channels and the control region, where the tree builder makes the leaves.
-The port registers must stay within 55 ps of the mean clock arrival, the
-larger of 5% of the period and 30 ps. Input registers are aimed at or just
-before the mean and output registers at or just after it, which eases hold
-on the 0 ps minimum input budget.
+``core_clk`` enters at the south edge under channel 0. A root buffer beside
+the pin drives the trunk, which feeds three branches: the control branch, the
+spine and the macro branch. The spine driver stands at the middle of the port
+strip's east side, and the spine runs north and south along the strip. In
+each port row the spine has four taps, one each for the input registers that
+run free (valid and credit registers), the clock gate of the input data bank,
+the output registers that run free and the clock gate of the output data
+bank. The trunk, spine and taps are placed by script and kept as placed. The
+tree builder builds the leaves below every tap and below the control branch,
+with a skew limit of 20 ps.
 
-The 24 macro clock pins hang on a branch of their own, about 50 ps ahead of
-the register mean. This absorbs the macros' 50 ps hold time and gives the
-read path 50 ps more. The macro clock pins are taken off the tree before the
-tree is built and joined to their branch afterwards, so this offset is set by
-the script and reported with every build, not left to the tree builder.
+The port registers must stay within 55 ps of the mean clock arrival, the
+larger of 5% of the period and 30 ps. Input registers are clocked before the
+mean and output registers after it, which eases hold on the 0 ps minimum
+input budget and on the outputs. After the tree is built, the flow measures
+every register at the slow corner and puts delay buffers in front of the
+taps until each group sits at its aim. The delay buffers shrink more than the
+rest of the tree at the fast corner, so the output taps are set by their
+earliest register, with room for that shrink.
+
+The 24 macros have 48 clock pins (``wclk`` and ``rclk``) of 25 fF each. They
+are taken off the clock before the tree is built and joined afterwards to a
+branch of their own, with one buffer for each macro column and one BUFx12f at
+each macro. Delay buffers in front of that branch set its lead over the
+register mean. The lead absorbs the macros' 50 ps hold time and gives the
+read path the same margin. This offset is set by the script and reported with
+every build, not left to the tree builder.
 
 .. list-table::
    :header-rows: 1
 
    * - Registers
-     - Clock arrival
+     - Aim at the slow corner
+     - Rule at every corner
    * - Input registers (IR)
+     - each tap centred 20 ps before the mean
      - mean - 55 ps to mean
    * - Output registers (OR)
+     - earliest register of each tap 22 ps after the mean
      - mean to mean + 55 ps
    * - Macro clock pins
-     - about mean - 50 ps
+     - 55 ps before the mean on average
+     - 25 to 75 ps before the mean
    * - Other registers
      - the tree builder's skew
+     - within 55 ps where a port path ends (``rst_n``)
    * - Clock pin slew at the typical corner
+     -
      - at most 60 ps
+
+``make clock-report`` prints the arrival of each group at the slow, typical
+and fast corners and fails when a group leaves its rule. The figures of each
+build are in the run records.
+
+Because input registers are clocked earlier than output registers, each
+scan chain is stitched from the output registers through the other registers
+to the input registers, so no shift path runs from an earlier clock to a
+later one.
 
 Clock gates are built from the ``clock_gate`` wrapper with its test enable on
 ``scan_en``. They gate the IR and OR data banks of every port, the
 configuration registers and the status counters. Valid bits and the credit
 registers load every cycle and are not gated.
 
-The clock latency from the ``core_clk`` pin to the mean arrival is not known
-until clock tree synthesis. It will be measured then and given in "Switch
-tile integration notes".
+The clock latency from the ``core_clk`` pin to the mean arrival is measured by
+the clock report and given in "Switch tile integration notes".
 
 Scan
 ----

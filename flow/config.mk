@@ -14,6 +14,11 @@ export GDS_ALLOW_EMPTY = fake.*
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 
+# Repair at the slow and the fast corner, each with the macro's view
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # The platform assigns this list after the design's settings, so it is overridden.
 # DFFHQx4 has no scan twin, and scan flops and clock gates are placed by script only.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -40,7 +45,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(dir $(DESIGN_CONFIG))scan_stitch.tcl
+export PRE_RESIZE_TCL = $(dir $(DESIGN_CONFIG))port_buffers.tcl
 
-# Clock tree: port budgets follow the tree, so the constraints are read again after it
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))post_cts.tcl
+# Clock tree, routing and finishing
+include $(dir $(DESIGN_CONFIG))post_place.mk

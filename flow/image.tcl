@@ -6,4 +6,12 @@ foreach flavour {R L SL} {
 }
 read_lef $lef_dir/fakeregfile_32x46.lef
 read_def $::env(STAGE_DEF)
-save_image -resolution 0.1 $::env(STAGE_IMAGE)
+
+# Scale the picture to the asked height, else 0.1 um a pixel
+set resolution 0.1
+if {[info exists ::env(IMAGE_HEIGHT)] && $::env(IMAGE_HEIGHT) ne ""} {
+    set die [[ord::get_db_block] getDieArea]
+    set height [expr {double([$die dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set resolution [expr {$height / $::env(IMAGE_HEIGHT)}]
+}
+save_image -resolution $resolution $::env(STAGE_IMAGE)

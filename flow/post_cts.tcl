@@ -1,4 +1,6 @@
-# Port budgets after the clock tree
+# Clock branches and port budgets after the clock tree
+source [file join [file dirname [info script]] clock_skew.tcl]
+detailed_placement
 
 # Read the constraints again so that port delays count from the built tree's mean arrival
 set ::clock_tree_built 1

@@ -53,6 +53,21 @@ if {$chains == 0 || [llength $flops] < $chains} {
     error "scan stitch: $chains chains for [llength $flops] flops"
 }
 
+# Rank the output registers first and the input registers last. Their clocks are set after and before the mean
+# arrival, so a chain that runs from later clocks to earlier ones needs no hold buffers between them.
+set rank_of {}
+foreach pin [get_fanin -to [get_ports {flit_out_* credit_out_*}] -startpoints_only -flat] {
+    dict set rank_of [[sta::sta_to_db_inst [$pin instance]] getName] 0
+}
+foreach pin [get_fanout -from [get_ports {flit_in_* credit_in_*}] -endpoints_only -flat] {
+    dict set rank_of [[sta::sta_to_db_inst [$pin instance]] getName] 2
+}
+proc clock_rank {entry} {
+    upvar rank_of rank_of
+    set name [[lindex $entry 2] getName]
+    expr {[dict exists $rank_of $name] ? [dict get $rank_of $name] : 1}
+}
+
 # Cut the flops into strips of equal count, west to east
 set flops [lsort -integer -index 0 $flops]
 set total [llength $flops]
@@ -62,14 +77,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set last [expr {($chain + 1) * $total / $chains - 1}]
     set strip [lrange $flops $first $last]
 
-    # Run north up the strip's west half and back south down its east half
+    # Run north up the strip's west half and back south down its east half, once for each rank
     set middle [lindex [lindex $strip [expr {[llength $strip] / 2}]] 0]
-    set west {}
-    set east {}
-    foreach entry $strip {
-        if {[lindex $entry 0] < $middle} { lappend west $entry } else { lappend east $entry }
+    set order {}
+    foreach rank {0 1 2} {
+        set west {}
+        set east {}
+        foreach entry $strip {
+            if {[clock_rank $entry] != $rank} continue
+            if {[lindex $entry 0] < $middle} { lappend west $entry } else { lappend east $entry }
+        }
+        lappend order {*}[lsort -integer -index 1 $west] {*}[lsort -integer -decreasing -index 1 $east]
     }
-    set order [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]]
 
     # Feed the scan input through its own buffer
     set input [port_net $block "scan_in\[$chain\]"]

@@ -1,0 +1,14 @@
+run,date,stage,wns_ps,tns_ps,hold_wns_ps,overflow_tracks,drc,cell_area_um2,utilization_pct
+place_received,2026-12-19,place,14.2,0,16.7,3819 over reserve / 0 raw,,6651.2,51.1
+place_corners,2026-12-19,place,70.4,0,1.0,,,6653.3,51.1
+cts_listed_nets,2026-12-19,cts,,,,,,,
+grt_first_tree,2026-12-19,global route,23.1,0,10.9,4745 over reserve / 0 raw,,,53.9
+grt_port_buffers,2026-12-20,global route,19.0,0,10.9,1148 over reserve / 0 raw,,,
+grt_region_cut,2026-12-20,global route,,,,2255 over reserve / 0 raw,,,
+grt_upper_reserve,2026-12-20,global route,17.2,0,10.9,124 over reserve / 0 raw,,7089.9,53.6
+grt_scan_order,2026-12-20,global route,14.7,0,11.5,67 over reserve / 0 raw,,7058.3,53.4
+grt_output_taps,2026-12-20,global route,22.3,0,10.9,138 over reserve / 0 raw,,7024.2,53.2
+route_first,2026-12-20,final,23.5,0,9.2,138 over reserve / 0 raw,0,7024.2,53.2
+signoff_full_first,2026-12-20,sign-off,35.2,0,9.2,,0,,
+route_final,2026-12-20,final,28.0,0,9.4,131 over reserve / 0 raw,0,7051.2,53.4
+signoff_full_final,2026-12-20,sign-off,36.0,0,8.5,,0,6894.5,
