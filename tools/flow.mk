@@ -40,12 +40,16 @@ image_command = QT_QPA_PLATFORM=offscreen STAGE_DEF=$(FLOW_RESULTS)/$(1).def STA
 
 # Clock report of a stage database at each corner, by laypnr
 CLOCK_CORNERS ?= slow typical fast
-clock_report_command = for corner in $(CLOCK_CORNERS); do \
+clock_report_command = status=0; for corner in $(CLOCK_CORNERS); do \
+	  log=$(FLOW_LOGS)/$(1)_clock_$$corner.log; \
 	  STAGE_ODB=$(FLOW_RESULTS)/$(1).odb CLOCK_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYPNR_EXE) -no_init -threads $(THREADS) -exit scripts/clock_report.tcl 2>&1 | tee $(FLOW_LOGS)/$(1)_clock_$$corner.log \
-	  | grep -v '^\(read\|generated\|\[\)'; \
-	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	done; exit $${status:-0}
+	  $(LAYPNR_EXE) -no_init -threads $(THREADS) -exit scripts/clock_report.tcl > $$log 2>&1 || status=1; \
+	  grep -v '^\(read\|generated\|\[\)' $$log; \
+	done; exit $$status
+
+# A copy of a stage database with one output tap made late, for the clock report to refuse
+clock_fault_command = STAGE_ODB=$(FLOW_RESULTS)/$(1).odb FAULT_ODB=$(2) \
+	$(LAYPNR_EXE) -no_init -threads $(THREADS) -exit scripts/clock_fault.tcl > $(2).log 2>&1
 
 # Equivalence of the last placed netlist with the RTL, with scan held off and its outputs removed
 EQ_DIR ?= build/eq
