@@ -83,10 +83,12 @@ arrival, input registers at or before it and output registers at or after
 it. The chip must clock the port strip so that its registers are aligned with
 that mean arrival.
 
-The latency from the ``core_clk`` pin to the mean arrival will be measured
-after clock tree synthesis, and written into this section and the Liberty
-views of each build. No figure is given before then. The tile has no other
-clock and no asynchronous input.
+The latency from the ``core_clk`` pin to the mean arrival of the port
+registers is 322 ps at the slow corner, 230 ps at the typical corner and
+178 ps at the fast corner (``make clock-report`` on the routed database of run
+``route_final``, with the flow's extraction). The macro clock pins lead the
+register mean by 62, 44 and 33 ps. The tile has no other clock and no
+asynchronous input.
 
 Reset
 -----
@@ -139,13 +141,19 @@ of each build (about 288 flops a chain by the plan's estimate).
 Power
 -----
 
-The supply pins VDD and VSS are the tile's M9 straps. The tile's static IR
-analysis feeds its grid only at the chip's assumed bump sites. These lie on a
-50 um grid for each rail, with VDD and VSS offset by 25 um in x and y. The
-analysis puts VDD sites at x = 12.5 and 62.5 um and y = 12.5, 62.5 and
-112.5 um from the core origin, and VSS sites 25 um further in x and y, and
-takes each macro to draw 1.2 mW. If the chip's bumps fall elsewhere, the
-analysis must be run again with the real sites.
+The supply pins VDD and VSS are the tile's M9 straps, 10 um wide and 25 um
+apart, alternating VSS and VDD from the west. The tile's static IR analysis
+feeds its grid only at the chip's assumed bump sites. These lie on a 50 um
+grid for each rail, with VDD and VSS offset by 25 um in x and y, on the
+centre line of a strap of their net. In die coordinates the VDD bumps are at
+x = 33.8 and 83.8 um, y = 14.7, 64.7, 114.7 and 164.7 um, and the VSS bumps at
+x = 8.8 and 58.8 um, y = 39.7, 89.7 and 139.7 um. Each bump pad is taken to
+cover 10 um by 12 um of its strap, and feeds it at points 2 um apart
+(``scripts/bump_sources.py`` writes them). Each macro is taken to draw the
+1.2 mW of the specification, and the kit's placeholder internal power of the
+macro's Liberty view is left out (``scripts/macro_liberty.py``). If the
+chip's bumps fall elsewhere, the analysis must be run again with the real
+sites.
 
 The limit of 3% of the supply per rail (21 mV at 0.70 V) covers the whole
 on-die drop from the bumps to the cells. The chip's grid above the tile must

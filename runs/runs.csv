@@ -12,3 +12,4 @@ route_first,2026-12-20,final,23.5,0,9.2,138 over reserve / 0 raw,0,7024.2,53.2
 signoff_full_first,2026-12-20,sign-off,35.2,0,9.2,,0,,
 route_final,2026-12-20,final,28.0,0,9.4,131 over reserve / 0 raw,0,7051.2,53.4
 signoff_full_final,2026-12-20,sign-off,36.0,0,8.5,,0,6894.5,
+ir_bump_pads,2026-12-20,final,28.6,0,9.2,,,,

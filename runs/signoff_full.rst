@@ -38,8 +38,7 @@ all. The cells draw about 18 mW. The drop is high over the whole grid, not
 only at the macros: the median cell sees 80 mV on VDD and 119 mV on VSS. Each rail is fed at one point
 on an M9 strap for each assumed bump (8 for VDD, 6 for VSS), and each rail has
 two M9 straps over the tile. Scaled to the planned 47 mW, the drop would
-still be about 6% and 8%. The fix needs a grid and a bump model sized for
-the tile's 9 W/mm2, or less macro power, and was not made in this session.
+still be about 6% and 8%. The fix is in the record Static IR drop.
 
 Constraint audit
 ----------------

@@ -1,14 +1,24 @@
-include = "signoff/switch_tile.limits.toml"
+include = ["signoff/switch_tile.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
-[files]
-synth = "build/synth/switch_tile.v"
-def = "build/flow/results/asap7/switch_tile/base/6_final.def"
-gds = "build/flow/results/asap7/switch_tile/base/6_final.gds"
+# The constraint audit traces each of the 2,325 ports alone, about 2 s a port on the routed layout
+patience = 3
 
+[vars]
+synth = "build/synth"
+work = "build/flow"
+
+[files]
+synth = "$synth/switch_tile.v"
+def = "$work/results/asap7/switch_tile/base/6_final.def"
+gds = "$work/results/asap7/switch_tile/base/6_final.gds"
+
+# The macro view for timing and power is the kit's without its placeholder internal power
+# tables (make macro-views), so each macro draws the 1.2 mW of the limits and its leakage.
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.v"]
+lib = { typical = "build/macro/fakeregfile_32x46.lib" }
 
 [[mode]]
 name = "func"
@@ -23,3 +33,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[power]
+mode = "func"
