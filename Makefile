@@ -12,7 +12,17 @@ PLACED_STAGE = 3_5_place_dp
 PLACED_DEF = $(FLOW_RESULTS)/$(PLACED_STAGE).def
 EARLY_DIR ?= build/signoff_early
 
-.PHONY: bench eq early placed-checks signoff
+.PHONY: bench eq early placed-checks signoff macro-views
+
+# Buffer macro view without the kit's placeholder internal power
+MACRO_VIEW = build/macro/fakeregfile_32x46.lib
+
+$(MACRO_VIEW): scripts/macro_liberty.py | build
+	python3 scripts/macro_liberty.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $@
+
+macro-views: $(MACRO_VIEW)
+
+bench early ci-bench signoff-full signoff-timing: $(MACRO_VIEW)
 
 build:
 	mkdir -p $@
@@ -37,8 +47,9 @@ eq: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(EARLY_DIR)
 
-# Full sign-off, defined with the routing targets in flow/Makefile.inc
+# Full sign-off, defined with the routing targets in flow/Makefile.inc, then the own checks on the routed design
 signoff: signoff-full
+	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final
 
 # An explicit signoff-full rule in flow/Makefile.inc takes precedence over this pattern.
 signoff-%:
@@ -47,8 +58,8 @@ signoff-%:
 
 # CI
 #
-# Mutants run in CI since every bench run passes; coverage joins them from RTL freeze on
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Mutants run in CI since every bench run passes, and coverage since RTL freeze
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_DIR ?= build/ci
 CI_SETTINGS = SYNTH_DIR=$(CI_DIR)/synth FLOW_WORK=$(CURDIR)/$(CI_DIR)/flow \
 	EQ_DIR=$(CI_DIR)/eq EARLY_DIR=$(CI_DIR)/signoff_early

@@ -157,3 +157,52 @@ model) and 16 scan chains at 100 MHz.
 
 A later change to the architecture is reviewed the same way and adds its rows
 here.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - Status
+     - Run that decides it
+   * - R1
+     - closed
+     - bench runs ``reset``, ``link_reset``, ``first_cycle`` and ``all_vcs`` pass; message model passes
+   * - R2
+     - closed
+     - bench run ``routing`` passes
+   * - R3
+     - closed
+     - bench run ``drop`` passes
+   * - R4
+     - closed
+     - bench run ``mgmt`` passes; message model passes and shows the deadlock without the fix
+   * - R5
+     - open in part
+     - cell count recorded (Runs, First synthesis); the change 1 gate count waits for stepping B
+   * - R6
+     - open
+     - stepping B is not built yet
+   * - R7
+     - closed
+     - bench run ``one_vc`` passes; cycle model and allocation model pass
+   * - R8
+     - closed
+     - bench runs ``one_vc`` (0.625) and ``two_vc`` (1.0) pass
+   * - R9
+     - closed
+     - bench run ``workload`` measures 5.06 flits per cycle; cycle model predicts 5.14
+   * - R10
+     - closed
+     - strip sized at 60% from its contents; congestion record of the strip's east edge (Runs)
+   * - R11
+     - closed
+     - global route of ``route_final`` has no edge over raw capacity
+   * - R12
+     - closed
+     - spare reach script passes on the placed and routed designs and fails on a 30 um grid
+   * - R13
+     - closed
+     - sign-off ``ir`` with feed points on the assumed bump pads reads 1.12% and 1.60% (run ``ir_bump_pads``, Runs, Static IR drop)

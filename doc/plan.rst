@@ -644,6 +644,34 @@ the RTL and test changes as a patch that the build applies to a copy. It is
 proved equivalent to the patched RTL and signed off with the same limits as
 stepping A.
 
+RTL freeze
+----------
+
+The RTL is frozen at the state of commit 253f85c, the last change to rtl/.
+A later RTL change needs a reason from a report, a review or a failing test,
+written in its commit. At freeze, synthesis of the frozen RTL (``make synth``)
+counts 38,513 cells, 7,585 of them registers, and 7,317 um2 of cell and macro
+area. After the scan swap the standard cells take 5,903 um2, and the macros
+2,451 um2. At 47% utilization and a west edge 1.6 times the depth, that gives
+the frozen outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core
+     - 104.33 x 170.64 um (17,803 um2)
+   * - Die, width (east-west) x height (north-south)
+     - 109.512 x 174.960 um
+   * - Die area
+     - 19,160 um2
+   * - West edge over depth
+     - 1.64 (core)
+
+The cell area that sets the outline is kept in one place, ``flow/outline.tcl``,
+so the outline does not move with later runs.
+
 Estimates and the runs that replace them
 ----------------------------------------
 
@@ -652,31 +680,31 @@ Estimates and the runs that replace them
 
    * - Figure
      - Plan's estimate
-     - Replaced by
+     - Measured, and the run
    * - Cell count and cell area
      - 34,500 cells, 4,600 um2
-     - first synthesis (cell count record)
+     - 38,513 cells, 4,866 um2 of standard cells (synthesis of the frozen RTL)
    * - Core outline
      - 96.50 x 155.52 um
-     - RTL freeze, from the measured area
+     - 104.33 x 170.64 um (RTL freeze, above)
    * - Port strip density
      - 54%
-     - placement density map of the trial placement
+     - strip 11.4 um wide from its contents at 60% (floorplan of the frozen RTL)
    * - Wires over column 0
      - 259 of 340 tracks per row
-     - global-route overflow map of the trial placement
+     - no gcell edge over raw capacity, 131 tracks over the 10% and 25% reserves (global route of ``route_final``)
    * - Spare reach
      - 15.15 um
-     - spare-cell reach script on the placed design
+     - 10.97 um at most on a 1 um grid (spare-cell reach script, placed design)
    * - Read path
      - about 515 of about 1,050 ps
-     - timing after placement, still an estimate (typical-only macro)
+     - setup met with +36 ps at the slow corner in sign-off (``signoff_full``), an estimate because of the typical-only macro
    * - Scan chain length
      - about 288 flops
-     - chain report after stitching
+     - 16 chains of 481 or 482 flops (chain report after stitching)
    * - Static IR drop
      - none
-     - sign-off IR analysis with the assumed bump sites
+     - see Runs, ``signoff_full`` and the IR record (open)
    * - Clock latency, pin to mean arrival
      - none
-     - clock tree synthesis
+     - 322 ps slow, 230 ps typical, 178 ps fast (``make clock-report`` on ``route_final``)

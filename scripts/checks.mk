@@ -49,11 +49,12 @@ check-slvt:
 check-spares:
 	python3 scripts/check_spares.py --def $(CHECK_DEF) --platform $(PLATFORM_DIR)
 
-# Pin sides, pin order and placed utilization are the floorplan check's own
+# Pin sides and order come from the floorplan check. Its placed utilization is held at the placed
+# stage in CI, because fill and decap cells of a routed stage count there too.
 check-outline:
 	python3 scripts/check_outline.py --def $(CHECK_FLOORPLAN_DEF) --platform $(PLATFORM_DIR)
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --platform $(PLATFORM_DIR) \
-	  --skip keepouts --skip macros --skip chains --skip layers
+	  --skip keepouts --skip macros --skip chains --skip layers --skip utilization
 
 # Run each check on a doctored copy, which it must reject
 BAD = $(CHECK_WORK)/bad
