@@ -141,15 +141,17 @@ of each build (about 288 flops a chain by the plan's estimate).
 Power
 -----
 
-The supply pins VDD and VSS are the tile's M9 straps, 10 um wide and 25 um
-apart, alternating VSS and VDD from the west. The tile's static IR analysis
+The supply pins VDD and VSS are the tile's M9 straps, 25 um apart and
+alternating VSS and VDD from the west. Each strap is two 2 um wires 6 um
+apart (centre to centre), because the rule deck allows no M9 wire wider than
+2 um. The tile's static IR analysis
 feeds its grid only at the chip's assumed bump sites. These lie on a 50 um
 grid for each rail, with VDD and VSS offset by 25 um in x and y, on the
 centre line of a strap of their net. In die coordinates the VDD bumps are at
 x = 33.8 and 83.8 um, y = 14.7, 64.7, 114.7 and 164.7 um, and the VSS bumps at
 x = 8.8 and 58.8 um, y = 39.7, 89.7 and 139.7 um. Each bump pad is taken to
-cover 10 um by 12 um of its strap, and feeds it at points 2 um apart
-(``scripts/bump_sources.py`` writes them). Each macro is taken to draw the
+cover 12 um of the two wires of its strap, and feeds each wire at points
+2 um apart (``scripts/bump_sources.py`` writes them). Each macro is taken to draw the
 1.2 mW of the specification, and the kit's placeholder internal power of the
 macro's Liberty view is left out (``scripts/macro_liberty.py``). If the
 chip's bumps fall elsewhere, the analysis must be run again with the real

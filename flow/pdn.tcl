@@ -17,11 +17,16 @@ add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0}
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 
-# Add the mesh, with each supply's M9 straps 50 um apart and offset by 25 um like the bumps.
-# The M9 straps are 10 um wide because a bump feeds the grid through them alone, and M9 is thin.
+# Add the mesh, with each supply's M9 straps 50 um apart and offset by 25 um like the bumps
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.544} -pitch {10.8} -offset {2.0}
 add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {1.6} -pitch {10.8} -offset {4.0}
-add_pdn_stripe -grid {core} -layer {M9} -width {10.0} -spacing {15.0} -pitch {50.0} -offset {5.8}
+
+# Lay each M9 strap as two 2 um wires under its bump, because a bump feeds the grid through M9
+# alone, M9 is thin, and the rule deck allows no M9 wire wider than 2 um. A third wire between
+# them, 1 um from each, was dropped by the grid generator for spacing.
+foreach offset {2.8 8.8} {
+    add_pdn_stripe -grid {core} -layer {M9} -width {2.0} -spacing {23.0} -pitch {50.0} -offset $offset
+}
 
 # Connect the layers
 add_pdn_connect -grid {core} -layers {M1 M2}

@@ -13,3 +13,6 @@ signoff_full_first,2026-12-20,sign-off,35.2,0,9.2,,0,,
 route_final,2026-12-20,final,28.0,0,9.4,131 over reserve / 0 raw,0,7051.2,53.4
 signoff_full_final,2026-12-20,sign-off,36.0,0,8.5,,0,6894.5,
 ir_bump_pads,2026-12-20,final,28.6,0,9.2,,,,
+signoff_pdn,2026-12-20,sign-off (placement lvs slack routing drc),42.7,0,7.0,,4 (M9.W.5),6813,
+ir_two_wires,2026-12-20,final,28.6,0,9.1,,0,,
+signoff_pdn2,2026-12-20,sign-off (grid macros slack routing drc power ir),42.3,0,6.8,,0,,

@@ -26,26 +26,40 @@ Fix
    configuration names it for the macro. Pins, timing and leakage are the
    kit's, so each macro draws the specification's 1.2 mW plus 0.13 mW of
    leakage.
-#. ``flow/pdn.tcl`` makes the M9 straps 10 um wide, still 50 um apart for each
-   rail and 25 um from the other rail, and the M8 straps twice as dense
-   (10.8 um pitch).
-#. ``scripts/bump_sources.py`` feeds each bump over a 10 um by 12 um pad on its
-   strap, at points 2 um apart (35 points a bump), in place of one point.
+#. ``flow/pdn.tcl`` widens each M9 strap and makes the M8 straps twice as
+   dense (10.8 um pitch). Each rail's straps stay 50 um apart and 25 um from
+   the other rail's.
+#. ``scripts/bump_sources.py`` feeds each bump over a 12 um long pad on the
+   wires of its strap, at points 2 um apart, in place of one point.
+
+A first try (run ``ir_bump_pads``) made each M9 strap one 10 um wire. The drop
+fell to 1.12% and 1.60%, but the rule deck allows no M9 wire wider than 2 um:
+
+.. code-block:: text
+
+   fail rule/M9.W.5: 4 of 'Max. width of M9 : 2000nm' at (8.82, 87.48) in switch_tile, ...
+
+Each strap is now 2 um wires under its bump. Three wires 1 um apart were
+asked for, and the grid generator dropped the middle one for spacing, so two
+wires 6 um apart (centre to centre) were built, and the script now asks for
+those two (run ``ir_two_wires``, built by the script of three wires).
 
 Result
 ------
 
-``signoff run --only grid,power,ir`` on the layout of run ``ir_bump_pads``
-(``-D work=build/flow_pdn``), which was built with ``THREADS=6`` in place of
-the default 8, so a default build can place cells slightly differently:
+``signoff run --only grid,macros,slack,routing,drc,power,ir`` on the layout of
+run ``ir_two_wires`` (``-D work=build/flow_pdn2``, run ``signoff_pdn2``):
 
 .. code-block:: text
 
-   PASS  grid         7 of 7 items passed, 59 s
-   PASS  power        3 of 3 items passed, 425 s
-   figures: power_mw=50.861
-   VDD: Worstcase IR drop: 7.82e-03 V, Percentage drop: 1.12 %
-   VSS: Worstcase IR drop: 1.12e-02 V, Percentage drop: 1.60 %
+   PASS  grid         7 of 7 items passed, 47 s
+   PASS  macros       7 of 7 items passed, 61 s
+   PASS  slack        36 of 36 items passed, 375 s
+   PASS  routing      5 of 5 items passed, 618 s
+   PASS  drc          3 of 3 items passed, 893 s
+   PASS  power        3 of 3 items passed, 902 s
+   PASS  ir           2 of 2 items passed, 1004 s
+   figures: power_mw=50.868 setup_slack_ns=0.042263 hold_slack_ns=0.006841
 
 .. list-table::
    :header-rows: 1
@@ -53,20 +67,34 @@ the default 8, so a default build can place cells slightly differently:
    * - Figure
      - ``signoff_full``
      - ``ir_bump_pads``
+     - ``ir_two_wires``
+   * - M9 strap
+     - one 1.6 um wire
+     - one 10 um wire
+     - two 2 um wires
    * - Total power
      - 167 mW
-     - 50.9 mW (macros 33.0 mW)
+     - 50.9 mW
+     - 50.9 mW
    * - Drop on VDD
      - 21.3%
      - 1.12%
+     - 1.46%
    * - Drop on VSS
      - 27.7%
      - 1.60%
-   * - Setup WNS at the flow's final report
-     - +28.0 ps
-     - +28.6 ps
+     - 2.39%
+   * - M9 width rule
+     - met
+     - broken
+     - met
+   * - Setup and hold slack, sign-off
+     - +36.0 and +8.5 ps
+     - +42.7 and +7.0 ps
+     - +42.3 and +6.8 ps
 
 The power and the drop are estimates, because the macro has a typical-only
-view and its power is the specification's figure. The new grid has not yet
-had a whole sign-off run. Run ``signoff_pdn`` holds it to the placement,
-macro, routing, DRC, LVS and timing checks.
+view and its power is the specification's figure. VSS keeps 0.6% of margin.
+The layouts of ``ir_bump_pads`` and ``ir_two_wires`` were built with 6 and 8
+threads from the frozen RTL and have not had a whole sign-off run. LVS,
+parasitics and electrical passed on ``ir_bump_pads`` (run ``signoff_pdn``).

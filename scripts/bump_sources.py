@@ -4,13 +4,14 @@
 """Writes the [power] feed points of the sign-off configuration.
 
 Each rail's bumps are taken on a 50 um grid, VSS 25 um from VDD in x and y,
-and each bump pad covers a 10 um by 12 um patch of the M9 strap of its net.
-The patch is fed at points 2 um apart, as a pad would feed it over its area.
+and each bump pad covers 12 um of the two 2 um M9 wires of its net under it.
+Each wire is fed on its centre line at points 2 um apart, as a pad would feed
+it over its area.
 """
 
 import argparse
 
-PAD_X = [-4.0, -2.0, 0.0, 2.0, 4.0]
+PAD_X = [-3.0, 3.0]
 PAD_Y = [-6.0, -4.0, -2.0, 0.0, 2.0, 4.0, 6.0]
 
 # Bump centres in die coordinates, on the centre lines of the M9 straps
