@@ -205,4 +205,4 @@ Status
      - spare reach script passes on the placed and routed designs and fails on a 30 um grid
    * - R13
      - closed
-     - sign-off ``ir`` with feed points on the assumed bump pads reads 1.12% and 1.60% (run ``ir_bump_pads``, Runs, Static IR drop)
+     - sign-off ``ir`` with feed points on the assumed bump pads reads 1.46% and 2.39% (run ``signoff_pdn2``, Runs, Static IR drop)

@@ -537,28 +537,28 @@ Power
    * - M5
      - vertical
      - 0.12
-     - 2.16
+     - 5.4
      - straps, crossing every macro to reach its M4 supply pins
    * - M6
      - horizontal
-     - 0.144
-     - 9.72
-     - straps joining M5 to M7, two pairs per port row, crossing every macro
+     - 0.288
+     - 5.4
+     - straps joining M5 to M7, crossing every macro
    * - M7
      - vertical
-     - 0.288
+     - 0.544
      - 10.8
      - mesh
    * - M8
      - horizontal
-     - set by the IR run
+     - 1.6
      - 10.8
      - mesh
    * - M9
      - vertical
-     - set by the IR run
-     - 10.8
-     - mesh, and the tile's supply pins
+     - two 2.0 um wires a strap, 6 um apart
+     - 50 (rails 25 um apart)
+     - the tile's supply pins, under the assumed bumps
 
 The static drop must stay within 3% of the supply on each rail, 21 mV at the
 typical 0.70 V. Each macro is taken to draw 1.2 mW, so the macros alone draw
@@ -568,14 +568,14 @@ run on the final netlist.
 The grid is fed only at the chip's assumed bump sites, never over every M9
 strap, which would hide most of the drop (Switch tile design review, R13).
 The bumps are taken to lie on a 50 um grid for each rail, VDD and VSS offset
-by 25 um in x and y. The analysis puts VDD sites at x = 12.5 and 62.5 um and
-y = 12.5, 62.5 and 112.5 um from the core origin, and VSS sites 25 um further
-in x and y, six sites per rail. Each site is one feed point
-(``power.sources``) on the nearest M9 strap of its net. No point of the core
-is more than 55 um from its nearest site. M9 is resistive in this kit, so
-keep its straps wide. The 3% then covers the whole on-die drop from the
-bumps, and "Switch tile integration notes" states this assumption for the
-chip.
+by 25 um in x and y, on the centre lines of the M9 straps: VDD at
+x = 33.8 and 83.8 um, VSS at x = 8.8 and 58.8 um (die coordinates), with the
+y positions given in "Switch tile integration notes". Each bump pad feeds the
+two wires of its strap over 12 um, at points 2 um apart (``power.sources``,
+written by ``scripts/bump_sources.py``). M9 is resistive in this kit and the
+rule deck allows no M9 wire wider than 2 um, so each strap is two wires. The
+3% then covers the whole on-die drop from the bumps, and "Switch tile
+integration notes" states this assumption for the chip.
 
 Timing budgets
 --------------
@@ -704,7 +704,7 @@ Estimates and the runs that replace them
      - 16 chains of 481 or 482 flops (chain report after stitching)
    * - Static IR drop
      - none
-     - see Runs, ``signoff_full`` and the IR record (open)
+     - 1.46% on VDD and 2.39% on VSS at 50.9 mW, an estimate (run ``signoff_pdn2``, Runs, Static IR drop)
    * - Clock latency, pin to mean arrival
      - none
      - 322 ps slow, 230 ps typical, 178 ps fast (``make clock-report`` on ``route_final``)

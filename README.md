@@ -12,17 +12,21 @@ credit pin on the west edge where the port strip abuts.
 
 <img src="doc/figures/switch_tile_layout.png" alt="Routed switch tile" height="300">
 
+*Routed layout of run `ir_two_wires` (`make layout-figure`): the port strip on the west edge, three macro columns under the M9 straps, and the control region to the east.*
+
 ## Status
 
 The tile is **not signed off**. The RTL is frozen (commit 253f85c) and the
 layout reaches GDS with no router violation. The last whole sign-off run
 (`signoff_full`, on the layout built by the scripts of commit fe4915f) passed
 23 checks, among them setup and hold at every corner in both modes, DRC, LVS,
-equivalence, gate-level simulation, mutants and coverage. It failed static IR
-drop, which a rebuilt power grid and bump model have since brought to 1.1% and
-1.6% (run `ir_bump_pads`, `--only grid,power,ir`), and the four checks that
-read the constraint audit, which timed out after 60 minutes. Every open item
-is a row of [signoff/pending](signoff/pending):
+equivalence, gate-level simulation, power, mutants and coverage. It failed
+static IR drop and the four checks that read the constraint audit, which timed
+out after 60 minutes. The power grid and the bump model were then rebuilt
+(commit e4ca007), and on that layout (run `ir_two_wires`) the grid,
+macros, slack, routing, DRC, power and IR checks pass, with 1.46% and 2.39%
+of drop (run `signoff_pdn2`); it has not had a whole run. Every open item is a
+row of [signoff/pending](signoff/pending):
 
 - the constraint audit (clocks, sdc, constrained, exceptions) has not
   finished; `patience = 3` is set for the next whole run, which is expected to
@@ -31,9 +35,10 @@ is a row of [signoff/pending](signoff/pending):
 - in the four-state simulation of the routed netlist, `scan_out` stays unknown
   after reset, because most chains end on an unreset data register.
 
-The rebuilt power grid has had the grid, power, IR and layout checks listed
-in [runs/static_ir.rst](runs/static_ir.rst), not yet a whole run. Stepping B
-(the metal-only respin) is not started.
+Stepping B (the metal-only respin) is not started. The IR figures rest on a
+copy of the macro's Liberty view without the kit's placeholder internal
+power, so that each macro draws the specification's 1.2 mW
+([runs/static_ir.rst](runs/static_ir.rst)).
 
 ## Targets and results
 
@@ -43,12 +48,12 @@ specification's 1.2 mW a macro, so they are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Clock `core_clk`, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +36.0 ps (func), met in shift | `signoff_full` |
-| Hold at SS, TT and FF | slack at least 0 | +8.5 ps (FF) | `signoff_full` |
+| Clock `core_clk`, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +36.0 ps (func), met in shift; +42.3 ps on the current grid | `signoff_full`; `signoff_pdn2` |
+| Hold at SS, TT and FF | slack at least 0 | +8.5 ps (FF); +6.8 ps on the current grid | `signoff_full`; `signoff_pdn2` |
 | Throughput, uniform random full load | at least 5 flits per cycle | 5.06 flits per cycle | bench `workload` |
 | Port to port, uncontested | at most 7 cycles | 5 cycles | bench `latency` |
 | One VC, two VCs on a port | 0.625 and 1.0 flit per cycle (specification) | 0.625, 1.0 | bench `one_vc`, `two_vc` |
-| Static IR drop per rail, 1.2 mW a macro | at most 3% | VDD 1.12%, VSS 1.60% (50.9 mW) | `ir_bump_pads` |
+| Static IR drop per rail, 1.2 mW a macro | at most 3% | VDD 1.46%, VSS 2.39% (50.9 mW) | `signoff_pdn2` |
 | SLVT share | at most 35% of cells | 2.0% | `make checks` on `route_final` |
 | Port registers against the mean clock arrival | within 55 ps | -37.8 to -5.3 ps in, +27.3 to +48.8 ps out (slow) | `make clock-report` on `route_final` |
 | Clock slew at typical | at most 60 ps | 40 ps | `make clock-report` on `route_final` |
@@ -56,7 +61,7 @@ specification's 1.2 mW a macro, so they are estimates.
 | Starting utilization, aspect | 47%, west edge 1.6 times the depth | 47.2%, 1.64 | `make checks` |
 | Pins | west edge on M4 and M6 in strip order, clock, reset and scan south | as required | floorplan check |
 | Signal layers | M1 to M7 | no signal above M7 | `signoff_full` routing |
-| DRC, LVS | no class beyond a stock block's, clean | pass | `signoff_full` |
+| DRC, LVS | no class beyond a stock block's, clean | pass; DRC passes on the current grid | `signoff_full`; `signoff_pdn2` |
 | Cells | about 48,000 and 24 macros | 49,959 placed cells without fill and taps, 24 macros (38,513 at synthesis) | `route_final` |
 | Testbench coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | `signoff_full` |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | CI |
