@@ -68,6 +68,30 @@ proc clock_rank {entry} {
     expr {[dict exists $rank_of $name] ? [dict get $rank_of $name] : 1}
 }
 
+# End each chain on the spare flop nearest its scan output. A spare flop takes its tied data input in
+# functional mode, so scan_out is known from the first clock after reset.
+set all_flops $flops
+set chain_ends {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign [pin_spot $block "scan_out\[$chain\]"] pin_x pin_y
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach entry $flops {
+        if {[string match spare_*_flop [[lindex $entry 2] getName]]} {
+            set distance [expr {abs([lindex $entry 0] - $pin_x) + abs([lindex $entry 1] - $pin_y)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $index
+                set best_distance $distance
+            }
+        }
+        incr index
+    }
+    if {$best < 0} { error "scan stitch: no spare flop left to end chain $chain" }
+    lappend chain_ends [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+}
+
 # Cut the flops into strips of equal count, west to east
 set flops [lsort -integer -index 0 $flops]
 set total [llength $flops]
@@ -89,6 +113,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
         lappend order {*}[lsort -integer -index 1 $west] {*}[lsort -integer -decreasing -index 1 $east]
     }
+    lappend order [lindex $chain_ends $chain]
 
     # Feed the scan input through its own buffer
     set input [port_net $block "scan_in\[$chain\]"]
@@ -160,7 +185,7 @@ proc group_centre {items} {
 
 set root ""
 set enables {}
-foreach entry $flops {
+foreach entry $all_flops {
     set term [[lindex $entry 2] findITerm SE]
     if {$root eq "" && [$term getNet] ne "NULL"} { set root [$term getNet] }
     if {[$term getNet] ne "NULL"} { $term disconnect }
