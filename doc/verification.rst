@@ -44,7 +44,7 @@ Running the testbench
 Build the testbench with Verilator as sign-off does, and run it once for each
 test::
 
-    verilator --binary --timing --timescale 1ns/1ps --top-module switch_tile_tb \
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module switch_tile_tb \
         -Mdir build/tb/obj sim/fakeregfile_32x46.v sim/ICGx1_ASAP7_75t_R.v rtl/*.sv \
         tb/tile_packet.sv tb/tile_model.sv tb/link_partner.sv tb/tile_scoreboard.sv \
         tb/switch_tile_tb.sv
@@ -153,8 +153,25 @@ the same cycle, so both sides start with full counters.
        while a management response waits for a credit on its port. The tile
        must close the incoming packet with a poisoned tail, drop and count the
        rest of the outgoing one, discard and count the response and free the
-       agent. Then a tile reset in which partner 0 leaves reset first,
-       partner 1 leaves with the tile and partner 2 leaves after it.
+       agent. Then a tile reset in which partner 0 leaves reset first, partner
+       1 leaves with the tile and partner 2 leaves after it. The run goes on
+       with the reset edges: a tile reset in which the partner codes end 1, 2
+       and 3 cycles before and after the tile's own and in the same cycle,
+       repeated with each port the other way round. Each is followed by streams
+       on one VC per input and on every legal VC. Partner 3 resets while four
+       of its flits wait in input 3, and they are granted from 3 cycles before
+       to 3 cycles after its code ends. Its 30 credits must come back in the 30
+       cycles from 2 cycles after the end, with the credit of a later grant
+       ahead of the free-entry ones. Partner 1 resets for exactly 8 cycles
+       while a 5-flit packet streams to it, so that the last grant before the
+       tile sees the code falls on each flit in turn. Partner 2 stays in reset
+       for 400 cycles while the agent holds a response for it. Before it
+       returns, a request on port 0 must be answered, traffic from port 0 must
+       flow and the discarded response must be counted in ``DROP_COUNT``. The
+       tile resets alone while partner 4 holds five responses and frees three
+       from 3 cycles before to 3 cycles after the tile's code ends, so exactly
+       three more responses may follow. Last, a tile reset of exactly 8 cycles
+       while partner 7 keeps sending for 5 cycles after it sees the code.
      - R1
    * - ``first_cycle``
      - Partners 0 to 3 leave reset with the tile, partners 4 and 5 before it,
@@ -197,6 +214,15 @@ finds the flit that was sent in.
   earlier, so a counter that counts one too high is found.
 * Credits on ``credit_out_N`` never lift the partner's counter above 5 and
   carry VC 0 to 5. ``credit_out_N`` is 0 in a cycle without a credit.
+* No flit is sent to a partner VC whose five entries are all in use,
+  whatever the partner's credit count.
+* Packets follow each other whole on each VC of ``flit_out_N``. A body or
+  tail flit needs an open packet, and a head needs none.
+* After either end's link-reset code ends, no flit appears on the port for
+  4 cycles and no credit for 2. The tile sees the end a cycle late, so
+  anything sooner was granted before it saw the end.
+* Every reset that the bench drives lasts at least 8 cycles, both ``rst_n``
+  low and each partner's code.
 * While ``flit_out_N`` is idle its other bits hold the last flit sent on the
   port. This is checked from the first flit on, also during reset.
 * During reset every ``credit_out_N`` carries the link-reset code from the
@@ -238,10 +264,10 @@ The runs print these figures, which sign-off takes from the output.
 Results on the current RTL
 --------------------------
 
-All twelve runs were built with Verilator 5.046 and run against the current
-RTL, and the same runs were repeated in the four-state simulator with the same
-output. All twelve runs together take about 1 s in Verilator and 3.5 s in the
-four-state simulator, of which ``all_vcs`` takes 0.2 s and 0.6 s.
+All twelve runs were built with Verilator 5.046 and run against the
+current RTL, and the same runs were repeated in the four-state simulator with
+the same output. Together they take about 2 s in Verilator and 5 s in the
+four-state simulator, of which ``link_reset`` and ``all_vcs`` take most.
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +314,8 @@ four-state simulator, of which ``all_vcs`` takes 0.2 s and 0.6 s.
      -
    * - ``link_reset``
      - passes
-     - 919
-     -
+     - 5,681
+     - free-entry credits from 2 cycles after the code ends, one in every cycle
    * - ``first_cycle``
      - passes
      - 631
@@ -298,6 +324,11 @@ four-state simulator, of which ``all_vcs`` takes 0.2 s and 0.6 s.
      - passes
      - 4,874
      - at most 6 other flits between two of one input, with 7 contending
+
+In ``link_reset`` the tile still grants a flit to a partner in the first
+cycle in which its input register holds that partner's code. The flit reaches
+the partner 4 cycles into the code, within the 5 cycles that the
+specification allows.
 
 With ``all_vcs`` added, the sign-off mutant check catches 26 of the 30
 mutants drawn over all modules (21 before) and 17 of the 20 in control logic
@@ -310,12 +341,20 @@ The scoreboard predicts routes, not cycles, so it does not check the order
 between inputs or the rule that a round-robin pointer moves only on use.
 Fairness is checked only in the contention phase of ``all_vcs``, where every
 contender always has a flit and a credit, so the order must be a strict
-rotation. Exact cycle counts are checked only in ``latency`` and for
-the first-cycle credits.
+rotation. Exact cycle counts are checked only in ``latency``, for the
+first-cycle credits and for the credits after a partner code in
+``link_reset``.
 
-After a partner reset, the free-entry credits are checked for their number
-and VC but not for their first cycle. Flits on the port are accepted for 5
-cycles after the partner's code starts, and credits for 4.
+After a partner reset, the free-entry credits are checked for their number,
+their VC and the earliest cycle of the first. Only ``link_reset`` checks, on
+port 3, that they then come in every cycle and let the credit of a grant go
+first. Flits on the port are accepted for 5 cycles after the partner's code
+starts, and credits for 4.
+
+A credit that the tile sends twice while the partner still has flits of that
+VC in the tile is not found when it arrives. The partner then sends one flit
+too many, which the tile discards, and the run fails later on the lost flit or
+on the input error flag.
 
 The races that the specification leaves free (a status read beside a counter
 update, a table write beside a routed head) are avoided, because every status

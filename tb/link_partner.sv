@@ -38,6 +38,10 @@ class link_partner;
   int free_vc[$];
   int unsigned due_cycle[$];
   int due_vc[$];
+  int owed_vc[$];
+  int unsigned owed_from;
+  bit open[6];
+  int returned[6];
   logic [4:0] forced_credit[$];
   int unsigned forced_credit_cycle[$];
   int unsigned forced_credit_flag[$];
@@ -48,6 +52,9 @@ class link_partner;
   int unsigned code_until;
   bit tile_code;
   int unsigned own_reset_start;
+  int unsigned quiet_until;
+  int unsigned credit_from;
+  int code_length;
 
   function new(int port);
     this.port = port;
@@ -59,6 +66,10 @@ class link_partner;
     code_until = 0;
     tile_code = 0;
     own_reset_start = 0;
+    quiet_until = 0;
+    credit_from = 0;
+    code_length = 0;
+    owed_from = 0;
     credit_delay_min = 1 << 30;
     credit_delay_max = 0;
     pending_flag = 0;
@@ -75,6 +86,8 @@ class link_partner;
       hold[v] = 0;
       held[v] = 0;
       current[v] = null;
+      open[v] = 0;
+      returned[v] = 0;
     end
   endfunction
 
@@ -97,6 +110,7 @@ class link_partner;
       fresh[v].delete();
       sent_at[v].delete();
       current[v] = null;
+      returned[v] = 0;
     end
   endfunction
 
@@ -108,11 +122,13 @@ class link_partner;
       maturing[v].delete();
       held[v] = 0;
       hold[v] = 0;
+      open[v] = 0;
     end
     free_cycle.delete();
     free_vc.delete();
     due_cycle.delete();
     due_vc.delete();
+    owed_vc.delete();
   endfunction
 
   function void fill_credits();
@@ -140,9 +156,11 @@ class link_partner;
       clear_sender();
       due_cycle.delete();
       due_vc.delete();
+      owed_vc.delete();
       for (int v = 0; v < 6; v++) begin
         tile_credits[v] = 0;
         maturing[v].delete();
+        open[v] = 0;
       end
     end
 
@@ -150,6 +168,12 @@ class link_partner;
       own_reset_start = cycle;
       clear_sender();
       clear_receiver();
+    end
+
+    // The tile sees a code end a cycle late, so a flit within 4 cycles or a credit within 2 of it was granted earlier
+    if (tile_fall || (!own_now && own_before)) begin
+      quiet_until = cycle + 3;
+      credit_from = cycle + 2;
     end
 
     if (tile_fall) begin
@@ -164,11 +188,9 @@ class link_partner;
       end else begin
         fill_credits();
         for (int v = 0; v < 6; v++) begin
-          for (int n = 0; n < 5 - occupancy[v]; n++) begin
-            due_cycle.push_back(cycle + 2);
-            due_vc.push_back(v);
-          end
+          for (int n = 0; n < 5 - occupancy[v]; n++) owed_vc.push_back(v);
         end
+        owed_from = cycle + 2;
       end
     end else if (!own_now && own_before && !tile_code_now) begin
       for (int v = 0; v < 6; v++) begin
@@ -188,7 +210,12 @@ class link_partner;
       return;
     end
     if (v > 5) return;
+    if (cycle < credit_from) begin
+      fail($sformatf("credit on VC %0d %0d cycles after a link-reset code ended, first allowed 2 cycles after", v,
+                     cycle - credit_from + 2));
+    end
     credits[v]++;
+    returned[v]++;
     if (credits[v] > 5) begin
       fail($sformatf("credit on VC %0d lifts the partner's counter above 5 (no flit of that VC was outstanding)", v));
       credits[v] = 5;
@@ -216,6 +243,17 @@ class link_partner;
       fail($sformatf("flit with VC %0d", v));
       return;
     end
+    if (cycle <= quiet_until) begin
+      fail($sformatf("flit on VC %0d %0d cycles after a link-reset code ended, granted before the tile saw the end", v,
+                     cycle - quiet_until + 3));
+    end
+    if (occupancy[v] >= 5) fail($sformatf("flit on VC %0d while all 5 of the partner's entries are in use", v));
+
+    // Packets on one VC follow each other whole
+    if (flit[128] && open[v]) fail($sformatf("head on VC %0d while a packet is still open", v));
+    if (!flit[128] && !open[v]) fail($sformatf("%s flit on VC %0d without its head", flit[129] ? "tail" : "body", v));
+    open[v] = !flit[129];
+
     while (maturing[v].size() > 0 && maturing[v][0] <= cycle) begin
       void'(maturing[v].pop_front());
       tile_credits[v]++;
@@ -284,7 +322,10 @@ class link_partner;
     while (n < free_cycle.size()) begin
       if (free_cycle[n] <= cycle) begin
         occupancy[free_vc[n]]--;
-        if (!link_down(cycle)) begin
+        // An entry freed before the free-entry credits start is one of them
+        if (!link_down(cycle) && cycle < owed_from) begin
+          owed_vc.push_back(free_vc[n]);
+        end else if (!link_down(cycle)) begin
           due_cycle.push_back(cycle);
           due_vc.push_back(free_vc[n]);
         end
@@ -295,7 +336,13 @@ class link_partner;
       end
     end
 
-    if (in_reset(cycle)) return 5'b11111;
+    if (in_reset(cycle)) begin
+      code_length++;
+      return 5'b11111;
+    end
+    if (code_length > 0 && code_length < 8) fail($sformatf("bench drove a link-reset code of %0d cycles, at least 8 required",
+                                                           code_length));
+    code_length = 0;
 
     if (forced_credit.size() > 0 && forced_credit_cycle[0] <= cycle) begin
       void'(forced_credit_cycle.pop_front());
@@ -315,6 +362,15 @@ class link_partner;
         if (tile_credits[v] + maturing[v].size() > 5) fail($sformatf("bench returned a sixth credit on VC %0d", v));
         return {4'(v), 1'b1};
       end
+    end
+
+    // Free-entry credits fill the cycles without a credit of a freed entry
+    if (owed_vc.size() > 0 && cycle >= owed_from) begin
+      int v;
+      v = owed_vc.pop_front();
+      maturing[v].push_back(cycle + 5);
+      if (tile_credits[v] + maturing[v].size() > 5) fail($sformatf("bench returned a sixth credit on VC %0d", v));
+      return {4'(v), 1'b1};
     end
     return 5'b00000;
   endfunction

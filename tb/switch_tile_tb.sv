@@ -77,6 +77,7 @@ module switch_tile_tb;
   int unsigned cycle = 0;
   int unsigned reset_from = 0;
   int unsigned reset_to = 12;
+  int reset_length = 0;
   bit rst_driven = 1'b0;
   bit tile_code = 1'b0;
   bit started = 1'b0;
@@ -204,6 +205,16 @@ module switch_tile_tb;
   function automatic void drive();
     rst_n = !(cycle >= reset_from && cycle < reset_to);
     rst_driven = rst_n;
+
+    // Check every tile reset the bench drives
+    if (!rst_n) begin
+      reset_length++;
+    end else begin
+      if (reset_length > 0 && reset_length < 8) begin
+        tile_model::error($sformatf("bench held rst_n low for %0d cycles, at least 8 required", reset_length));
+      end
+      reset_length = 0;
+    end
     for (int p = 0; p < 8; p++) begin
       logic [137:0] flit;
       tile_packet packet;
@@ -1246,6 +1257,9 @@ module switch_tile_tb;
     feeding = 0;
     drain("link_reset");
     check_status("link_reset");
+
+    // Reset edges: staggered codes, drains across a release, minimum lengths
+    run_reset_edges();
   endtask
 
   // Accesses in the first cycle after reset
@@ -1587,6 +1601,399 @@ module switch_tile_tb;
     drain("configuration");
     load_every_vc(150);
     check_status("all_vcs");
+  endtask
+
+  // Wait until a cycle has passed
+  task automatic wait_for_cycle(int unsigned target);
+    while (cycle < target) @(posedge core_clk);
+  endtask
+
+  // Every input streams single flits on one VC to an output of its own
+  task automatic one_vc_each(int cycles);
+    int target[8] = '{6, 7, 3, 4, 5, 2, 0, 1};
+    for (int p = 0; p < 8; p++) begin
+      feed_vcs[p].delete();
+      feed_targets[p].delete();
+      feed_vcs[p].push_back((p < 6) ? 0 : 1);
+      feed_targets[p].push_back(target[p]);
+    end
+    feed_lengths = '{1};
+    feed_gap = 0;
+    feeding = 1;
+    wait_cycles(cycles);
+    feeding = 0;
+  endtask
+
+  localparam int NO_RESET = 99;
+
+  // Tile reset with partner codes ending before, with and after its own
+  task automatic staggered_release(int offset[8]);
+    int unsigned high;
+    string text;
+
+    feed_standard(6);
+    feed_lengths = '{1, 5};
+    feed_gap = 0;
+    feeding = 1;
+    wait_cycles(40);
+    reset_tile(12, high);
+    text = "";
+    for (int p = 0; p < 8; p++) begin
+      if (offset[p] == NO_RESET) continue;
+      partner_reset(p, cycle + 1, high + offset[p]);
+      text = {text, $sformatf(" %0d:%0d", p, offset[p])};
+    end
+    feeding = 0;
+    $display("[%0d] reset_edges: tile code ends in cycle %0d, partner codes end offset by (port:cycles)%s", cycle,
+             high + 1, text);
+    wait_cycles(24);
+    for (int p = 0; p < 8; p++) partner[p].clear_queues();
+    configure_standard();
+    drain("staggered release, configuration");
+
+    // Stream on one VC per input, then on every legal VC
+    one_vc_each(150);
+    drain("staggered release, one VC per input");
+    feed_standard(6);
+    feed_lengths = '{1, 5};
+    feeding = 1;
+    wait_cycles(150);
+    feeding = 0;
+    drain("staggered release, every VC");
+    check_status("staggered release");
+  endtask
+
+  // Partner 3 resets while four of its flits wait in input 3, and they are granted around the end of its code
+  task automatic partner_release_while_draining(int offset);
+    int unsigned first;
+    int unsigned finish;
+    int unsigned opened;
+    int previous[6];
+    int unsigned arrival[$];
+    int arrival_vc[$];
+    int unsigned grant[$];
+    int outs;
+    int folded;
+    string text;
+
+    // Fill VC 1 at partner 5, then queue four flits behind it in input 3 VC 0
+    partner[5].hold[1] = 1;
+    for (int n = 0; n < 5; n++) send(aimed_packet(3, 0, 5, 1));
+    for (int n = 0; n < 100 && partner[5].held[1] < 5; n++) wait_cycles(1);
+    send(aimed_packet(3, 0, 5, 1));
+    send(aimed_packet(3, 0, 5, 2));
+    send(aimed_packet(3, 0, 5, 1));
+    for (int n = 0; n < 100 && !(partner[3].idle() && partner[3].credits[0] == 1); n++) wait_cycles(1);
+    if (partner[5].held[1] != 5 || partner[3].credits[0] != 1) begin
+      tile_model::error("bench: four flits of partner 3 do not wait in input 3 VC 0");
+    end
+    outs = out_cycles[5].size();
+    wait_cycles(4);
+
+    // Release partner 5 so that the first grant falls offset cycles after the code ends
+    first = cycle + 1;
+    finish = first + 10;
+    opened = finish + offset - 3;
+    partner_reset(3, first, finish - 1);
+    wait_for_cycle(first);
+    previous = '{0, 0, 0, 0, 0, 0};
+    while (cycle < finish + 40) begin
+      @(posedge core_clk);
+      if (cycle == opened) partner[5].release_vc(cycle, 1);
+      for (int v = 0; v < 6; v++) begin
+        if (partner[3].returned[v] != previous[v]) begin
+          arrival.push_back(cycle);
+          arrival_vc.push_back(v);
+          previous[v] = partner[3].returned[v];
+        end
+      end
+    end
+
+    // A flit leaves 3 cycles after its grant
+    for (int n = outs; n < out_cycles[5].size(); n++) grant.push_back(out_cycles[5][n] - 3);
+    if (grant.size() != 4 || grant[0] != finish + offset) begin
+      tile_model::error($sformatf("port 5: %0d flits, the first granted in cycle %0d, 4 expected from cycle %0d %s %0d",
+                                  grant.size(), (grant.size() > 0) ? grant[0] : 0, finish + offset,
+                                  "after the credit in cycle", finish + offset - 2));
+    end
+    folded = 0;
+    text = "";
+    foreach (grant[n]) begin
+      if (grant[n] <= finish) folded++;
+      text = {text, $sformatf(" %0d", int'(grant[n] - finish))};
+    end
+
+    // No credit in the 2 cycles after the end, then one in every cycle until all 30 are back
+    if (arrival.size() != 30) begin
+      tile_model::error($sformatf("port 3: %0d credits in the 40 cycles after its code ended in cycle %0d, 30 expected",
+                                  arrival.size(), finish));
+    end
+    foreach (arrival[n]) begin
+      if (arrival[n] != finish + 2 + n) begin
+        tile_model::error($sformatf("port 3: credit %0d of 30 (VC %0d) in cycle %0d, expected in cycle %0d (code end + %0d)",
+                                    n + 1, arrival_vc[n], arrival[n], finish + 2 + n, n + 2));
+        break;
+      end
+    end
+
+    // The credit of a grant after the end is sent in the next cycle, ahead of the free-entry credits
+    foreach (grant[n]) begin
+      bit found;
+      if (grant[n] <= finish) continue;
+      found = 0;
+      foreach (arrival[k]) if (arrival[k] == grant[n] + 1 && arrival_vc[k] == 0) found = 1;
+      if (!found) begin
+        tile_model::error($sformatf("port 3: no credit on VC 0 in cycle %0d for the grant in cycle %0d", grant[n] + 1,
+                                    grant[n]));
+      end
+    end
+    drain("partner release while draining");
+
+    // Every entry comes back exactly once
+    for (int v = 0; v < 6; v++) begin
+      if (partner[3].returned[v] != 5 || partner[3].credits[v] != 5) begin
+        tile_model::error($sformatf("port 3 VC %0d: %0d credits after the code, counter %0d, 5 expected", v,
+                                    partner[3].returned[v], partner[3].credits[v]));
+      end
+    end
+    $display("[%0d] reset_edges: partner 3 code ends in cycle %0d, grants at%s, %0d %s %0d to %0d", cycle, finish, text,
+             folded, "in the free-entry count, credits in cycles", (arrival.size() > 0) ? arrival[0] : 0,
+             (arrival.size() > 0) ? arrival[$] : 0);
+  endtask
+
+  // The tile resets alone while partner 4 holds five responses and frees three around the end of the tile's code
+  task automatic tile_release_while_draining(int offset);
+    int unsigned high;
+    int unsigned finish;
+    int unsigned released;
+    tile_packet requests[$];
+    int answered;
+
+    partner[4].hold[3] = 1;
+    for (int n = 0; n < 5; n++) requests.push_back(post(4, 0, READ, MGMT_ID, 0));
+    await_all(requests);
+    if (partner[4].held[3] != 5) begin
+      tile_model::error($sformatf("bench: partner 4 holds %0d responses on VC 3, 5 expected", partner[4].held[3]));
+    end
+    requests.delete();
+
+    // Requests that reach the agent once the tile is out of reset
+    reset_tile(10, high);
+    finish = high + 1;
+    for (int n = 0; n < 5; n++) begin
+      tile_packet packet;
+      packet = request_packet(4, 0, READ, ERROR_FLAGS, 0);
+      packet.start = finish;
+      send(packet);
+      requests.push_back(packet);
+    end
+
+    // Free held entries in cycles finish + offset to finish + offset + 2
+    while (cycle < finish + offset + 1) begin
+      @(posedge core_clk);
+      if (cycle + 1 >= finish + offset) partner[4].hold_one_release(cycle, 3, released);
+    end
+    wait_cycles(80);
+    answered = 0;
+    foreach (requests[n]) if (requests[n].answered) answered++;
+    if (answered != 3) begin
+      tile_model::error($sformatf("port 4: %0d responses on VC 3 after the tile reset, 3 entries free at the partner",
+                                  answered));
+    end
+    $display("[%0d] reset_edges: tile code ends in cycle %0d, partner 4 frees 3 of 5 entries from offset %0d, %0d %s",
+             cycle, finish, offset, answered, "responses sent");
+    partner[4].release_vc(cycle, 3);
+    await_all(requests);
+  endtask
+
+  // Partner 1 resets for exactly 8 cycles, starting shift cycles after the grant of a five-flit packet's head
+  task automatic short_partner_code(int shift);
+    tile_packet packet;
+    int unsigned head_grant;
+    int unsigned first;
+    int unsigned drops;
+    int outs;
+
+    drops = model.drop_count;
+    outs = out_cycles[1].size();
+    packet = aimed_packet(6, 1, 1, 5);
+    send(packet);
+    for (int n = 0; n < 50 && packet.sent_cycle.size() == 0; n++) wait_cycles(1);
+    if (packet.sent_cycle.size() == 0) begin
+      tile_model::error("bench: partner 6 did not send the packet to port 1");
+      return;
+    end
+
+    // Flit n is granted 2 cycles after it enters
+    head_grant = packet.sent_cycle[0] + 2;
+    first = head_grant + shift;
+    partner_reset(1, first, first + 7);
+    wait_cycles(30);
+    for (int n = 1; n < packet.sent; n++) begin
+      if (packet.sent_cycle[n] != packet.sent_cycle[0] + n) begin
+        tile_model::error("bench: packet to port 1 not sent back to back");
+      end
+    end
+    if (out_cycles[1].size() <= outs || out_cycles[1][outs] != head_grant + 3) begin
+      tile_model::error($sformatf("bench: head of the packet to port 1 did not leave in cycle %0d", head_grant + 3));
+    end
+    $display("[%0d] reset_edges: partner 1 code in cycles %0d to %0d, head granted in cycle %0d, %0d of 5 flits out, %s %0d, %0d dropped",
+             cycle, first, first + 7, head_grant, packet.seen, "the last in cycle",
+             (out_cycles[1].size() > outs) ? out_cycles[1][$] : 0, model.drop_count - drops);
+
+    // The next packet on that output VC must start with its head
+    send(aimed_packet(6, 1, 1, 5));
+    send(aimed_packet(0, 0, 1, 3));
+    drain("8-cycle partner code");
+  endtask
+
+  // Partner 7 is in mid-packet on VC 1 and port 7 takes a packet on VC 2
+  function automatic bit half_open();
+    return partner[7].current[1] != null && partner[7].current[1].sent inside {[1:3]} && scoreboard.open[7][2] != null;
+  endfunction
+
+  // A reset of exactly 8 cycles while partner 7 streams into the tile and port 7 takes five-flit packets
+  task automatic short_tile_reset();
+    int unsigned high;
+    int unsigned start;
+    tile_packet rest;
+    tile_packet next;
+
+    for (int p = 0; p < 8; p++) begin
+      feed_vcs[p].delete();
+      feed_targets[p].delete();
+    end
+    feed_vcs[7].push_back(1);
+    feed_targets[7].push_back(2);
+    feed_vcs[0].push_back(2);
+    feed_targets[0].push_back(7);
+    feed_lengths = '{5};
+    feed_gap = 0;
+    feeding = 1;
+    wait_cycles(40);
+    for (int n = 0; n < 100 && !half_open(); n++) wait_cycles(1);
+    reset_tile(8, high);
+    start = cycle + 1;
+    feeding = 0;
+    if (!half_open()) tile_model::error("bench: no packet half sent each way at the 8-cycle tile reset");
+
+    // The partner's flits already on their way arrive for 5 cycles after it sees the code
+    rest = aimed_packet(7, 1, 2, 5);
+    next = aimed_packet(7, 3, 2, 2);
+    for (int n = 0; n < 4; n++) partner[7].force_flit(start + 1 + n, rest.flits[n + 1], 0);
+    for (int n = 0; n < 2; n++) partner[7].force_flit(start + 5 + n, next.flits[n], 0);
+    $display("[%0d] reset_edges: tile reset of 8 cycles from cycle %0d, partner 7 flits in flight to cycle %0d", cycle,
+             start, start + 6);
+    wait_cycles(20);
+    for (int p = 0; p < 8; p++) partner[p].clear_queues();
+    configure_standard();
+    drain("8-cycle tile reset, configuration");
+    feeding = 1;
+    wait_cycles(100);
+    feeding = 0;
+    drain("8-cycle tile reset");
+    check_status("8-cycle tile reset");
+  endtask
+
+  // Partner 2 stays in reset while the agent holds a response for it
+  task automatic agent_past_port_in_reset();
+    int targets[5] = '{1, 3, 4, 6, 7};
+    tile_packet stuck;
+    tile_packet probe;
+    tile_packet data[$];
+    int unsigned first;
+    int unsigned last;
+    int unsigned drops;
+    int delivered;
+
+    // A response to port 2 waits for VC 3
+    partner[2].hold[3] = 1;
+    for (int n = 0; n < 5; n++) send(aimed_packet(6, 3, 2, 1));
+    for (int n = 0; n < 100 && partner[2].held[3] < 5; n++) wait_cycles(1);
+    stuck = post(2, 0, READ, UP_ENTRY + 16'd1, 0);
+    wait_cycles(20);
+    if (stuck.answered) tile_model::error("response on port 2 went out although VC 3 had no credit");
+    if (partner[2].credits[0] != 5) tile_model::error("bench: the request on port 2 has not left its buffer");
+    drops = model.drop_count;
+
+    first = cycle + 1;
+    last = first + 399;
+    partner_reset(2, first, last);
+    $display("[%0d] reset_edges: partner 2 in reset from cycle %0d to %0d with a response pending", cycle, first, last);
+    wait_cycles(20);
+
+    // A request on port 0 is answered while port 2 is in reset
+    probe = post(0, 0, READ, DROP_COUNT, 0);
+    await(probe, 100);
+    if (probe.answered && probe.response[79:48] != drops + 1) begin
+      tile_model::error($sformatf("DROP_COUNT %0d with partner 2 in reset, %0d expected with the discarded response",
+                                  probe.response[79:48], drops + 1));
+    end
+
+    // Requests from port 0 reach the healthy ports
+    for (int n = 0; n < 15; n++) begin
+      tile_packet packet;
+      packet = aimed_packet(0, 0, targets[n % 5], (n % 3 == 0) ? 5 : 1);
+      send(packet);
+      data.push_back(packet);
+    end
+    delivered = 0;
+    for (int n = 0; n < 200 && delivered < data.size(); n++) begin
+      wait_cycles(1);
+      delivered = 0;
+      foreach (data[k]) if (data[k].seen == data[k].flits.size()) delivered++;
+    end
+    if (delivered != data.size()) begin
+      tile_model::error($sformatf("%0d of %0d packets from port 0 delivered while partner 2 was in reset", delivered,
+                                  data.size()));
+    end
+    probe = post(1, 0, READ, ERROR_FLAGS, 0);
+    await(probe, 100);
+    if (cycle >= last) tile_model::error("bench: partner 2 left reset before the checks ended");
+    $display("[%0d] reset_edges: partner 2 still in reset, request on port 0 answered, %0d packets delivered, DROP_COUNT %0d",
+             cycle, delivered, model.drop_count);
+
+    // Port 2 after its code ends
+    wait_for_cycle(last + 4);
+    probe = post(2, 0, READ, MGMT_ID, 0);
+    await(probe);
+    foreach (targets[n]) begin
+      send(aimed_packet(2, 0, targets[n], 2));
+      send(aimed_packet(targets[n], (targets[n] < 6) ? 0 : 1, 2, 3));
+    end
+    drain("port 2 after a long reset");
+  endtask
+
+  task automatic run_reset_edges();
+    int offset[8];
+
+    configure_standard();
+    drain("configuration");
+
+    // Codes 1 to 3 cycles apart, each port both ways
+    offset = '{-3, -2, -1, 1, 2, 3, 0, NO_RESET};
+    staggered_release(offset);
+    offset = '{3, 2, 1, -1, -2, -3, NO_RESET, 0};
+    staggered_release(offset);
+
+    // Partner released while its flits are granted
+    for (int shift = -3; shift <= 3; shift++) partner_release_while_draining(shift);
+    check_status("partner release while draining");
+
+    // Partner codes of exactly 8 cycles from before the head's grant to the tail's
+    for (int shift = -1; shift <= 4; shift++) short_partner_code(shift);
+    check_status("8-cycle partner code");
+
+    agent_past_port_in_reset();
+    check_status("agent with a port in reset");
+
+    // Tile released while the partner frees its entries
+    for (int shift = -3; shift <= 3; shift++) tile_release_while_draining(shift);
+    check_status("tile release while draining");
+
+    configure_standard();
+    drain("configuration");
+    short_tile_reset();
   endtask
 
   initial begin
