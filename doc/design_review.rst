@@ -158,6 +158,77 @@ model) and 16 scan chains at 100 MHz.
 A later change to the architecture is reviewed the same way and adds its rows
 here.
 
+Second review
+-------------
+
+A second reading of the plan against the requirements worked the cases below
+through the link reset and the power plan. The first four were already settled
+by the specification, and each now has a directed case in the bench. The fifth
+held, and the integration notes now fix the tile's alignment to the bumps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R14
+     - Two tiles leave reset one cycle apart. If each judges the order of the
+       two code ends differently, one starts full while the other also
+       returns free-entry credits, and a counter reaches 10 for 5 entries.
+     - high
+     - Each tile compares the partner's code, seen through its input
+       register, with its own code delayed by the same register, so both ends
+       judge the same order and take complementary rows of the table
+       ("Switch tile interface", Link reset).
+     - Bench run ``link_reset``: partner codes ending 1, 2 and 3 cycles
+       before and after the tile's own, both ways, then full streams with no
+       error flag.
+   * - R15
+     - A live tile drains its partner's old flits while the partner leaves
+       reset. The credits of the last grants arrive as ordinary credits and
+       are counted again among the free-entry credits.
+     - high
+     - While the tile sees the partner's code it sends no credit. The
+       free-entry count takes every entry freed up to the cycle in which the
+       code ends, and only later grants return their own credit.
+     - Bench run ``link_reset``: grants swept from 3 cycles before to 3
+       cycles after the code ends, 30 credits in 30 cycles, and the mirror
+       case with the tile reset alone.
+   * - R16
+     - A reset of 4 cycles lets flits granted before the partner saw the
+       code arrive after the tile has left reset. They are stored as orphans
+       and the free-entry credits overrun the region.
+     - high
+     - ``rst_n`` must stay low for at least 8 cycles, which covers the 5
+       cycles in which granted flits can still arrive ("Switch tile
+       interface", Link reset, and the integration notes).
+     - Bench assertion on every reset length. Bench run ``link_reset``:
+       partner codes and a tile reset of exactly 8 cycles in mid-packet.
+   * - R17
+     - A neighbour held in reset keeps the agent's response from leaving.
+       The agent serves one request at a time, so management requests on
+       healthy ports wait, and ordinary requests queue behind them.
+     - medium
+     - A response whose port sees the link-reset code is discarded and
+       counted in ``DROP_COUNT``, and the agent becomes free ("Switch tile
+       interface", Config agent).
+     - Bench run ``link_reset``: partner 2 held in reset for 400 cycles
+       while port 0 is served.
+   * - R18
+     - The drop was signed off at one bump alignment, but the tile's position
+       on the 50 um bump grid was not fixed. A copy at another offset gets
+       fewer bumps on its straps and longer paths to them.
+     - medium
+     - Every copy is placed in orientation R0 at an origin fixed modulo
+       50 um against the VSS bump grid, the alignment of the sign-off feed
+       points (integration notes, Power).
+     - Sign-off ``ir`` at the stated alignment, and one run at a 25 um
+       offset that shows the change (Runs, Static IR drop).
+
 Status
 ------
 
@@ -206,3 +277,18 @@ Status
    * - R13
      - closed
      - sign-off ``ir`` with feed points on the assumed bump pads reads 1.46% and 2.39% (run ``signoff_pdn2``, Runs, Static IR drop)
+   * - R14
+     - closed
+     - bench run ``link_reset`` passes
+   * - R15
+     - closed
+     - bench run ``link_reset`` passes
+   * - R16
+     - closed
+     - bench run ``link_reset`` passes, and the reset-length assertion holds in every run
+   * - R17
+     - closed
+     - bench run ``link_reset`` passes
+   * - R18
+     - open
+     - integration notes fix the alignment; the run at a 25 um offset is not yet made

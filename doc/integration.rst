@@ -153,9 +153,17 @@ x = 8.8 and 58.8 um, y = 39.7, 89.7 and 139.7 um. Each bump pad is taken to
 cover 12 um of the two wires of its strap, and feeds each wire at points
 2 um apart (``scripts/bump_sources.py`` writes them). Each macro is taken to draw the
 1.2 mW of the specification, and the kit's placeholder internal power of the
-macro's Liberty view is left out (``scripts/macro_liberty.py``). If the
-chip's bumps fall elsewhere, the analysis must be run again with the real
-sites.
+macro's Liberty view is left out (``scripts/macro_liberty.py``).
+
+The drop was signed off at this one alignment of the tile to the bumps, so
+every copy must keep it. Place each copy in orientation R0 (north), with its
+origin at x = 50i - 8.824 um and y = 50j - 39.66 um from a VSS bump of the
+chip's grid (i and j integers), so that a VSS bump centre falls on the tile's
+point (8.824, 39.66) um. Neither tile dimension is a multiple of 50 um, so
+copies that are stacked or placed side by side must be spaced at a multiple of
+50 um (for example a 200 um pitch north to south, which leaves 25.04 um
+between copies). A copy at another offset or orientation sees a different
+number of bumps on its straps and must be analysed again with its own sites.
 
 The limit of 3% of the supply per rail (21 mV at 0.70 V) covers the whole
 on-die drop from the bumps to the cells. The chip's grid above the tile must
