@@ -101,3 +101,6 @@ ci-placed-checks ci-eq ci-early: | build
 
 ci-floorplan: | build
 	$(MAKE) --no-print-directory -o place check-floorplan $(CI_SETTINGS)
+
+# Stepping B
+include eco/eco.mk

@@ -225,6 +225,11 @@ requester. Because each output VC belongs to one output port, two heads that
 want one output VC also want one output, so the output stage decides between
 them. A round-robin pointer moves only when its grant is used.
 
+In stepping B the input stage gives the response class priority. While VC 2 or
+VC 3 of an input is ready, VCs 0 and 1 of that input are not offered to its
+arbiter, so a ready response goes ahead of a waiting request. Round-robin
+still decides among the VCs that are offered.
+
 The grant takes the credit, frees the buffer entry and sends its credit on
 ``credit_out_N`` in the next cycle. It also claims the output VC for a head and
 releases it for a tail. The next cycle can grant a flit on the same VC (back to
@@ -371,13 +376,20 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes.
      - ``ERROR_FLAGS``
      - write 1 to clear
      - 0
-     - [7:0] credit error at output p, [15:8] input error at port p, [16] reserved (reads 0)
+     - [7:0] credit error at output p, [15:8] input error at port p, [16] down-phase miss (stepping B, reads 0 in stepping A)
 
 A credit error is a credit that would lift a counter above 5, or a credit with
 a VC field of 6 to 14. The credit is ignored. An input error is a flit that
 arrives for a VC whose five entries are all in use, or a flit with a VC field
 of 6 or more. The flit is discarded and no credit is returned for it. Both
 flags are sticky.
+
+In stepping B, the down-phase miss flag is set when a head flit is accepted on
+a down-phase VC (1, 3 or 5) with a DPID that is not ``MGMT_ID`` and lies outside
+every enabled down range. Such a packet is dropped and counted in
+``DROP_COUNT``. A management request addressed to the tile never sets the flag.
+It is set in the cycle after the head leaves the input register and is sticky
+like the other flags. A write with bit 16 set clears it.
 
 Link reset
 ----------
@@ -450,6 +462,9 @@ Requests that meet
      - Outcome
    * - two inputs want one output
      - one wins by round-robin, the other waits. The order between inputs is free
+   * - a request-class and a response-class VC of one input are ready
+     - stepping A: round-robin between them. Stepping B: the response-class VC
+       wins
    * - two heads want one output VC
      - one wins with the output, the other waits until the tail of the winner's packet is granted. The order is free
    * - flits of one input VC

@@ -1,0 +1,61 @@
+# Stepping B: patched RTL, ECO on the routed stepping A database, and its sign-off
+
+STEPPING_B_DIR = build/stepping_b
+STEPPING_B_RTL = $(addprefix $(STEPPING_B_DIR)/,$(RTL_FILES))
+STEPPING_B_RESULTS = $(FLOW_WORK)/results/asap7/switch_tile/stepping_b
+STEPPING_B_REPORTS = $(FLOW_WORK)/reports/asap7/switch_tile/stepping_b
+STEPPING_B_NETS = $(STEPPING_B_DIR)/nets.tcl
+BENCH_FILES = tb/tile_packet.sv tb/tile_model.sv tb/tile_scoreboard.sv tb/link_partner.sv tb/switch_tile_tb.sv
+SIGNATURE_TESTS = drop routing mgmt reset workload all_vcs two_vc
+
+.PHONY: stepping-b-rtl stepping-b-synth stepping-b-bench stepping-b-eco stepping-b-final stepping-b-report signoff-b
+
+# Apply the RTL patch to a copy
+$(STEPPING_B_DIR)/rtl.stamp: $(RTL_FILES) eco/stepping_b.patch
+	rm -rf $(STEPPING_B_DIR)/rtl
+	mkdir -p $(STEPPING_B_DIR)
+	cp -r rtl $(STEPPING_B_DIR)/rtl
+	patch -p1 -s -d $(STEPPING_B_DIR) < eco/stepping_b.patch
+	touch $@
+
+stepping-b-rtl: $(STEPPING_B_DIR)/rtl.stamp
+
+# Synthesize the patched RTL, which equivalence compares with the changed layout
+stepping-b-synth: $(STEPPING_B_DIR)/rtl.stamp
+	$(MAKE) --no-print-directory $(STEPPING_B_DIR)/synth/switch_tile.v SYNTH_DIR=$(STEPPING_B_DIR)/synth RTL_FILES="$(STEPPING_B_RTL)"
+
+# Testbench runs on the patched RTL
+stepping-b-bench: $(STEPPING_B_DIR)/rtl.stamp $(MACRO_VIEW)
+	signoff run signoff/switch_tile_b.toml --only design,bench --out build/signoff_b_bench
+
+# Find the nets of the routed stepping A netlist that carry the signals the change needs
+$(STEPPING_B_DIR)/cells.v:
+	mkdir -p $(STEPPING_B_DIR)
+	python3 scripts/kit_models.py $(KIT_CELL_MODELS) $@
+
+$(STEPPING_B_NETS): $(FLOW_RESULTS)/6_final.v eco/stepping_b_roles.txt scripts/eco_signatures.py $(STEPPING_B_DIR)/cells.v
+	python3 scripts/eco_signatures.py --jobs 4 --roles eco/stepping_b_roles.txt \
+	  --rtl-files $(SIM_MODELS) $(RTL_FILES) --netlist-files $(STEPPING_B_DIR)/cells.v sim/fakeregfile_32x46.v $< \
+	  --bench-files $(BENCH_FILES) --tests $(SIGNATURE_TESTS) --work $(STEPPING_B_DIR)/signatures \
+	  --rtl-simulate '$(call rtl_sim_command,files.f,signature_top)' \
+	  --netlist-simulate '$(call netlist_sim_command,files.f,signature_top)' --output $@
+
+# Change the routed database with spare cells and route the changed nets
+$(STEPPING_B_RESULTS)/6_1_fill.odb: $(STEPPING_B_NETS) $(wildcard eco/*.tcl) flow/global_route.tcl $(FLOW_RESULTS)/6_final.odb
+	mkdir -p $(STEPPING_B_RESULTS) $(STEPPING_B_REPORTS) $(FLOW_WORK)/logs/asap7/switch_tile/stepping_b
+	$(call eco_command,$(FLOW_RESULTS)/6_final.odb,$(abspath $(STEPPING_B_NETS)),$@,$(STEPPING_B_REPORTS))
+	cp $(FLOW_RESULTS)/6_final.sdc $(STEPPING_B_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/5_route.sdc $(STEPPING_B_RESULTS)/5_route.sdc
+
+stepping-b-eco: $(STEPPING_B_RESULTS)/6_1_fill.odb
+
+# Final report, DEF, netlist, parasitics and GDS of the changed database, as the flow writes them for stepping A
+stepping-b-final: stepping-b-eco
+	$(MAKE) --no-print-directory stepping-b-report FLOW_VARIANT=stepping_b
+
+stepping-b-report:
+	$(call flow_command,do-6_final.sdc do-6_report do-gds)
+
+# Whole sign-off of stepping B
+signoff-b: stepping-b-final stepping-b-synth $(MACRO_VIEW)
+	signoff run signoff/switch_tile_b.toml -j $(THREADS) --out build/signoff_b

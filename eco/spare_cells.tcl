@@ -1,0 +1,199 @@
+# Spare cell helpers for metal-only changes
+namespace eval spare {
+    variable used {}
+    variable touched {}
+    variable gates {}
+}
+
+proc spare::block {} {
+    ord::get_db_block
+}
+
+proc spare::find_net {name} {
+    set net [[spare::block] findNet $name]
+    if {$net eq "NULL"} { error "spare: no net $name" }
+    return $net
+}
+
+proc spare::centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Centre of the instance pins on a net
+proc spare::net_centre {net} {
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        lassign [spare::centre [$term getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {$xs eq ""} { error "spare: net [$net getName] has no instance pins" }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+proc spare::driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    return NULL
+}
+
+# Roots of a role: its nets whose driver is not a buffer or inverter of another net of the role.
+# Each is returned with its polarity.
+proc spare::roots {role} {
+    global eco_nets
+    if {![info exists eco_nets($role)]} { error "spare: no nets for $role" }
+    set names [lmap candidate $eco_nets($role) { lindex $candidate 0 }]
+    set roots {}
+    foreach candidate $eco_nets($role) {
+        lassign $candidate name polarity
+        set net [spare::find_net $name]
+        set driver [spare::driver $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            set input [[$inst findITerm A] getNet]
+            if {$input ne "NULL" && [$input getName] in $names} continue
+        }
+        lappend roots [list $net $polarity]
+    }
+    if {$roots eq ""} { error "spare: no root net for $role" }
+    return $roots
+}
+
+# Net of a role in the wanted polarity nearest a point, or NULL
+proc spare::source {role polarity x y} {
+    global eco_nets
+    set best NULL
+    set best_distance 0
+    foreach candidate $eco_nets($role) {
+        lassign $candidate name candidate_polarity
+        if {$candidate_polarity ne $polarity} continue
+        set net [spare::find_net $name]
+        if {[spare::driver $net] eq "NULL"} continue
+        lassign [spare::centre [[spare::driver $net] getInst]] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Nearest unused spare of a cluster role (inverter, nand, nor, aoi, mux, mux_inverter, flop)
+proc spare::take {role x y} {
+    variable used
+    set best NULL
+    set best_distance 0
+    foreach inst [[spare::block] getInsts] {
+        set name [$inst getName]
+        if {![string match "spare_*_$role" $name] || [dict exists $used $name]} continue
+        if {$role eq "inverter" && [string match *_mux_inverter $name]} continue
+        lassign [spare::centre $inst] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} { error "spare: no $role left" }
+    dict set used [$best getName] 1
+    return $best
+}
+
+proc spare::touch {net} {
+    variable touched
+    dict set touched [$net getName] 1
+}
+
+# Wire a spare gate: pins to nets, the output to a new net. Inputs not named stay on their tie net.
+proc spare::use {role x y name pins output} {
+    variable gates
+    set inst [spare::take $role $x $y]
+
+    # Spares are kept from repair by dont_touch, which also bars this rewiring
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach {pin net} $pins {
+        set term [$inst findITerm $pin]
+        if {$term eq "NULL"} { error "spare: [$inst getName] has no pin $pin" }
+        set old [$term getNet]
+        if {$old ne "NULL"} {
+            spare::touch $old
+            $old setDoNotTouch 0
+            $term disconnect
+        }
+        $term connect $net
+        spare::touch $net
+    }
+    set result [odb::dbNet_create [spare::block] $name]
+    [$inst findITerm $output] connect $result
+    $inst setDoNotTouch $kept
+    spare::touch $result
+    lappend gates [list [$inst getName] [[$inst getMaster] getName] $name]
+    puts [format "spare: %-22s %-22s drives %s" [$inst getName] [[$inst getMaster] getName] $name]
+    return $result
+}
+
+# Move every load of a net to another net, except the inputs of the gate that drives the other net
+proc spare::move_loads {from to} {
+    set moved 0
+    set gate [[spare::driver $to] getInst]
+    foreach term [$from getITerms] {
+        if {[$term isOutputSignal] || [$term getInst] eq $gate} continue
+        $term disconnect
+        $term connect $to
+        incr moved
+    }
+    if {[llength [$from getBTerms]] > 0} { error "spare: [$from getName] drives a port" }
+    spare::touch $from
+    spare::touch $to
+    return $moved
+}
+
+# Net of a role in the wanted polarity, through a spare inverter if only the other one exists
+proc spare::signal {role polarity x y} {
+    set net [spare::source $role $polarity $x $y]
+    if {$net ne "NULL"} { return $net }
+    set other [expr {$polarity eq "true" ? "inverted" : "true"}]
+    set net [spare::source $role $other $x $y]
+    if {$net eq "NULL"} { error "spare: no net for $role" }
+    return [spare::use inverter $x $y "eco_b_${role}_$polarity" [list A $net] Y]
+}
+
+# Both polarities of a role that exist, without adding gates
+proc spare::available {role polarity x y} {
+    expr {[spare::source $role $polarity $x $y] ne "NULL"}
+}
+
+# Net of the reset tree nearest a point: the rst_n port net and every buffer output below it
+proc spare::reset_net {x y} {
+    set block [spare::block]
+    set frontier [list [[$block findBTerm rst_n] getNet]]
+    set best NULL
+    set best_distance 0
+    while {$frontier ne ""} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        set driver [spare::driver $net]
+        if {$driver ne "NULL"} {
+            lassign [spare::centre [$driver getInst]] dx dy
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$best eq "NULL" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[$term isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend frontier $output }
+            }
+        }
+    }
+    return $best
+}
