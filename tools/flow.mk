@@ -119,3 +119,10 @@ ci_tools_command = for tool in $(CI_TOOLS); do \
 # Metal-only change of a routed database: a script run by laypnr on the base, with its inputs in the environment
 eco_command = BASE_ODB=$(1) ECO_NETS=$(2) ECO_ODB=$(3) ECO_REPORTS=$(4) FLOW_DIR=$(CURDIR)/flow \
 	$(LAYPNR_EXE) -no_init -threads $(THREADS) -exit eco/stepping_b.tcl > $(4)/eco.log 2>&1 || (tail -30 $(4)/eco.log; exit 1)
+
+# Hand-off views of a routed stepping, each Liberty corner in a laypnr session of its own
+VIEW_CORNERS ?= slow fast
+view_command = STAGE_ODB=$(1)/6_final.odb STAGE_SPEF=$(1)/6_final.spef VIEW_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+	MACRO_LIB=$(abspath $(MACRO_VIEW)) VIEW_KIND=$(3) VIEW_CORNER=$(4) VIEW_MODE=$(5) \
+	$(LAYPNR_EXE) -no_init -threads $(THREADS) -exit flow/write_views.tcl > $(2)/$(3)_$(4)_$(5).log 2>&1 \
+	|| (tail -20 $(2)/$(3)_$(4)_$(5).log; exit 1)
