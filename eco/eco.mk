@@ -8,7 +8,8 @@ STEPPING_B_NETS = $(STEPPING_B_DIR)/nets.tcl
 BENCH_FILES = tb/tile_packet.sv tb/tile_model.sv tb/tile_scoreboard.sv tb/link_partner.sv tb/switch_tile_tb.sv
 SIGNATURE_TESTS = drop routing mgmt reset workload all_vcs two_vc
 
-.PHONY: stepping-b-rtl stepping-b-synth stepping-b-bench stepping-b-eco stepping-b-final stepping-b-report signoff-b
+.PHONY: stepping-b-rtl stepping-b-synth stepping-b-bench stepping-b-eco stepping-b-final stepping-b-report signoff-b \
+	check-lower-layers check-lower-layers-bad views-b
 
 # Apply the RTL patch to a copy
 $(STEPPING_B_DIR)/rtl.stamp: $(RTL_FILES) eco/stepping_b.patch
@@ -59,3 +60,21 @@ stepping-b-report:
 # Whole sign-off of stepping B
 signoff-b: stepping-b-final stepping-b-synth $(MACRO_VIEW)
 	signoff run signoff/switch_tile_b.toml -j $(THREADS) --out build/signoff_b
+
+# Every mask through M1 equal in both steppings, and a copy with one more M1 shape refused
+STEPPING_A_GDS = $(FLOW_RESULTS)/6_final.gds
+STEPPING_B_GDS = $(STEPPING_B_RESULTS)/6_final.gds
+
+check-lower-layers:
+	$(PYTHON_EXE) scripts/check_lower_layers.py --base $(STEPPING_A_GDS) --changed $(STEPPING_B_GDS)
+
+check-lower-layers-bad:
+	mkdir -p $(STEPPING_B_DIR)/bad
+	$(PYTHON_EXE) tests/bad_inputs.py m1 $(STEPPING_B_GDS) $(STEPPING_B_DIR)/bad/extra_m1.gds
+	@if $(PYTHON_EXE) scripts/check_lower_layers.py --base $(STEPPING_A_GDS) --changed $(STEPPING_B_DIR)/bad/extra_m1.gds; then \
+	  echo "check-lower-layers passed a bad input"; exit 1; \
+	else echo "check-lower-layers rejected its bad input"; fi
+
+# Hand-off views of stepping B
+views-b: stepping-b-final $(MACRO_VIEW)
+	$(MAKE) --no-print-directory write-views FLOW_VARIANT=stepping_b

@@ -101,6 +101,21 @@ def sparse_spares(def_file, output, pitch):
     print(f"kept {len(kept)} of {len(places)} spare clusters, one a {pitch:g} um grid point")
 
 
+def extra_m1(gds, output):
+    # Add one M1 rectangle, the size of a via landing, to the top cell of a copy
+    import klayout.db as kdb
+    layout = kdb.Layout()
+    layout.read(gds)
+    top = layout.top_cells()[0]
+    box = top.bbox()
+    layer = layout.layer(19, 0)
+    x = box.left + box.width() // 2
+    y = box.bottom + box.height() // 2
+    top.shapes(layer).insert(kdb.Box(x, y, x + int(0.018 / layout.dbu), y + int(0.022 / layout.dbu)))
+    layout.write(output)
+    print(f"added an M1 rectangle at ({x * layout.dbu:.3f}, {y * layout.dbu:.3f}) um to a copy of {gds}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -122,6 +137,9 @@ def main():
     spares.add_argument("def_file")
     spares.add_argument("output")
     spares.add_argument("--pitch", type=float, default=30.0)
+    mask = commands.add_parser("m1")
+    mask.add_argument("gds")
+    mask.add_argument("output")
     arguments = parser.parse_args()
 
     if arguments.command == "chain":
@@ -130,6 +148,8 @@ def main():
         stuck_gate(arguments.netlist, arguments.output)
     elif arguments.command == "reset":
         missing_reset(arguments.design, arguments.output)
+    elif arguments.command == "m1":
+        extra_m1(arguments.gds, arguments.output)
     elif arguments.command == "rows":
         short_core(arguments.def_file, arguments.output, arguments.share)
     else:
