@@ -12,6 +12,13 @@ taking its VCs with a credit in turn. A scoreboard with its own register model p
 the route of every packet and checks every output in every cycle. The tile is
 configured only through management packets, as a fabric manager would do it.
 
+The same testbench checks both steppings of the tile. Stepping B changes two
+things. The input stage gives the response class priority over the request
+class, and bit 16 of ``ERROR_FLAGS`` records a down-phase head that no enabled
+down range takes. You tell the testbench which stepping it faces with the
+``+stepping`` plusarg, and the register model and the class-order checks
+follow it.
+
 Testbench parts
 ---------------
 
@@ -23,8 +30,9 @@ Testbench parts
    * - ``tb/tile_packet.sv``
      - packet record: flits, pacing, route outcome, management response
    * - ``tb/tile_model.sv``
-     - register model (``MGMT_ID``, route tables, counters, flags), route
-       compute, expected management responses, pseudo-random source
+     - register model (``MGMT_ID``, route tables, counters, flags with the
+       down-phase miss flag of stepping B), route compute, expected
+       management responses, pseudo-random source
    * - ``tb/link_partner.sv``
      - link partner: sending side with its credit counters, receiving side
        with its 5-entry buffer per VC, link-reset code in both directions,
@@ -50,6 +58,13 @@ test::
         tb/switch_tile_tb.sv
     build/tb/obj/Vswitch_tile_tb +test=workload +period_ns=1.111
 
+For stepping B, run ``make stepping-b-rtl`` first. It applies
+``eco/stepping_b.patch`` to a copy of the RTL in ``build/stepping_b/rtl``.
+Build with ``build/stepping_b/rtl/*.sv`` in place of ``rtl/*.sv`` and add
+``+stepping=b`` to every run::
+
+    build/tb_b/obj/Vswitch_tile_tb +test=mgmt +stepping=b +period_ns=1.111
+
 The same file list runs in the team's four-state simulator, which gives the
 same output line for line. The plusargs are:
 
@@ -68,6 +83,10 @@ same output line for line. The plusargs are:
    * - ``+seed=N``
      - 1
      - seed of the pseudo-random source
+   * - ``+stepping=S``
+     - ``a``
+     - stepping of the RTL under test, ``a`` or ``b`` (any other value fails
+       the run)
 
 A run prints a line for each step, an ``ERROR`` line with the cycle, the port
 and the expected and seen values for each failed check, ``FIGURE`` lines, and
@@ -133,6 +152,15 @@ the same cycle, so both sides start with full counters.
        addresses, ``MGMT_ID`` moved and a request to the old ID, requests on
        all six VCs with ``MGMT_ID`` inside an enabled range, five and then
        sixteen requests at once, ``FLIT_COUNT_p`` after traffic on every port.
+       Last, the down-phase miss flag under the standard tables. Requests
+       from above on VC 1, down U-turns on VCs 1 and 3, up U-turns, an
+       invalid up entry, packets to ``MGMT_ID`` that the agent does not take
+       and a misrouted head for a full VC (an input error) must each leave
+       bit 16 clear, and each starts from a clear flag. A 3-flit packet on
+       VC 3 outside every range must be dropped, counted once and set the
+       flag. A write of 0 to bit 16 and requests from above must leave it
+       set, and a write of 1 must clear it. In stepping A bit 16 must read 0
+       throughout.
      - R4
    * - ``credit``
      - Back-to-back use of one counter with a credit and a grant in the same
@@ -187,7 +215,8 @@ the same cycle, so both sides start with full counters.
        VCs. Write and read-back of all-ones, all-zeros and alternating
        patterns from every port, and data and requests back to back on one
        VC. Round-robin service at outputs 7, 0 and 3 with every other input
-       contending. Partner 7 resets with 1 to 5 entries in use on its six
+       contending. The class order at inputs 0 and 6, described below.
+       Partner 7 resets with 1 to 5 entries in use on its six
        VCs, partner 2 resets while heads wait for its credits, and partner 6
        resets with a packet open on every VC. Last, a tile reset with a
        response pending, in which partners 0 to 4 end their codes 2 and 1
@@ -196,7 +225,47 @@ the same cycle, so both sides start with full counters.
 
 Every run ends by draining the tile and reading back ``FLIT_COUNT_0`` to
 ``FLIT_COUNT_7``, ``DROP_COUNT`` and ``ERROR_FLAGS`` through management
-requests, which must equal the register model.
+requests, which must equal the register model. In stepping B the model sets
+bit 16 for every accepted down-phase head whose DPID is not ``MGMT_ID`` and
+lies outside every enabled down range, and clears it on a write with bit 16
+set. ``drop``, ``routing``, ``reset``, ``link_reset``, ``first_cycle`` and
+``mgmt`` send such heads, so their read-backs check the flag set. The model
+is cleared with the tile at each tile reset, and flits that the tile ignores
+or discards as input errors never reach it.
+
+Class order
+-----------
+
+The class-order phase of ``all_vcs`` checks the order in which one input
+grants its VCs. Each VC of the input goes to an output of its own. The
+partner of that output first takes five flits and holds its entries, so the
+output has no credit left. Then one flit is sent alone on the highest VC of
+the input (VC 2 at input 0, VC 5 at input 6), so that the input's round-robin
+pointer stands just past it. Last,
+five single-flit packets wait on each VC. All the partners release their
+entries in the same cycle, and each output then gets one credit a cycle for 5
+cycles. Every VC therefore stays ready until its flits are gone, and the
+input's flits must leave one per cycle in exactly this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - VCs and outputs
+     - Stepping A
+     - Stepping B
+   * - 0
+     - VC 0 to port 3, VC 2 to port 6
+     - 0 2 0 2 0 2 0 2 0 2
+     - 2 2 2 2 2 0 0 0 0 0
+   * - 6
+     - VC 1 to port 1, VC 3 to port 2, VC 5 to port 4
+     - 1 3 5 1 3 5 1 3 5 1 3 5 1 3 5
+     - 3 5 3 5 3 5 3 5 3 5 1 1 1 1 1
+
+In stepping B the request VC waits while the response VC is ready, and the
+snoop VC still takes its turn with the response VC. The testbench computes
+the order from the allocation rules and compares it with the order it sees.
 
 Checks made in every cycle
 --------------------------
@@ -261,69 +330,117 @@ The runs print these figures, which sign-off takes from the output.
      - every run
      - simulated cycles
 
-Results on the current RTL
---------------------------
+Results
+-------
 
-All twelve runs were built with Verilator 5.046 and run against the
-current RTL, and the same runs were repeated in the four-state simulator with
-the same output. Together they take about 2 s in Verilator and 5 s in the
+All twelve runs were built with Verilator 5.046 and run against the stepping
+A RTL without ``+stepping`` and against the stepping B RTL with
+``+stepping=b``. Every run passes in both steppings with seeds 1 to 7. With
+seed 1 the four-state simulator gives the same output line for line. The
+twelve runs of one stepping take about 1 s in Verilator and 5 s in the
 four-state simulator, of which ``link_reset`` and ``all_vcs`` take most.
+Sign-off's bench step passes all 15 of its items for both steppings
+(``signoff/switch_tile.toml`` and ``signoff/switch_tile_b.toml``).
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Result
-     - Cycles
+     - Cycles, stepping A
+     - Cycles, stepping B
      - Figure
    * - ``workload``
-     - passes
      - 2,640
-     - 5.06 flits per cycle
+     - 2,643
+     - 5.06 flits per cycle in stepping A, 5.11 in stepping B
    * - ``latency``
-     - passes
+     - 1,037
      - 1,037
      - 5 cycles, credit 3 cycles, credit to flit 5 cycles
    * - ``one_vc``
-     - passes
+     - 3,924
      - 3,924
      - 0.625 flit per cycle
    * - ``two_vc``
-     - passes
+     - 1,820
      - 1,820
      - 1.000 flit per cycle
    * - ``routing``
-     - passes
      - 1,038
+     - 1,065
      -
    * - ``drop``
-     - passes
+     - 358
      - 358
      -
    * - ``mgmt``
-     - passes
-     - 2,174
+     - 2,583
+     - 2,588
      -
    * - ``credit``
-     - passes
+     - 1,017
      - 1,017
      -
    * - ``reset``
-     - passes
      - 832
+     - 844
      -
    * - ``link_reset``
-     - passes
      - 5,681
+     - 5,669
      - free-entry credits from 2 cycles after the code ends, one in every cycle
    * - ``first_cycle``
-     - passes
      - 631
+     - 662
      -
    * - ``all_vcs``
-     - passes
-     - 4,874
+     - 4,997
+     - 5,017
      - at most 6 other flits between two of one input, with 7 contending
+
+Every stepping B check but one was seen to fail (see Limits). The stepping A
+RTL run with ``+stepping=b`` and the stepping B RTL run without it fail the
+same checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks that fail with the wrong stepping
+   * - ``mgmt``
+     - bit 16 after the down-phase miss, after the write of 0, after the
+       requests from above and after the miss on VC 5, and the final
+       read-back
+   * - ``drop``, ``routing``, ``reset``, ``link_reset``, ``first_cycle``
+     - the ``ERROR_FLAGS`` read-backs
+   * - ``all_vcs``
+     - both class orders
+
+The checks that bit 16 stays clear, or is cleared, can only fail on a tile
+that sets or keeps it wrongly. They were run with ``+stepping=b`` against
+copies of the stepping B RTL with one fault each, kept in a build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in the copy
+     - First failing check
+   * - ``MGMT_ID`` not excluded
+     - ``mgmt``, requests on VC 1 from ports 6 and 7
+   * - flag on every down-phase drop
+     - ``mgmt``, down U-turns
+   * - flag on every up-phase drop as well
+     - ``mgmt``, up U-turns and an invalid up entry
+   * - flag on every valid head, input errors included
+     - ``mgmt``, misrouted head for a full VC
+   * - any write to ``ERROR_FLAGS`` clears bit 16
+     - ``mgmt``, write of 0 to bit 16
+   * - bit 16 never cleared
+     - ``mgmt``, write of 1 to bit 16
+   * - snoop VCs held back with the request VCs
+     - ``all_vcs``, input 6 order 3 3 3 3 3 5 1 5 1 5 1 5 1 5 1
+   * - only VC 2 holds the request VCs back
+     - ``all_vcs``, input 6 order 1 3 5 1 3 5 (round-robin)
 
 In ``link_reset`` the tile still grants a flit to a partner in the first
 cycle in which its input register holds that partner's code. The flit reaches
@@ -332,7 +449,8 @@ specification allows.
 
 With ``all_vcs`` added, the sign-off mutant check catches 26 of the 30
 mutants drawn over all modules (21 before) and 17 of the 20 in control logic
-(13 before). The survivors are listed under Limits.
+(13 before). The survivors are listed under Limits. These figures are for
+stepping A and were not taken again after the stepping B checks were added.
 
 Limits
 ------
@@ -341,9 +459,11 @@ The scoreboard predicts routes, not cycles, so it does not check the order
 between inputs or the rule that a round-robin pointer moves only on use.
 Fairness is checked only in the contention phase of ``all_vcs``, where every
 contender always has a flit and a credit, so the order must be a strict
-rotation. Exact cycle counts are checked only in ``latency``, for the
-first-cycle credits and for the credits after a partner code in
-``link_reset``.
+rotation. The order between the VCs of one input is checked only in the
+class-order phase, at inputs 0 and 6 with every other input idle. Exact cycle
+counts are checked only in ``latency``, for the first-cycle credits, for the
+credits after a partner code in ``link_reset`` and for the one flit per cycle
+of the class order.
 
 After a partner reset, the free-entry credits are checked for their number,
 their VC and the earliest cycle of the first. Only ``link_reset`` checks, on
@@ -373,3 +493,15 @@ already written with poison set. Bit 22 of ``FLIT_COUNT_7`` (23) needs
 2\ :sup:`22` flits on one port, and the
 agent's ``awaiting`` flag without reset (93) only gates request data, which
 never arrives without a new take.
+
+The class order assumes that a round-robin arbiter gives the highest priority
+to the VC after the last one granted, counting up. The specification says
+only round-robin. Input 0 depends on the last grant going lowest, and input 6
+also on the direction. In stepping B a response stream that never ends holds
+back the request VCs of its input for ever. The specification sets no bound,
+and the testbench checks none. The rule that the class-order flits leave one
+per cycle was not seen to fail.
+
+The down-phase miss flag is read back after the tile has drained, so the
+cycle in which it is set is not checked. A clear that meets a new miss in the
+same cycle is not exercised for bit 16 (``credit`` does it for bit 0).

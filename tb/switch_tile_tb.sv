@@ -72,6 +72,7 @@ module switch_tile_tb;
   link_partner partner[8];
 
   string test_name;
+  string stepping;
   int unsigned seed;
   real period_ns;
   int unsigned cycle = 0;
@@ -95,6 +96,9 @@ module switch_tile_tb;
   int unsigned out_cycles[int][$];
   bit tracking = 1'b0;
   int out_sources[int][$];
+  int watch_port = -1;
+  int watched_vcs[$];
+  int unsigned watched_cycles[$];
 
   // Generate the clock at the period signoff passes
   initial begin
@@ -180,6 +184,10 @@ module switch_tile_tb;
         end else begin
           scoreboard.check_out(p, flit);
           if (tracking) out_sources[p].push_back(source_port(flit));
+          if (watch_port >= 0 && source_port(flit) == watch_port) begin
+            watched_vcs.push_back(scoreboard.by_tag[flit[127:96]].vc);
+            watched_cycles.push_back(cycle);
+          end
           partner[p].take_flit(cycle, flit);
           model.flit_count[p]++;
           out_cycles[p].push_back(cycle);
@@ -1021,7 +1029,122 @@ module switch_tile_tb;
       end
     end
     drain("counted traffic");
+    down_phase_miss();
     check_status("mgmt");
+  endtask
+
+  // Read the down-phase miss flag, which stepping A never sets
+  task automatic expect_miss(bit set, string what);
+    logic [31:0] value;
+    bit expected;
+    expected = set && model.stepping_b;
+    read_register(ERROR_FLAGS, value);
+    $display("[%0d] mgmt: %s, ERROR_FLAGS %08h", cycle, what, value);
+    if (value[16] !== expected) begin
+      tile_model::error($sformatf("ERROR_FLAGS bit 16 is %0b after %s, expected %0b in stepping %s", value[16], what,
+                                  expected, stepping.toupper()));
+    end
+  endtask
+
+  task automatic expect_drops(int unsigned earlier, int count, string what);
+    logic [31:0] value;
+    read_register(DROP_COUNT, value);
+    if (value != earlier + count) begin
+      tile_model::error($sformatf("DROP_COUNT rose by %0d after %s, expected %0d", value - earlier, what, count));
+    end
+  endtask
+
+  // Down-phase heads outside every enabled range under the standard tables
+  task automatic down_phase_miss();
+    tile_packet packets[$];
+    tile_packet packet;
+    int unsigned drops;
+
+    // Each case that must leave the flag clear starts from a clear flag, so that a wrong set is blamed on its own case
+    write_register(ERROR_FLAGS, 32'h0001_0000);
+
+    // Requests from above on VC 1, with MGMT_ID outside every range
+    packets.delete();
+    packets.push_back(post(6, 1, READ, MGMT_ID, 0));
+    packets.push_back(post(7, 1, WRITE, UP_ENTRY + 16'd2, model.up_entry[2]));
+    packets.push_back(post(6, 1, WRITE, DOWN_RANGE + 16'd7, 32'h0000_0000));
+    packets.push_back(post(7, 1, READ, ERROR_FLAGS, 0));
+    await_all(packets);
+    expect_miss(0, "requests on VC 1 from ports 6 and 7");
+
+    // Down U-turns on VC 1 and VC 3
+    write_register(ERROR_FLAGS, 32'h0001_0000);
+    drops = model.drop_count;
+    drop_case(3, 1, 12'h450, 12'(model.random()), 2, "down U-turn on VC 1");
+    drop_case(2, 3, 12'h3ff, 12'(model.random()), 1, "down U-turn on VC 3 at the limit");
+    drain("down U-turns");
+    expect_drops(drops, 2, "down U-turns");
+    expect_miss(0, "down U-turns");
+
+    // Up-phase drops
+    write_register(ERROR_FLAGS, 32'h0001_0000);
+    write_register(UP_ENTRY + 16'd5, 32'h0000_0007);
+    drops = model.drop_count;
+    drop_case(6, 0, 12'h900, spid_for(12'h900, 0), 1, "up U-turn");
+    drop_case(7, 2, 12'h901, spid_for(12'h901, 1), 3, "up U-turn");
+    drop_case(0, 4, 12'h902, spid_for(12'h902, 5), 1, "invalid up entry");
+    drain("up-phase drops");
+    expect_drops(drops, 3, "up-phase drops");
+    expect_miss(0, "up U-turns and an invalid up entry");
+    write_register(UP_ENTRY + 16'd5, 32'h8000_0007);
+
+    // Packets to MGMT_ID that the agent does not take
+    write_register(ERROR_FLAGS, 32'h0001_0000);
+    drops = model.drop_count;
+    drop_case(6, 5, model.mgmt_id, 12'(model.random()), 1, "management ID on VC 5");
+    packet = request_packet(7, 1, READ, MGMT_ID, 0);
+    packet.flits[0][129] = 1'b0;
+    packet.flits.push_back(tile_packet::make_flit({32'(scoreboard.new_tag()), 96'h0}, 1'b0, 1'b1, 1, 1'b0, 2'b00));
+    expect_kind(packet, tile_packet::DROPPED, "two-flit management packet on VC 1");
+    send(packet);
+    drain("management ID drops");
+    expect_drops(drops, 2, "management ID drops");
+    expect_miss(0, "management ID drops on VC 5 and VC 1");
+
+    // A misrouted head for a full VC is an input error and is never routed
+    write_register(ERROR_FLAGS, 32'h0001_0000);
+    partner[1].hold[1] = 1;
+    for (int n = 0; n < 10; n++) send(aimed_packet(6, 1, 1, 1));
+    wait_cycles(80);
+    if (partner[6].credits[1] != 0 || partner[6].current[1] != null || partner[6].queued(1) != 0) begin
+      tile_model::error("bench: input 6 VC 1 did not fill");
+    end
+    drops = model.drop_count;
+    partner[6].force_flit(cycle + 1, tile_packet::make_flit({32'(scoreboard.new_tag()), 84'h0, 12'h900}, 1'b1, 1'b1,
+                                                            1, 1'b0, 2'b00), 32'h0000_4000);
+    wait_cycles(10);
+    partner[1].release_vc(cycle, 1);
+    drain("misrouted head for a full VC");
+    expect_drops(drops, 0, "misrouted head for a full VC");
+    expect_miss(0, "misrouted head for a full VC");
+
+    // A misrouted packet sets the flag and is dropped
+    drops = model.drop_count;
+    drop_case(7, 3, 12'h900, 12'(model.random()), 3, "down phase outside every range");
+    drain("down-phase miss");
+    expect_drops(drops, 1, "down-phase miss");
+    expect_miss(1, "down-phase miss");
+
+    // Only a write with bit 16 set clears it
+    write_register(ERROR_FLAGS, 32'hfffe_ffff);
+    expect_miss(1, "write of 0 to bit 16");
+    packets.delete();
+    packets.push_back(post(6, 1, READ, DOWN_RANGE + 16'd1, 0));
+    packets.push_back(post(7, 1, WRITE, ERROR_FLAGS, 32'h0000_0000));
+    await_all(packets);
+    expect_miss(1, "requests from above while set");
+    write_register(ERROR_FLAGS, 32'h0001_0000);
+    expect_miss(0, "write of 1 to bit 16");
+
+    // Set it again on VC 5 for the final read-back
+    drop_case(1, 5, 12'h0ff, 12'(model.random()), 1, "down phase below the first range");
+    drain("down-phase miss on VC 5");
+    expect_miss(1, "down-phase miss on VC 5");
   endtask
 
   // Credit errors and input errors
@@ -1482,6 +1605,123 @@ module switch_tile_tb;
     drain("fairness");
   endtask
 
+  // Grant order of one input whose VCs each hold five flits, with one credit a cycle for each from the release on
+  function automatic void predict_order(int vcs[$], int last_grant, output int order[$]);
+    int left[6];
+    int credits[6];
+    int pointer;
+    order.delete();
+    foreach (left[v]) begin
+      left[v] = 0;
+      credits[v] = 0;
+    end
+    foreach (vcs[n]) left[vcs[n]] = 5;
+    pointer = last_grant;
+    for (int t = 0; t < 5 * vcs.size(); t++) begin
+      bit ready[6];
+      foreach (ready[v]) begin
+        if (t < 5 && left[v] > 0) credits[v]++;
+        ready[v] = left[v] > 0 && credits[v] > 0;
+      end
+
+      // Stepping B offers no request VC while a response VC is ready
+      if (model.stepping_b && (ready[2] || ready[3])) begin
+        ready[0] = 0;
+        ready[1] = 0;
+      end
+      for (int step = 1; step <= 6; step++) begin
+        int v;
+        v = (pointer + step) % 6;
+        if (!ready[v]) continue;
+        order.push_back(v);
+        left[v]--;
+        credits[v]--;
+        pointer = v;
+        break;
+      end
+    end
+  endfunction
+
+  function automatic string vc_list(int vcs[$]);
+    string text;
+    text = "";
+    foreach (vcs[n]) text = {text, $sformatf(" %0d", vcs[n])};
+    return text;
+  endfunction
+
+  // Classes meeting at one input: each VC of the input holds five flits for an output of its own, and the outputs
+  // get their credits back in the same cycles
+  task automatic class_order(int port, int vcs[$], int targets[$], int warm_vc, int warm_target);
+    int out_vc[$];
+    int expected[$];
+    tile_packet warm;
+    bit full;
+
+    // Fill the partner entries that the waiting flits will need
+    foreach (vcs[n]) begin
+      tile_packet packet;
+      int kind;
+      int out_port;
+      int vc;
+      packet = aimed_packet(port, vcs[n], targets[n], 1);
+      model.route(port, packet.flits[0], kind, out_port, vc);
+      out_vc.push_back(vc);
+      partner[targets[n]].hold[vc] = 1;
+      send(packet);
+      for (int k = 1; k < 5; k++) send(aimed_packet(port, vcs[n], targets[n], 1));
+    end
+    full = 0;
+    for (int n = 0; n < 100 && !full; n++) begin
+      wait_cycles(1);
+      full = 1;
+      foreach (vcs[k]) if (partner[targets[k]].held[out_vc[k]] != 5) full = 0;
+    end
+    if (!full) tile_model::error("bench: the partners did not fill for the class order");
+
+    // The last grant of the input before the release sets its pointer
+    warm = aimed_packet(port, warm_vc, warm_target, 1);
+    send(warm);
+    for (int n = 0; n < 50 && warm.seen == 0; n++) wait_cycles(1);
+    if (warm.seen == 0) tile_model::error("bench: the flit that sets the pointer did not leave");
+
+    // Five flits wait on each VC
+    foreach (vcs[n]) begin
+      for (int k = 0; k < 5; k++) send(aimed_packet(port, vcs[n], targets[n], 1));
+    end
+    full = 0;
+    for (int n = 0; n < 100 && !full; n++) begin
+      wait_cycles(1);
+      full = partner[port].idle();
+      foreach (vcs[k]) if (partner[port].credits[vcs[k]] != 0) full = 0;
+    end
+    wait_cycles(5);
+    if (!full) tile_model::error($sformatf("bench: the VCs of input %0d did not fill for the class order", port));
+
+    // Release every output in the same cycle
+    watched_vcs.delete();
+    watched_cycles.delete();
+    watch_port = port;
+    foreach (vcs[n]) partner[targets[n]].release_vc(cycle, out_vc[n]);
+    wait_cycles(20 + 5 * vcs.size());
+    watch_port = -1;
+
+    predict_order(vcs, warm_vc, expected);
+    $display("[%0d] all_vcs: input %0d VCs%s released together, stepping %s, order%s", cycle, port, vc_list(vcs),
+             stepping.toupper(), vc_list(watched_vcs));
+    if (watched_vcs != expected) begin
+      tile_model::error($sformatf("input %0d granted its VCs in the order%s, expected%s", port, vc_list(watched_vcs),
+                                  vc_list(expected)));
+    end
+    foreach (watched_cycles[n]) begin
+      if (n > 0 && watched_cycles[n] != watched_cycles[n - 1] + 1) begin
+        tile_model::error($sformatf("input %0d: flit %0d of the class order left %0d cycles after the one before, 1 expected",
+                                    port, n + 1, watched_cycles[n] - watched_cycles[n - 1]));
+        break;
+      end
+    end
+    drain("class order");
+  endtask
+
   // Partner 7 resets while entries of every input VC are in use
   task automatic reset_with_entries_used();
     int occupied[6] = '{1, 2, 3, 4, 5, 3};
@@ -1592,6 +1832,8 @@ module switch_tile_tb;
     fairness(7);
     fairness(0);
     fairness(3);
+    class_order(0, '{0, 2}, '{3, 6}, 2, 7);
+    class_order(6, '{1, 3, 5}, '{1, 2, 4}, 5, 0);
     reset_with_entries_used();
     head_waits_across_link_reset();
     close_every_vc();
@@ -1999,7 +2241,10 @@ module switch_tile_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("stepping=%s", stepping)) stepping = "a";
+    stepping = stepping.tolower();
     model = new(seed);
+    model.stepping_b = stepping == "b";
     scoreboard = new(model);
     for (int p = 0; p < 8; p++) begin
       partner[p] = new(p);
@@ -2013,7 +2258,10 @@ module switch_tile_tb;
       feed_vcs[p] = {};
       feed_targets[p] = {};
     end
-    $display("switch_tile_tb: test %s, seed %0d, clock period %0.3f ns", test_name, seed, period_ns);
+    $display("switch_tile_tb: test %s, stepping %s, seed %0d, clock period %0.3f ns", test_name, stepping.toupper(),
+             seed, period_ns);
+    if (stepping != "a" && stepping != "b") tile_model::error($sformatf("unknown stepping %s, a or b expected",
+                                                                       stepping));
     started = 1;
 
     // Leave the power-up reset together with every partner

@@ -12,6 +12,7 @@ class tile_model;
   int unsigned drop_count;
   logic [31:0] error_flags;
   bit loose_counters;
+  bit stepping_b;
 
   int unsigned state;
 
@@ -19,6 +20,7 @@ class tile_model;
     state = seed * 32'h9e3779b9 + 32'h6d2b79f5;
     if (state == 0) state = 1;
     loose_counters = 0;
+    stepping_b = 0;
     reset();
   endfunction
 
@@ -85,6 +87,20 @@ class tile_model;
     return -1;
   endfunction
 
+  // Bit 16 of ERROR_FLAGS exists in stepping B only
+  function logic [31:0] flag_mask();
+    return stepping_b ? 32'h0001_ffff : 32'h0000_ffff;
+  endfunction
+
+  // Flag a down-phase head that no enabled range takes
+  function void accept_head(logic [137:0] flit);
+    logic [11:0] dpid;
+    int vc;
+    dpid = flit[11:0];
+    vc = int'(flit[133:130]);
+    if (stepping_b && vc % 2 == 1 && dpid != mgmt_id && down_port(dpid) < 0) error_flags[16] = 1'b1;
+  endfunction
+
   // Route one head flit
   function void route(int in_port, logic [137:0] flit, output int kind, output int out_port, output int out_vc);
     logic [11:0] dpid;
@@ -145,7 +161,7 @@ class tile_model;
     if (address >= 16'h0020 && address <= 16'h0027) return up_entry[address[2:0]];
     if (address >= 16'h0030 && address <= 16'h0037) return flit_count[address[2:0]];
     if (address == 16'h0040) return drop_count;
-    if (address == 16'h0041) return error_flags & 32'h0000ffff;
+    if (address == 16'h0041) return error_flags & flag_mask();
     return 0;
   endfunction
 
@@ -169,7 +185,7 @@ class tile_model;
         up_entry[address[2:0]] = data & 32'h80000007;
         status = 8'h82;
       end else if (address == 16'h0041) begin
-        error_flags &= ~(data & 32'h0000ffff);
+        error_flags &= ~(data & flag_mask());
         status = 8'h82;
       end
     end
