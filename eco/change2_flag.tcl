@@ -2,7 +2,7 @@
 set change2_gates [llength $spare::gates]
 set block [ord::get_db_block]
 
-# Find the response data register of bit 16, and the spare flop nearest it
+# Find the response data register of bit 16
 set response {}
 foreach inst [$block getInsts] {
     if {[string first {u_agent.response_data\[16\]} [$inst getName]] == 0} { lappend response $inst }
@@ -10,60 +10,63 @@ foreach inst [$block getInsts] {
 if {[llength $response] != 1} { error "change 2: [llength $response] registers for response_data\[16\]" }
 set response [lindex $response 0]
 lassign [spare::centre $response] agent_x agent_y
-set flag [spare::take flop $agent_x $agent_y]
-set flag_state [[$flag findITerm QN] getNet]
-if {$flag_state eq "NULL"} { error "change 2: [$flag getName] has no QN net" }
-puts "change 2: flag register [$flag getName], state net [$flag_state getName] (inverted)"
 
 # Form the miss of each port: an accepted down-phase head that neither MGMT_ID nor a down range takes
 proc port_miss_terms {port} {
-    set head_net [lindex [spare::roots accept_head_$port] 0 0]
-    lassign [spare::net_centre $head_net] x y
+    global eco_nets
+    set anchor [expr {[info exists eco_nets(accept_head_$port)] ? "accept_head_$port" : "accept_$port"}]
+    lassign [spare::net_centre [lindex [spare::roots $anchor] 0 0]] x y
 
     # Head accepted on a down-phase VC
-    if {[spare::available accept_head_$port true $x $y] && [spare::available down_$port true $x $y]} {
-        set head [spare::use mux $x $y eco_b_down_head_$port \
-            [list A1 [spare::source accept_head_$port true $x $y] A2 [spare::source down_$port true $x $y]] Y]
+    if {[info exists eco_nets(accept_head_$port)]} {
+        set head [spare::andp [list "accept_head_$port true" "down_$port true"] eco_b_down_head_$port $x $y]
     } else {
-        set head [spare::use nor $x $y eco_b_down_head_$port \
-            [list A [spare::signal accept_head_$port inverted $x $y] B [spare::signal down_$port inverted $x $y]] Y]
+        set head [spare::andp [list "accept_$port true" "head_$port true" "down_$port true"] eco_b_down_head_$port $x $y]
     }
 
     # Target neither the tile nor a down range
-    global eco_nets
     if {[info exists eco_nets(no_target_$port)] && [spare::available no_target_$port true $x $y]} {
         set none [spare::source no_target_$port true $x $y]
     } else {
         set range_role [expr {[info exists eco_nets(any_range_$port)] ? "any_range_$port" : "route_down_$port"}]
-        set none [spare::use nor $x $y eco_b_no_target_$port \
-            [list A [spare::signal mgmt_hit_$port true $x $y] B [spare::signal $range_role true $x $y]] Y]
+        set none [spare::andp [list "mgmt_hit_$port inverted" "$range_role inverted"] eco_b_no_target_$port $x $y]
     }
     return [list $head $none $x $y]
 }
 
-# Join ports in pairs, each pair into an active-low miss
+# Join ports in pairs, each pair into an active-low miss, between the two ports
 set pair_misses {}
+set xs {}
+set ys {}
 for {set port 0} {$port < 8} {incr port 2} {
     lassign [port_miss_terms $port] head_a none_a xa ya
     lassign [port_miss_terms [expr {$port + 1}]] head_b none_b xb yb
     set x [expr {($xa + $xb) / 2}]
     set y [expr {($ya + $yb) / 2}]
+    lappend xs $x
+    lappend ys $y
     lappend pair_misses [spare::use aoi $x $y eco_b_no_miss_$port [list A1 $head_a A2 $none_a B1 $head_b B2 $none_b] Y]
 }
 
-# Join the four pairs near the flag: no miss = NOR(NAND(0, 1), NAND(2, 3))
-set low_ports [spare::use nand $agent_x $agent_y eco_b_miss_low [list A [lindex $pair_misses 0] B [lindex $pair_misses 1]] Y]
-set high_ports [spare::use nand $agent_x $agent_y eco_b_miss_high [list A [lindex $pair_misses 2] B [lindex $pair_misses 3]] Y]
-set no_miss [spare::use nor $agent_x $agent_y eco_b_no_miss [list A $low_ports B $high_ports] Y]
+# Keep the flag in the spare flop nearest the middle of the ports, because the miss must reach it in one
+# cycle from the route compare of any port, while the clear and the read have a whole cycle from registers.
+set flag_x [expr {[tcl::mathop::+ {*}$xs] / 4}]
+set flag_y [expr {[tcl::mathop::+ {*}$ys] / 4}]
+set flag [spare::take flop $flag_x $flag_y]
+lassign [spare::centre $flag] flag_x flag_y
+set flag_state [[$flag findITerm QN] getNet]
+if {$flag_state eq "NULL"} { error "change 2: [$flag getName] has no QN net" }
+puts "change 2: flag register [$flag getName], state net [$flag_state getName] (inverted)"
 
-# Clear on a write of 1 to bit 16
-set clear [spare::use mux $agent_x $agent_y eco_b_clear_miss \
-    [list A1 [spare::signal clear_flags true $agent_x $agent_y] A2 [spare::signal write_data16 true $agent_x $agent_y]] Y]
-
-# Hold the flag unless cleared, set it on a miss, reset it: next = reset_n & ~(no_miss & (~flag | clear))
-set drop_flag [spare::use mux $agent_x $agent_y eco_b_keep_clear [list A1 $no_miss A2 $flag_state B1 $no_miss B2 $clear] Y]
-set keep [spare::use inverter $agent_x $agent_y eco_b_keep_flag [list A $drop_flag] Y]
-set next [spare::use mux $agent_x $agent_y eco_b_miss_next [list A1 $keep A2 [spare::reset_net $agent_x $agent_y]] Y]
+# Form next = reset_n & (miss of ports 0 to 3 | ~(no miss of ports 4 to 7 & (~flag | clear))), where clear
+# is a write of 1 to bit 16. A miss then passes two or three gates after its pair.
+set low_ports [spare::use nand $flag_x $flag_y eco_b_miss_low [list A [lindex $pair_misses 0] B [lindex $pair_misses 1]] Y]
+set high_quiet [spare::use mux $flag_x $flag_y eco_b_quiet_high [list A1 [lindex $pair_misses 2] A2 [lindex $pair_misses 3]] Y]
+set drop_flag [spare::use mux $flag_x $flag_y eco_b_drop_flag [list A1 $flag_state A2 $flag_state \
+    B1 [spare::signal clear_flags true $flag_x $flag_y] B2 [spare::signal write_data16 true $flag_x $flag_y]] Y]
+set hold_or_high [spare::use nand $flag_x $flag_y eco_b_hold_or_high [list A $high_quiet B $drop_flag] Y]
+set reset_n [spare::reset_net $flag_x $flag_y]
+set next [spare::use mux $flag_x $flag_y eco_b_miss_next [list A1 $reset_n A2 $low_ports B1 $reset_n B2 $hold_or_high] Y]
 set data_pin [$flag findITerm D]
 set kept [$flag isDoNotTouch]
 $flag setDoNotTouch 0
@@ -84,6 +87,12 @@ set new_data [spare::use mux $agent_x $agent_y eco_b_response_16 \
 $response_pin disconnect
 $response_pin connect $new_data
 spare::touch $old_data
+
+# Name the flop as synthesis names the flag register, so that equivalence pairs the two
+set spare_name [$flag getName]
+if {![$flag rename {u_agent.miss_flag$_SDFF_PP0_}]} { error "change 2: cannot rename $spare_name" }
+puts "change 2: $spare_name renamed [$flag getName]"
+set change2_flop [list $spare_name [[$flag getMaster] getName] [$flag getName]]
 
 # Count the gates of the change
 set change2_count [expr {[llength $spare::gates] - $change2_gates}]

@@ -6,7 +6,7 @@ STEPPING_B_RESULTS = $(FLOW_WORK)/results/asap7/switch_tile/stepping_b
 STEPPING_B_REPORTS = $(FLOW_WORK)/reports/asap7/switch_tile/stepping_b
 STEPPING_B_NETS = $(STEPPING_B_DIR)/nets.tcl
 BENCH_FILES = tb/tile_packet.sv tb/tile_model.sv tb/tile_scoreboard.sv tb/link_partner.sv tb/switch_tile_tb.sv
-SIGNATURE_TESTS = drop routing mgmt reset workload all_vcs two_vc
+SIGNATURE_TESTS = drop routing mgmt reset workload all_vcs two_vc link_reset first_cycle credit latency one_vc
 
 .PHONY: stepping-b-rtl stepping-b-synth stepping-b-bench stepping-b-eco stepping-b-final stepping-b-report signoff-b \
 	check-lower-layers check-lower-layers-bad views-b
@@ -34,7 +34,8 @@ $(STEPPING_B_DIR)/cells.v:
 	mkdir -p $(STEPPING_B_DIR)
 	python3 scripts/kit_models.py $(KIT_CELL_MODELS) $@
 
-$(STEPPING_B_NETS): $(FLOW_RESULTS)/6_final.v eco/stepping_b_roles.txt scripts/eco_signatures.py $(STEPPING_B_DIR)/cells.v
+$(STEPPING_B_NETS): $(FLOW_RESULTS)/6_final.v eco/stepping_b_roles.txt scripts/eco_signatures.py $(STEPPING_B_DIR)/cells.v \
+	$(BENCH_FILES) $(RTL_FILES)
 	python3 scripts/eco_signatures.py --jobs 4 --roles eco/stepping_b_roles.txt \
 	  --rtl-files $(SIM_MODELS) $(RTL_FILES) --netlist-files $(STEPPING_B_DIR)/cells.v sim/fakeregfile_32x46.v $< \
 	  --bench-files $(BENCH_FILES) --tests $(SIGNATURE_TESTS) --work $(STEPPING_B_DIR)/signatures \

@@ -197,3 +197,68 @@ proc spare::reset_net {x y} {
     }
     return $best
 }
+
+# AND of two roles in true polarity: an AO22 on true nets, a NOR2 on inverted ones, else an inverter first
+proc spare::and2 {role_a role_b name x y} {
+    if {[spare::available $role_a true $x $y] && [spare::available $role_b true $x $y]} {
+        return [spare::use mux $x $y $name [list A1 [spare::source $role_a true $x $y] A2 [spare::source $role_b true $x $y]] Y]
+    }
+    if {[spare::available $role_a inverted $x $y] && [spare::available $role_b inverted $x $y]} {
+        return [spare::use nor $x $y $name \
+            [list A [spare::source $role_a inverted $x $y] B [spare::source $role_b inverted $x $y]] Y]
+    }
+    return [spare::use mux $x $y $name [list A1 [spare::signal $role_a true $x $y] A2 [spare::signal $role_b true $x $y]] Y]
+}
+
+# AND of two or three role terms, each {role polarity}, as a true-polarity net in as few spare gates as the
+# polarities of the existing nets allow
+proc spare::andp {terms name x y} {
+    set wanted {}
+    set opposite {}
+    foreach term $terms {
+        lassign $term role polarity
+        set other [expr {$polarity eq "true" ? "inverted" : "true"}]
+        lappend wanted [spare::source $role $polarity $x $y]
+        lappend opposite [spare::source $role $other $x $y]
+    }
+    if {[llength $terms] == 2} {
+        lassign $wanted a b
+        lassign $opposite na nb
+        if {$a ne "NULL" && $b ne "NULL"} { return [spare::use mux $x $y $name [list A1 $a A2 $b] Y] }
+        if {$na ne "NULL" && $nb ne "NULL"} { return [spare::use nor $x $y $name [list A $na B $nb] Y] }
+        set a [expr {$a ne "NULL" ? $a : [spare::use inverter $x $y ${name}_a [list A $na] Y]}]
+        set b [expr {$b ne "NULL" ? $b : [spare::use inverter $x $y ${name}_b [list A $nb] Y]}]
+        return [spare::use mux $x $y $name [list A1 $a A2 $b] Y]
+    }
+
+    # Three terms: try each as the last one
+    foreach last {2 1 0} {
+        set first [lsearch -all -inline -not -exact {0 1 2} $last]
+        lassign $first i j
+        set a [lindex $wanted $i]
+        set b [lindex $wanted $j]
+        set na [lindex $opposite $i]
+        set nb [lindex $opposite $j]
+        set c [lindex $wanted $last]
+        set nc [lindex $opposite $last]
+        if {$a ne "NULL" && $b ne "NULL" && $nc ne "NULL"} {
+            set pair [spare::use nand $x $y ${name}_pair [list A $a B $b] Y]
+            return [spare::use nor $x $y $name [list A $pair B $nc] Y]
+        }
+        if {$na ne "NULL" && $nb ne "NULL" && $c ne "NULL"} {
+            set pair [spare::use nor $x $y ${name}_pair [list A $na B $nb] Y]
+            return [spare::use mux $x $y $name [list A1 $pair A2 $c] Y]
+        }
+        if {$a ne "NULL" && $b ne "NULL" && $c ne "NULL"} {
+            set pair [spare::use mux $x $y ${name}_pair [list A1 $a A2 $b] Y]
+            return [spare::use mux $x $y $name [list A1 $pair A2 $c] Y]
+        }
+        if {$na ne "NULL" && $nb ne "NULL" && $nc ne "NULL"} {
+            set pair [spare::use mux $x $y ${name}_pair [list A1 $na A2 $na B1 $nb B2 $nb] Y]
+            return [spare::use nor $x $y $name [list A $pair B $nc] Y]
+        }
+    }
+    set pair [spare::andp [lrange $terms 0 1] ${name}_pair $x $y]
+    set c [spare::signal [lindex $terms 2 0] [lindex $terms 2 1] $x $y]
+    return [spare::use mux $x $y $name [list A1 $pair A2 $c] Y]
+}

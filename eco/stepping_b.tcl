@@ -12,9 +12,11 @@ source [file join [file dirname [info script]] change2_flag.tcl]
 
 # List the spares in use
 set handle [open $::env(ECO_REPORTS)/spare_map.txt w]
+puts $handle "# spare cell, master, net it drives (or the register it became)"
 foreach gate $spare::gates {
     puts $handle [join $gate "  "]
 }
+puts $handle [join $change2_flop "  "]
 close $handle
 
 source [file join [file dirname [info script]] route_changes.tcl]
