@@ -47,9 +47,15 @@ eq: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(EARLY_DIR)
 
-# Full sign-off, defined with the routing targets in flow/Makefile.inc, then the own checks on the routed design
-signoff: signoff-full
-	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final
+# Whole sign-off of both steppings, one at a time, and the own checks on the routed designs.
+# Every step runs even when an earlier one fails, so that one call shows all that is open.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-full || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
+	$(MAKE) --no-print-directory check-lower-layers || status=1; \
+	exit $$status
 
 # An explicit signoff-full rule in flow/Makefile.inc takes precedence over this pattern.
 signoff-%:

@@ -251,11 +251,11 @@ Status
      - closed
      - bench run ``mgmt`` passes; message model passes and shows the deadlock without the fix
    * - R5
-     - open in part
-     - cell count recorded (Runs, First synthesis); the change 1 gate count waits for stepping B
+     - closed
+     - cell count recorded (Runs, First synthesis); change 1 takes 30 spare gates (Runs, Stepping B)
    * - R6
-     - open
-     - stepping B is not built yet
+     - closed
+     - bench run ``mgmt`` with ``+stepping=b`` passes on the patched RTL and on the routed stepping B netlist; requests from above leave the flag clear
    * - R7
      - closed
      - bench run ``one_vc`` passes; cycle model and allocation model pass
@@ -290,5 +290,5 @@ Status
      - closed
      - bench run ``link_reset`` passes
    * - R18
-     - open
-     - integration notes fix the alignment; the run at a 25 um offset is not yet made
+     - closed
+     - integration notes fix the alignment; sign-off ``ir`` reads 1.73% and 2.40% there (run ``signoff_main``), and 2.05% and 1.72% with the bumps 25 um north (run ``ir_offset``)

@@ -171,6 +171,18 @@ therefore add no drop between a bump and the tile's M9 strap under it. If it
 does, the chip and the tile must share the 3% budget, and the tile is
 analysed again with its share, because the two drops add.
 
+Steppings
+---------
+
+Both steppings are delivered. Stepping B is a metal-only change of stepping A:
+its cells, their places, the pins, the outline and every mask through M1 are
+those of stepping A, so you can swap one for the other above M1 alone. Its
+function differs in two places, which "Switch tile interface" gives: a ready
+response-class VC goes ahead of the request-class VCs at each input, and
+``ERROR_FLAGS`` bit 16 holds the down-phase miss flag. No register tells the
+steppings apart, so software that reads bit 16 must know the stepping from the
+chip's own identification.
+
 Hand-off views
 --------------
 

@@ -627,7 +627,7 @@ Stepping B
 ----------
 
 Stepping B is a metal-only change of the routed stepping A database, signed
-off as ``switch_tile_b`` with the same limits. It makes two changes:
+off as ``switch_tile-b`` with the same limits. It makes two changes:
 
 #. At each input, a ready response-class VC masks the request-class VCs at
    the switch allocation stage, in place of round-robin between them. This is
@@ -643,6 +643,41 @@ through M1 changes. Each change is a Tcl script on the routed database, with
 the RTL and test changes as a patch that the build applies to a copy. It is
 proved equivalent to the patched RTL and signed off with the same limits as
 stepping A.
+
+The change scripts need nets of the routed netlist that carry RTL signals
+which synthesis did not keep by name, such as each input's ready VCs. The
+build finds them by running seven bench runs on the RTL and on the routed
+netlist and matching each net's value in every cycle with the RTL signal, in
+either polarity (``scripts/eco_signatures.py``). Equivalence with the
+synthesized patched RTL then proves the choice. Where a signal has several
+nets, the change rewires the root net, so the buffers and inverters behind it
+follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Logic
+     - Spare cells
+   * - 1, per input
+     - ``waiting = ready[2] | ready[3]``, then ``offer[v] = ready[v] & ~waiting``
+       for v = 0 and 1, in the polarity of each ready net
+     - NOR2 or NAND2, an inverter where needed, and an AO22 for each
+       request-class net
+   * - 2, per port
+     - ``accepted head & down phase`` and ``~mgmt_hit & ~in range``
+     - two AO22 or NOR2 cells, or one where a net already holds the second term
+   * - 2, per pair of ports
+     - ``~(miss of one | miss of the other)``
+     - AOI22
+   * - 2, flag
+     - ``next = reset_n & (miss | flag & ~clear)``, read into bit 16 of the
+       response data when ``ERROR_FLAGS`` is read
+     - NAND2, NAND2, NOR2, three AO22, an inverter, a NOR2 and the spare flop
+
+The spare flop takes the name that synthesis gives the flag register, so that
+equivalence can pair them. Its place, cell and connections to the clock and
+scan chain are those of stepping A.
 
 RTL freeze
 ----------

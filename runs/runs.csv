@@ -16,3 +16,6 @@ ir_bump_pads,2026-12-20,final,28.6,0,9.2,,,,
 signoff_pdn,2026-12-20,sign-off (placement lvs slack routing drc),42.7,0,7.0,,4 (M9.W.5),6813,
 ir_two_wires,2026-12-20,final,28.6,0,9.1,,0,,
 signoff_pdn2,2026-12-20,sign-off (grid macros slack routing drc power ir),42.3,0,6.8,,0,,
+signoff_main,2026-12-20,sign-off,27.8,0,5.1,,0,6869.3,53.2
+ir_offset,2026-12-20,sign-off (ir power),,,,,,,
+signoff_b_eq,2026-12-20,stepping B sign-off (equiv frozen slack electrical),-181.3,-153500,5.7,,,,

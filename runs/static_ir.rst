@@ -98,3 +98,36 @@ view and its power is the specification's figure. VSS keeps 0.6% of margin.
 The layouts of ``ir_bump_pads`` and ``ir_two_wires`` were built with 6 and 8
 threads from the frozen RTL and have not had a whole sign-off run. LVS,
 parasitics and electrical passed on ``ir_bump_pads`` (run ``signoff_pdn``).
+
+Another bump alignment
+----------------------
+
+The tile's place on the chip's 50 um bump grid was then fixed in the
+integration notes, because a copy at another offset sees other bumps. To see
+how much the drop depends on it, the layout of the whole run ``signoff_main``
+was analysed once more with every bump moved 25 um north
+(``scripts/bump_sources.py --offset 25``), which leaves 6 VDD and 8 VSS bumps
+on the straps instead of 8 and 6 (run ``ir_offset``, ``--only ir,power``).
+An east-west offset was not analysed, because it takes the bumps off the M9
+straps, which the alignment rule forbids.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Alignment
+     - VDD bumps
+     - VSS bumps
+     - Drop on VDD
+     - Drop on VSS
+   * - as signed off
+     - 8
+     - 6
+     - 1.73%
+     - 2.40%
+   * - 25 um north
+     - 6
+     - 8
+     - 2.05%
+     - 1.72%
+
+Both are estimates at 50.9 mW, for the reasons above.

@@ -12,59 +12,66 @@ credit pin on the west edge where the port strip abuts.
 
 <img src="doc/figures/switch_tile_layout.png" alt="Routed switch tile" height="300">
 
-*Routed layout of run `ir_two_wires` (`make layout-figure`): the port strip on the west edge, three macro columns under the M9 straps, and the control region to the east.*
+*Routed layout of run `signoff_main` (`make layout-figure`): the port strip on the west edge, three macro columns under the M9 straps, and the control region to the east.*
 
 ## Status
 
-The tile is **not signed off**. The RTL is frozen (commit 253f85c) and the
-layout reaches GDS with no router violation. The last whole sign-off run
-(`signoff_full`, on the layout built by the scripts of commit fe4915f) passed
-23 checks, among them setup and hold at every corner in both modes, DRC, LVS,
-equivalence, gate-level simulation, power, mutants and coverage. It failed
-static IR drop and the four checks that read the constraint audit, which timed
-out after 60 minutes. The power grid and the bump model were then rebuilt
-(commit e4ca007), and on that layout (run `ir_two_wires`) the grid,
-macros, slack, routing, DRC, power and IR checks pass, with 1.46% and 2.39%
-of drop (run `signoff_pdn2`); it has not had a whole run. Every open item is a
-row of [signoff/pending](signoff/pending):
+Stepping A is signed off by the whole run `signoff_record` (see below for its
+verdict), made on the layout that `make signoff` built from commit 3366479
+with the testbench of commit f688520. Its first whole run, `signoff_main`,
+passed every check, the constraint audit included, and failed only on the
+pending rows that the audit had needed ([runs/signoff_main.rst](runs/signoff_main.rst)).
+The project's own checks (`make checks CHECK_STAGE=6_final`) pass on that layout.
 
-- the constraint audit (clocks, sdc, constrained, exceptions) has not
-  finished; `patience = 3` is set for the next whole run, which is expected to
-  take about three hours;
-- `runs/signoff.csv` has no recorded row yet;
-- in the four-state simulation of the routed netlist, `scan_out` stays unknown
-  after reset, because most chains end on an unreset data register.
+Stepping B, the metal-only respin, is built by `make stepping-b-final` with
+spare cells only and is **not signed off**. Every open item is a row of
+[signoff/pending](signoff/pending):
 
-Stepping B (the metal-only respin) is not started. The IR figures rest on a
-copy of the macro's Liberty view without the kit's placeholder internal
-power, so that each macro draws the specification's 1.2 mW
+- setup misses by 181 ps at the slow corner (run `signoff_b_eq`): the spare
+  gates of change 1 cost about 130 ps in the allocation loop, which stepping A
+  left with 28 ps, and the flag's set path of change 2 crosses the tile from
+  the route compare. No cell may be added or resized in the respin, so the
+  remedy is a reserve in a new stepping A layout;
+- equivalence proves every register but the new flag register, whose next
+  state still differs from the patched RTL, although all twelve bench runs
+  pass with `+stepping=b` on the routed stepping B netlist;
+- the frozen check counts the VIA12 landings of the rerouted nets on M1 pins
+  as M1 changes (a `tool:` row); `make check-lower-layers` stands in and finds
+  every GDS layer through M1 the same in both steppings.
+
+Stepping B has had no whole sign-off run; its bench, design, lock, frozen,
+equivalence, electrical and slack checks were run alone
+([runs/stepping_b.rst](runs/stepping_b.rst)). The IR figures rest on a copy
+of the macro's Liberty view without the kit's placeholder internal power, so
+that each macro draws the specification's 1.2 mW
 ([runs/static_ir.rst](runs/static_ir.rst)).
 
 ## Targets and results
 
 Figures name the run that made them; runs are listed in [runs/runs.csv](runs/runs.csv).
-Power and IR figures rest on the macro's typical-only view and the
-specification's 1.2 mW a macro, so they are estimates.
+Power, IR and the paths through the macros rest on the macro's typical-only
+view and the specification's 1.2 mW a macro, so they are estimates.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Clock `core_clk`, setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +36.0 ps (func), met in shift; +42.3 ps on the current grid | `signoff_full`; `signoff_pdn2` |
-| Hold at SS, TT and FF | slack at least 0 | +8.5 ps (FF); +6.8 ps on the current grid | `signoff_full`; `signoff_pdn2` |
-| Throughput, uniform random full load | at least 5 flits per cycle | 5.06 flits per cycle | bench `workload` |
-| Port to port, uncontested | at most 7 cycles | 5 cycles | bench `latency` |
-| One VC, two VCs on a port | 0.625 and 1.0 flit per cycle (specification) | 0.625, 1.0 | bench `one_vc`, `two_vc` |
-| Static IR drop per rail, 1.2 mW a macro | at most 3% | VDD 1.46%, VSS 2.39% (50.9 mW) | `signoff_pdn2` |
-| SLVT share | at most 35% of cells | 2.0% | `make checks` on `route_final` |
-| Port registers against the mean clock arrival | within 55 ps | -37.8 to -5.3 ps in, +27.3 to +48.8 ps out (slow) | `make clock-report` on `route_final` |
-| Clock slew at typical | at most 60 ps | 40 ps | `make clock-report` on `route_final` |
-| Spare cells | about 2% of cell area, each type within 20 um | 1.72%, every type within 11 um | `make checks` on `route_final` |
-| Starting utilization, aspect | 47%, west edge 1.6 times the depth | 47.2%, 1.64 | `make checks` |
-| Pins | west edge on M4 and M6 in strip order, clock, reset and scan south | as required | floorplan check |
-| Signal layers | M1 to M7 | no signal above M7 | `signoff_full` routing |
-| DRC, LVS | no class beyond a stock block's, clean | pass; DRC passes on the current grid | `signoff_full`; `signoff_pdn2` |
-| Cells | about 48,000 and 24 macros | 49,959 placed cells without fill and taps, 24 macros (38,513 at synthesis) | `route_final` |
-| Testbench coverage | 90% of lines and branches | 99.0% lines, 98.8% branches | `signoff_full` |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | CI |
+| Target | Limit | Stepping A | Stepping B | Run |
+|---|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +27.8 ps (func), met in shift | -181 ps | `signoff_main`; `signoff_b_eq` |
+| Hold at SS, TT and FF | slack at least 0 | +5.1 ps (FF) | +5.7 ps | `signoff_main`; `signoff_b_eq` |
+| Throughput, uniform random full load | at least 5 flits per cycle | 5.06 flits per cycle | 5.11 | bench `workload` |
+| Port to port, uncontested | at most 7 cycles | 5 cycles | 5 cycles | bench `latency` |
+| One VC, two VCs on a port | 0.625 and 1.0 flit per cycle (specification) | 0.625, 1.0 | 0.625, 1.0 | bench `one_vc`, `two_vc` |
+| Static IR drop per rail, 1.2 mW a macro | at most 3% | VDD 1.73%, VSS 2.40% (50.9 mW) | not run | `signoff_main` |
+| SLVT share | at most 35% of cells | 2.0% | same cells | `make checks` |
+| Port registers against the mean clock arrival | max of 5% of the period and 30 ps | 52.4 ps at SS (bar 55.6) | not run | `signoff_main` |
+| Clock slew at typical | at most 60 ps | 39.4 ps | not run | `signoff_main` |
+| Spare cells | about 2% of cell area, each type within 20 um | 1.72%, every type within 11 um | 58 gates and 1 flop used | `make checks`; `signoff_b_eq` |
+| Respin changes | up to 30 gates each, 1 spare flop, spares only, nothing through M1 changed | | 30 and 30 gates, 1 flop, no cell added, moved or resized, masks through M1 equal | `make check-lower-layers` |
+| Starting utilization, aspect | 47%, west edge 1.6 times the depth | 47.2%, 1.64 | same | `make checks` |
+| Pins | west edge on M4 and M6 in strip order, clock, reset and scan south | as required | unchanged | floorplan check, frozen |
+| Signal layers | M1 to M7 | no signal above M7, no M1 wire | same | `signoff_main` routing |
+| DRC, LVS | no class beyond a stock block's, clean | pass | not run | `signoff_main` |
+| Cells | about 48,000 and 24 macros | 50,052 placed cells, 24 macros (38,489 at synthesis) | same | `signoff_main` |
+| Testbench coverage | 90% of lines and branches | 100%, 100% | not run | `signoff_main` |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | not run | `signoff_main` |
 
 The RTL is frozen with 5,903 um2 of standard cells after the scan swap and
 2,451 um2 of macros, which at 47% utilization and a 1.6 aspect ratio give a
@@ -85,6 +92,9 @@ says which tool runs each step. Every build result goes to `build/`.
 | `make place`, `make cts`, `make route`, `make gds` | the layout stages; a stage is redone when the content of its inputs changes |
 | `make checks` | the project's own checks: scan shift, four-state simulation, SLVT share, spare cells, outline |
 | `make signoff` | rebuilds the layout to GDS and runs the whole sign-off |
+| `make views`, `make views-b` | the hand-off views of each stepping: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF and SDC per mode, under `build/views/` |
+| `make stepping-b-final`, `make signoff-b` | the stepping B change on the routed stepping A database, and its whole sign-off |
+| `make check-lower-layers` | every GDS layer through M1 compared between the steppings |
 
 ## Documents
 
