@@ -70,7 +70,7 @@ CI_DIR ?= build/ci
 CI_SETTINGS = SYNTH_DIR=$(CI_DIR)/synth FLOW_WORK=$(CURDIR)/$(CI_DIR)/flow \
 	EQ_DIR=$(CI_DIR)/eq EARLY_DIR=$(CI_DIR)/signoff_early
 CI_PLACED_STEPS = ci-placed-checks ci-eq ci-early ci-floorplan
-CI_STEPS = ci-bench ci-place $(CI_PLACED_STEPS)
+CI_STEPS = ci-bench ci-bench-b ci-place $(CI_PLACED_STEPS)
 
 .PHONY: ci $(CI_STEPS)
 
@@ -97,6 +97,11 @@ ci: | build
 
 ci-bench: | build
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/signoff_bench
+
+# Stepping B's testbench runs on its patched RTL
+ci-bench-b: | build
+	$(MAKE) --no-print-directory stepping-b-rtl $(MACRO_VIEW)
+	signoff run signoff/switch_tile_b.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/signoff_bench_b
 
 ci-place: | build
 	$(MAKE) --no-print-directory place $(CI_SETTINGS)

@@ -86,7 +86,7 @@ says which tool runs each step. Every build result goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off function checks, the flow through placement, placed checks, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command that CI runs: sign-off function checks of both steppings, the flow through placement, placed checks, equivalence, early sign-off and the floorplan check |
 | `make bench` | the testbench runs under the sign-off command |
 | `make model` | the cycle model and the Murphi models (outside CI) |
 | `make place`, `make cts`, `make route`, `make gds` | the layout stages; a stage is redone when the content of its inputs changes |
