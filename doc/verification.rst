@@ -167,7 +167,10 @@ the same cycle, so both sides start with full counters.
        cycle, a credit that lifts a full counter above 5 (it must be ignored,
        so the held output takes exactly 5 flits), credits with VC 6, 7 and 14,
        flits with VC 6 and 15, a flit for a full input VC, flag clearing by
-       writing ones, and a clear that meets new errors.
+       writing ones, and a clear that meets new errors. In one cycle every
+       input also takes a single-flit head with an odd VC from 7 to 15 and a
+       DPID outside every range, which must set its input error bit and
+       return no credit.
      - none
    * - ``reset``
      - Tile reset with traffic in flight, a partner VC held full and a 5-flit
@@ -378,8 +381,8 @@ Sign-off's bench step passes all 15 of its items for both steppings
      - 2,588
      -
    * - ``credit``
-     - 1,017
-     - 1,017
+     - 1,027
+     - 1,027
      -
    * - ``reset``
      - 832

@@ -1151,6 +1151,7 @@ module switch_tile_tb;
   task automatic run_credit();
     logic [31:0] value;
     real measured;
+    int bad_vc[8] = '{7, 9, 11, 13, 15, 13, 11, 9};
 
     configure_standard();
     drain("configuration");
@@ -1182,6 +1183,17 @@ module switch_tile_tb;
                                                             2'b00), 32'h0000_0200);
     partner[2].force_flit(cycle + 2, tile_packet::make_flit({32'(scoreboard.new_tag()), 96'h0}, 1'b1, 1'b1, 15, 1'b0,
                                                             2'b00), 32'h0000_0400);
+
+    // Send an odd bad VC into every input in one cycle
+    foreach (bad_vc[p]) begin
+      logic [11:0] dpid;
+      dpid = (p % 2 == 0) ? 12'(12'h0f0 + p) : 12'(12'hb00 + 12'h40 * p);
+      if (model.down_port(dpid) >= 0 || dpid == model.mgmt_id) begin
+        tile_model::error($sformatf("bench: DPID %03h for port %0d is not a down-phase miss", dpid, p));
+      end
+      partner[p].force_flit(cycle + 4, tile_packet::make_flit({32'(scoreboard.new_tag()), 84'h0, 12'(12'h8c0 + p), dpid},
+                                                              1'b1, 1'b1, bad_vc[p], 1'b0, 2'b00), 32'h0000_0100 << p);
+    end
     wait_cycles(10);
     send(aimed_packet(0, 0, 1, 3));
     send(aimed_packet(4, 2, 5, 2));
@@ -1191,6 +1203,9 @@ module switch_tile_tb;
     drain("bad VC fields");
     read_register(ERROR_FLAGS, value);
     $display("[%0d] credit: ERROR_FLAGS %08h after bad VC fields", cycle, value);
+
+    // Clear bit 15 alone, because the full VC below must set it again on its own
+    write_register(ERROR_FLAGS, 32'h0000_8000);
 
     // A flit for a VC whose five entries are in use
     partner[4].hold[1] = 1;
