@@ -384,12 +384,15 @@ arrives for a VC whose five entries are all in use, or a flit with a VC field
 of 6 or more. The flit is discarded and no credit is returned for it. Both
 flags are sticky.
 
-In stepping B, the down-phase miss flag is set when a head flit is accepted on
-a down-phase VC (1, 3 or 5) with a DPID that is not ``MGMT_ID`` and lies outside
-every enabled down range. Such a packet is dropped and counted in
-``DROP_COUNT``. A management request addressed to the tile never sets the flag.
-It is set in the cycle after the head leaves the input register and is sticky
-like the other flags. A write with bit 16 set clears it.
+In stepping B, the down-phase miss flag is set when a head flit with an odd VC
+field leaves the input register with a DPID that is not ``MGMT_ID`` and lies
+outside every enabled down range. On VC 1, 3 or 5 such a packet is dropped and
+counted in ``DROP_COUNT``. The flag looks at the head before the input error
+check, so a head that is discarded as an input error (its VC full, or a VC
+field of 7 to 15) sets it too, as well as its input error flag. A management
+request addressed to the tile never sets the flag. It is set in the cycle after
+the head leaves the input register and is sticky like the other flags. A write
+with bit 16 set clears it.
 
 Link reset
 ----------

@@ -11,18 +11,13 @@ if {[llength $response] != 1} { error "change 2: [llength $response] registers f
 set response [lindex $response 0]
 lassign [spare::centre $response] agent_x agent_y
 
-# Form the miss of each port: an accepted down-phase head that neither MGMT_ID nor a down range takes
+# Form the miss of each port: a down-phase head that neither MGMT_ID nor a down range takes
 proc port_miss_terms {port} {
     global eco_nets
-    set anchor [expr {[info exists eco_nets(accept_head_$port)] ? "accept_head_$port" : "accept_$port"}]
-    lassign [spare::net_centre [lindex [spare::roots $anchor] 0 0]] x y
+    lassign [spare::net_centre [lindex [spare::roots write_head_$port] 0 0]] x y
 
-    # Head accepted on a down-phase VC
-    if {[info exists eco_nets(accept_head_$port)]} {
-        set head [spare::andp [list "accept_head_$port true" "down_$port true"] eco_b_down_head_$port $x $y]
-    } else {
-        set head [spare::andp [list "accept_$port true" "head_$port true" "down_$port true"] eco_b_down_head_$port $x $y]
-    }
+    # Head on a down-phase VC field, before the input error check
+    set head [spare::andp [list "write_head_$port true" "down_$port true"] eco_b_down_head_$port $x $y]
 
     # Target neither the tile nor a down range
     if {[info exists eco_nets(no_target_$port)] && [spare::available no_target_$port true $x $y]} {

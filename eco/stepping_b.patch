@@ -72,7 +72,7 @@ diff -ru a/rtl/input_unit.sv b/rtl/input_unit.sv
      logic [7:0]            route_port_select;
  
      // Close on link reset
-@@ -229,9 +231,13 @@
+@@ -229,9 +231,14 @@
          .port        (route_port),
          .down        (route_down),
          .agent       (route_agent),
@@ -81,8 +81,9 @@ diff -ru a/rtl/input_unit.sv b/rtl/input_unit.sv
 +        .miss        (route_miss)
      );
  
-+    // Flag a down-phase head that no down range takes
-+    assign down_miss = accept & in_flit[128] & route_miss;
++    // Flag a down-phase head that no down range takes. The head is taken before
++    // the input error check, so a discarded head sets the flag too.
++    assign down_miss = write_head & route_miss;
 +
      for (genvar o = 0; o < 8; o++) begin : g_route_port
          assign route_port_select[o] = ~route_agent & ~route_drop & (route_port == 3'(o));

@@ -36,65 +36,49 @@ ready_7_2 u_allocator.g_input[7].vc_ready[2]
 ready_7_3 u_allocator.g_input[7].vc_ready[3]
 
 # Change 2: heads routed at each input
-accept_0 g_port[0].u_input.accept
-head_0 g_port[0].u_input.in_flit[128]
-accept_head_0? g_port[0].u_input.accept & g_port[0].u_input.in_flit[128]
+write_head_0 g_port[0].u_input.write_head
 down_0 g_port[0].u_input.in_vc[0]
 mgmt_hit_0 g_port[0].u_input.u_route.mgmt_hit
 route_down_0 g_port[0].u_input.route_down
 any_range_0? g_port[0].u_input.u_route.any_range
 no_target_0? ~g_port[0].u_input.u_route.mgmt_hit & ~g_port[0].u_input.u_route.any_range
-accept_1 g_port[1].u_input.accept
-head_1 g_port[1].u_input.in_flit[128]
-accept_head_1? g_port[1].u_input.accept & g_port[1].u_input.in_flit[128]
+write_head_1 g_port[1].u_input.write_head
 down_1 g_port[1].u_input.in_vc[0]
 mgmt_hit_1 g_port[1].u_input.u_route.mgmt_hit
 route_down_1 g_port[1].u_input.route_down
 any_range_1? g_port[1].u_input.u_route.any_range
 no_target_1? ~g_port[1].u_input.u_route.mgmt_hit & ~g_port[1].u_input.u_route.any_range
-accept_2 g_port[2].u_input.accept
-head_2 g_port[2].u_input.in_flit[128]
-accept_head_2? g_port[2].u_input.accept & g_port[2].u_input.in_flit[128]
+write_head_2 g_port[2].u_input.write_head
 down_2 g_port[2].u_input.in_vc[0]
 mgmt_hit_2 g_port[2].u_input.u_route.mgmt_hit
 route_down_2 g_port[2].u_input.route_down
 any_range_2? g_port[2].u_input.u_route.any_range
 no_target_2? ~g_port[2].u_input.u_route.mgmt_hit & ~g_port[2].u_input.u_route.any_range
-accept_3 g_port[3].u_input.accept
-head_3 g_port[3].u_input.in_flit[128]
-accept_head_3? g_port[3].u_input.accept & g_port[3].u_input.in_flit[128]
+write_head_3 g_port[3].u_input.write_head
 down_3 g_port[3].u_input.in_vc[0]
 mgmt_hit_3 g_port[3].u_input.u_route.mgmt_hit
 route_down_3 g_port[3].u_input.route_down
 any_range_3? g_port[3].u_input.u_route.any_range
 no_target_3? ~g_port[3].u_input.u_route.mgmt_hit & ~g_port[3].u_input.u_route.any_range
-accept_4 g_port[4].u_input.accept
-head_4 g_port[4].u_input.in_flit[128]
-accept_head_4? g_port[4].u_input.accept & g_port[4].u_input.in_flit[128]
+write_head_4 g_port[4].u_input.write_head
 down_4 g_port[4].u_input.in_vc[0]
 mgmt_hit_4 g_port[4].u_input.u_route.mgmt_hit
 route_down_4 g_port[4].u_input.route_down
 any_range_4? g_port[4].u_input.u_route.any_range
 no_target_4? ~g_port[4].u_input.u_route.mgmt_hit & ~g_port[4].u_input.u_route.any_range
-accept_5 g_port[5].u_input.accept
-head_5 g_port[5].u_input.in_flit[128]
-accept_head_5? g_port[5].u_input.accept & g_port[5].u_input.in_flit[128]
+write_head_5 g_port[5].u_input.write_head
 down_5 g_port[5].u_input.in_vc[0]
 mgmt_hit_5 g_port[5].u_input.u_route.mgmt_hit
 route_down_5 g_port[5].u_input.route_down
 any_range_5? g_port[5].u_input.u_route.any_range
 no_target_5? ~g_port[5].u_input.u_route.mgmt_hit & ~g_port[5].u_input.u_route.any_range
-accept_6 g_port[6].u_input.accept
-head_6 g_port[6].u_input.in_flit[128]
-accept_head_6? g_port[6].u_input.accept & g_port[6].u_input.in_flit[128]
+write_head_6 g_port[6].u_input.write_head
 down_6 g_port[6].u_input.in_vc[0]
 mgmt_hit_6 g_port[6].u_input.u_route.mgmt_hit
 route_down_6 g_port[6].u_input.route_down
 any_range_6? g_port[6].u_input.u_route.any_range
 no_target_6? ~g_port[6].u_input.u_route.mgmt_hit & ~g_port[6].u_input.u_route.any_range
-accept_7 g_port[7].u_input.accept
-head_7 g_port[7].u_input.in_flit[128]
-accept_head_7? g_port[7].u_input.accept & g_port[7].u_input.in_flit[128]
+write_head_7 g_port[7].u_input.write_head
 down_7 g_port[7].u_input.in_vc[0]
 mgmt_hit_7 g_port[7].u_input.u_route.mgmt_hit
 route_down_7 g_port[7].u_input.route_down
