@@ -154,9 +154,10 @@ the same cycle, so both sides start with full counters.
        sixteen requests at once, ``FLIT_COUNT_p`` after traffic on every port.
        Last, the down-phase miss flag under the standard tables. Requests
        from above on VC 1, down U-turns on VCs 1 and 3, up U-turns, an
-       invalid up entry, packets to ``MGMT_ID`` that the agent does not take
-       and a misrouted head for a full VC (an input error) must each leave
-       bit 16 clear, and each starts from a clear flag. A 3-flit packet on
+       invalid up entry and packets to ``MGMT_ID`` that the agent does not
+       take must each leave bit 16 clear, and each starts from a clear flag.
+       A misrouted head on VC 1 for a full VC is discarded as an input error
+       and must set bit 16 as well as bit 14, without a drop. A 3-flit packet on
        VC 3 outside every range must be dropped, counted once and set the
        flag. A write of 0 to bit 16 and requests from above must leave it
        set, and a write of 1 must clear it. In stepping A bit 16 must read 0
@@ -170,7 +171,7 @@ the same cycle, so both sides start with full counters.
        writing ones, and a clear that meets new errors. In one cycle every
        input also takes a single-flit head with an odd VC from 7 to 15 and a
        DPID outside every range, which must set its input error bit and
-       return no credit.
+       return no credit. In stepping B these heads must also set bit 16.
      - none
    * - ``reset``
      - Tile reset with traffic in flight, a partner VC held full and a 5-flit
@@ -229,12 +230,13 @@ the same cycle, so both sides start with full counters.
 Every run ends by draining the tile and reading back ``FLIT_COUNT_0`` to
 ``FLIT_COUNT_7``, ``DROP_COUNT`` and ``ERROR_FLAGS`` through management
 requests, which must equal the register model. In stepping B the model sets
-bit 16 for every accepted down-phase head whose DPID is not ``MGMT_ID`` and
-lies outside every enabled down range, and clears it on a write with bit 16
-set. ``drop``, ``routing``, ``reset``, ``link_reset``, ``first_cycle`` and
-``mgmt`` send such heads, so their read-backs check the flag set. The model
-is cleared with the tile at each tile reset, and flits that the tile ignores
-or discards as input errors never reach it.
+bit 16 for every head with an odd VC field whose DPID is not ``MGMT_ID`` and
+lies outside every enabled down range, whether the tile accepts the head or
+discards it as an input error, and clears it on a write with bit 16 set.
+``drop``, ``routing``, ``reset``, ``link_reset``, ``first_cycle``, ``mgmt``
+and ``credit`` send such heads, so their read-backs check the flag set. The
+model is cleared with the tile at each tile reset, and flits that arrive
+while the tile is in reset never reach it.
 
 Class order
 -----------
@@ -377,8 +379,8 @@ Sign-off's bench step passes all 15 of its items for both steppings
      - 358
      -
    * - ``mgmt``
-     - 2,583
-     - 2,588
+     - 2,593
+     - 2,598
      -
    * - ``credit``
      - 1,027
@@ -411,9 +413,12 @@ same checks:
    * - Run
      - Checks that fail with the wrong stepping
    * - ``mgmt``
-     - bit 16 after the down-phase miss, after the write of 0, after the
-       requests from above and after the miss on VC 5, and the final
-       read-back
+     - bit 16 after the misrouted head for a full VC, after the down-phase
+       miss, after the write of 0, after the requests from above and after
+       the miss on VC 5, and the final read-back
+   * - ``credit``
+     - bit 16 after the bad VC fields, and the ``ERROR_FLAGS`` read-backs
+       that follow until the flags are cleared
    * - ``drop``, ``routing``, ``reset``, ``link_reset``, ``first_cycle``
      - the ``ERROR_FLAGS`` read-backs
    * - ``all_vcs``
@@ -434,8 +439,8 @@ copies of the stepping B RTL with one fault each, kept in a build folder:
      - ``mgmt``, down U-turns
    * - flag on every up-phase drop as well
      - ``mgmt``, up U-turns and an invalid up entry
-   * - flag on every valid head, input errors included
-     - ``mgmt``, misrouted head for a full VC
+   * - flag on an accepted head only (the earlier rule)
+     - ``mgmt``, misrouted head for a full VC, and ``credit`` after the odd bad VC fields
    * - any write to ``ERROR_FLAGS`` clears bit 16
      - ``mgmt``, write of 0 to bit 16
    * - bit 16 never cleared

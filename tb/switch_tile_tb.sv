@@ -235,6 +235,7 @@ module switch_tile_tb;
         flit_in[p] = flit;
         if (!forced) scoreboard.sent(p, packet, index, flit);
         model.error_flags |= partner[p].take_flag();
+        if (rst_n) model.arrive_head(flit);
       end else begin
         // Idle inputs carry noise except in the power run
         if (idle_noise) begin
@@ -1034,7 +1035,7 @@ module switch_tile_tb;
   endtask
 
   // Read the down-phase miss flag, which stepping A never sets
-  task automatic expect_miss(bit set, string what);
+  task automatic expect_miss(bit set, string what, int input_error = -1);
     logic [31:0] value;
     bit expected;
     expected = set && model.stepping_b;
@@ -1043,6 +1044,10 @@ module switch_tile_tb;
     if (value[16] !== expected) begin
       tile_model::error($sformatf("ERROR_FLAGS bit 16 is %0b after %s, expected %0b in stepping %s", value[16], what,
                                   expected, stepping.toupper()));
+    end
+    if (input_error >= 0 && value[input_error] !== 1'b1) begin
+      tile_model::error($sformatf("ERROR_FLAGS bit %0d is %0b after %s, expected 1", input_error, value[input_error],
+                                  what));
     end
   endtask
 
@@ -1106,7 +1111,7 @@ module switch_tile_tb;
     expect_drops(drops, 2, "management ID drops");
     expect_miss(0, "management ID drops on VC 5 and VC 1");
 
-    // A misrouted head for a full VC is an input error and is never routed
+    // A misrouted head for a full VC is an input error, never routed, but still sets the flag
     write_register(ERROR_FLAGS, 32'h0001_0000);
     partner[1].hold[1] = 1;
     for (int n = 0; n < 10; n++) send(aimed_packet(6, 1, 1, 1));
@@ -1121,9 +1126,10 @@ module switch_tile_tb;
     partner[1].release_vc(cycle, 1);
     drain("misrouted head for a full VC");
     expect_drops(drops, 0, "misrouted head for a full VC");
-    expect_miss(0, "misrouted head for a full VC");
+    expect_miss(1, "misrouted head for a full VC", 14);
 
     // A misrouted packet sets the flag and is dropped
+    write_register(ERROR_FLAGS, 32'h0001_0000);
     drops = model.drop_count;
     drop_case(7, 3, 12'h900, 12'(model.random()), 3, "down phase outside every range");
     drain("down-phase miss");
@@ -1203,6 +1209,10 @@ module switch_tile_tb;
     drain("bad VC fields");
     read_register(ERROR_FLAGS, value);
     $display("[%0d] credit: ERROR_FLAGS %08h after bad VC fields", cycle, value);
+    if (value[16] !== model.stepping_b) begin
+      tile_model::error($sformatf("ERROR_FLAGS bit 16 is %0b after odd bad VC fields outside every range, expected %0b in stepping %s",
+                                  value[16], model.stepping_b, stepping.toupper()));
+    end
 
     // Clear bit 15 alone, because the full VC below must set it again on its own
     write_register(ERROR_FLAGS, 32'h0000_8000);

@@ -92,10 +92,12 @@ class tile_model;
     return stepping_b ? 32'h0001_ffff : 32'h0000_ffff;
   endfunction
 
-  // Flag a down-phase head that no enabled range takes
-  function void accept_head(logic [137:0] flit);
+  // Flag an odd-VC head that no enabled range takes. The bench calls this for every flit the tile samples out of
+  // reset, because a head discarded as an input error sets bit 16 too.
+  function void arrive_head(logic [137:0] flit);
     logic [11:0] dpid;
     int vc;
+    if (!flit[134] || !flit[128]) return;
     dpid = flit[11:0];
     vc = int'(flit[133:130]);
     if (stepping_b && vc % 2 == 1 && dpid != mgmt_id && down_port(dpid) < 0) error_flags[16] = 1'b1;

@@ -56,7 +56,6 @@ class tile_scoreboard;
       packet.out_vc = out_vc;
       if (kind == tile_packet::DROPPED) model.drop_count++;
       if (kind == tile_packet::AGENT) requests[port].push_back(packet);
-      model.accept_head(flit);
     end
     if (packet.kind == tile_packet::ROUTED && !packet.cut) begin
       by_tag[tag] = packet;
