@@ -136,8 +136,12 @@ the same cycle, so both sides start with full counters.
      - Two table sets: overlapping ranges, a one-ID range, a disabled range,
        up entries on every hash value. Packets aimed at every output and at
        every range boundary, from inputs in their legal phase, with packets
-       interleaved on two and on three VCs of one input. Every flit is checked for
-       its port and its output VC, and every credit for its VC.
+       interleaved on two and on three VCs of one input. A third set makes
+       ports 4 to 7 the down ports, with range 5 inside range 7, and sends
+       packets from every input into ranges 6 and 7, one ID past each of their
+       ends, as U-turns at ports 5, 6 and 7 and as down-phase heads outside
+       every range, before the standard tables are restored. Every flit is
+       checked for its port and its output VC, and every credit for its VC.
      - R2
    * - ``drop``
      - Empty tables, then each unroutable case: up entry naming a port with an
@@ -371,8 +375,8 @@ Sign-off's bench step passes all 15 of its items for both steppings
      - 1,820
      - 1.000 flit per cycle
    * - ``routing``
-     - 1,038
-     - 1,065
+     - 1,729
+     - 1,768
      -
    * - ``drop``
      - 358

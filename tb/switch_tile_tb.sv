@@ -764,6 +764,119 @@ module switch_tile_tb;
     routing_traffic_b();
     drain("routing B");
     check_status("routing B");
+
+    routing_down_6_7();
+    configure_standard();
+    drain("standard configuration");
+    check_status("routing");
+  endtask
+
+  // Check the route of a directed case before sending it, with a target of -1 for a drop
+  function automatic void range_case(int port, int vc, logic [11:0] dpid, int length, int target, string what);
+    tile_packet packet;
+    logic [11:0] spid;
+    int kind;
+    int out_port;
+    int out_vc;
+    spid = (target >= 0 && target < 4) ? spid_for(dpid, target) : 12'(model.random());
+    packet = data_packet(port, vc, dpid, spid, length);
+    model.route(port, packet.flits[0], kind, out_port, out_vc);
+    if ((target < 0) ? kind != tile_packet::DROPPED : (kind != tile_packet::ROUTED || out_port != target)) begin
+      tile_model::error($sformatf("bench case '%s' does not give the intended route", what));
+    end
+    packet.gap = int'(model.below(2));
+    send(packet);
+  endfunction
+
+  // Read DROP_COUNT and the down-phase miss flag after a group of cases
+  task automatic expect_outcome(int unsigned earlier, int drops, bit miss, string what);
+    logic [31:0] value;
+    expect_drops(earlier, drops, what);
+    read_register(ERROR_FLAGS, value);
+    $display("[%0d] routing: %s, DROP_COUNT %0d, ERROR_FLAGS %08h", cycle, what, model.drop_count, value);
+    if (value[16] !== (miss && model.stepping_b)) begin
+      tile_model::error($sformatf("ERROR_FLAGS bit 16 is %0b after %s, expected %0b in stepping %s", value[16], what,
+                                  miss && model.stepping_b, stepping.toupper()));
+    end
+  endtask
+
+  // Down ports 4 to 7, up ports 0 to 3
+  task automatic routing_down_6_7();
+    logic [31:0] ranges[8];
+    logic [31:0] entries[8];
+    logic [11:0] edges[4] = '{12'h3ff, 12'h600, 12'h6ff, 12'h800};
+    int unsigned drops;
+
+    // Range 5 lies inside range 7 and wins there as the lower port. Disabled range 3 covers both edges of ranges 6
+    // and 7, so a tile that ignored the enable bit would turn the edge cases down to port 3.
+    ranges = '{0, 0, 0, 32'h07ff_0300, 32'h81ff_0100, 32'h878f_0780, 32'h85ff_0400, 32'h87ff_0700};
+    entries = '{32'h8000_0000, 32'h8000_0001, 32'h8000_0002, 32'h8000_0003, 32'h8000_0000, 32'h8000_0001,
+                32'h8000_0002, 32'h8000_0003};
+    for (int p = 0; p < 8; p++) request_vc[p] = (p < 4) ? 1 : 0;
+    configure(ranges, entries);
+    drain("configuration C");
+    write_register(ERROR_FLAGS, 32'h0001_0000);
+
+    // Inside ranges 6 and 7 from every input
+    drops = model.drop_count;
+    for (int n = 0; n < 6; n++) begin
+      for (int p = 0; p < 8; p++) begin
+        int target;
+        tile_packet packet;
+        target = (p == 6) ? 7 : (p == 7) ? 6 : 6 + int'(model.below(2));
+        packet = aimed_packet(p, model.random_vc(p < 4), target, int'(model.between(1, 5)));
+        packet.gap = int'(model.below(3));
+        send(packet);
+      end
+    end
+    range_case(0, 1, 12'h400, 2, 6, "base of range 6");
+    range_case(1, 3, 12'h5ff, 1, 6, "limit of range 6");
+    range_case(2, 5, 12'h700, 5, 7, "base of range 7");
+    range_case(3, 1, 12'h7ff, 3, 7, "limit of range 7");
+    range_case(4, 0, 12'h5ff, 1, 6, "limit of range 6, turning down");
+    range_case(5, 2, 12'h700, 4, 7, "base of range 7, turning down");
+    range_case(6, 4, 12'h7ff, 1, 7, "limit of range 7, turning down");
+    range_case(7, 0, 12'h400, 5, 6, "base of range 6, turning down");
+    range_case(0, 3, 12'h77f, 1, 7, "below range 5 inside range 7");
+    range_case(2, 1, 12'h790, 2, 7, "above range 5 inside range 7");
+    range_case(1, 5, 12'h785, 1, 5, "range 5 inside range 7");
+    range_case(6, 2, 12'h780, 3, 5, "base of range 5 inside range 7");
+    drain("inside ranges 6 and 7");
+    expect_outcome(drops, 0, 0, "inside ranges 6 and 7");
+
+    // One below each base and one above each limit, going up
+    drops = model.drop_count;
+    foreach (edges[e]) begin
+      for (int p = 4; p < 8; p++) begin
+        range_case(p, model.random_vc(0), edges[e], int'(model.between(1, 5)), (p + e) % 4,
+                   $sformatf("ID %03h from port %0d going up", edges[e], p));
+      end
+    end
+    drain("edges of ranges 6 and 7 going up");
+    expect_outcome(drops, 0, 0, "edges of ranges 6 and 7 going up");
+
+    // U-turns at ports 6 and 7, and at port 5 inside range 7, with traffic to both ports beside them
+    drops = model.drop_count;
+    range_case(6, 0, 12'h400, 1, -1, "U-turn at the base of range 6");
+    range_case(6, 2, 12'h5ff, 3, -1, "U-turn at the limit of range 6");
+    range_case(6, 4, 12'h4c3, 5, -1, "U-turn inside range 6");
+    range_case(6, 1, 12'h512, 1, -1, "down-phase U-turn inside range 6");
+    range_case(7, 0, 12'h7ff, 2, -1, "U-turn at the limit of range 7");
+    range_case(5, 2, 12'h785, 1, -1, "U-turn at port 5 inside range 7");
+    for (int p = 0; p < 4; p++) send(aimed_packet(p, model.random_vc(1), 6 + p % 2, 5));
+    drain("U-turns");
+    expect_outcome(drops, 6, 0, "U-turns");
+
+    // Down-phase heads outside every enabled range
+    drops = model.drop_count;
+    range_case(0, 1, 12'h3ff, 1, -1, "down phase one below range 6");
+    range_case(1, 3, 12'h600, 5, -1, "down phase one above range 6");
+    range_case(2, 5, 12'h6ff, 2, -1, "down phase one below range 7");
+    range_case(3, 1, 12'h800, 1, -1, "down phase one above range 7");
+    range_case(0, 3, 12'h650, 3, -1, "down phase in disabled range 3");
+    for (int p = 0; p < 4; p++) send(aimed_packet(p, model.random_vc(1), 7 - p % 2, 2));
+    drain("down-phase misses");
+    expect_outcome(drops, 5, 1, "down-phase misses");
   endtask
 
   // Down ports 0, 2, 3 and 4 in the second table set
