@@ -156,7 +156,7 @@ the same cycle, so both sides start with full counters.
        addresses, ``MGMT_ID`` moved and a request to the old ID, requests on
        all six VCs with ``MGMT_ID`` inside an enabled range, five and then
        sixteen requests at once, ``FLIT_COUNT_p`` after traffic on every port.
-       Last, the down-phase miss flag under the standard tables. Requests
+       Next, the down-phase miss flag under the standard tables. Requests
        from above on VC 1, down U-turns on VCs 1 and 3, up U-turns, an
        invalid up entry and packets to ``MGMT_ID`` that the agent does not
        take must each leave bit 16 clear, and each starts from a clear flag.
@@ -165,7 +165,11 @@ the same cycle, so both sides start with full counters.
        VC 3 outside every range must be dropped, counted once and set the
        flag. A write of 0 to bit 16 and requests from above must leave it
        set, and a write of 1 must clear it. In stepping A bit 16 must read 0
-       throughout.
+       throughout. Last, heads whose DPID differs from ``MGMT_ID`` in exactly
+       one bit are sent for all 12 bits from every input on VCs 0 to 5, with
+       ``MGMT_ID`` at 0xFFF, 0x400 and 0x0A5 and exact requests among them,
+       and after each ID no head may have reached the agent and
+       ``DROP_COUNT`` and bit 16 must match the model.
      - R4
    * - ``credit``
      - Back-to-back use of one counter with a credit and a grant in the same
@@ -383,8 +387,8 @@ Sign-off's bench step passes all 15 of its items for both steppings
      - 358
      -
    * - ``mgmt``
-     - 2,593
-     - 2,598
+     - 3,295
+     - 3,300
      -
    * - ``credit``
      - 1,027
@@ -418,8 +422,9 @@ same checks:
      - Checks that fail with the wrong stepping
    * - ``mgmt``
      - bit 16 after the misrouted head for a full VC, after the down-phase
-       miss, after the write of 0, after the requests from above and after
-       the miss on VC 5, and the final read-back
+       miss, after the write of 0, after the requests from above, after
+       the miss on VC 5 and after each group of near misses, and the final
+       read-back
    * - ``credit``
      - bit 16 after the bad VC fields, and the ``ERROR_FLAGS`` read-backs
        that follow until the flags are cleared

@@ -1144,6 +1144,7 @@ module switch_tile_tb;
     end
     drain("counted traffic");
     down_phase_miss();
+    near_misses();
     check_status("mgmt");
   endtask
 
@@ -1264,6 +1265,105 @@ module switch_tile_tb;
     drop_case(1, 5, 12'h0ff, 12'(model.random()), 1, "down phase below the first range");
     drain("down-phase miss on VC 5");
     expect_miss(1, "down-phase miss on VC 5");
+  endtask
+
+  // Send heads one bit away from MGMT_ID, with exact requests beside them
+  task automatic near_miss(int offset, string what);
+    tile_packet requests[$];
+    int unsigned drops;
+    int unsigned responses;
+    int down;
+    int up;
+    int dropped;
+    bit miss;
+
+    write_register(ERROR_FLAGS, 32'h0001_0000);
+    drops = model.drop_count;
+    responses = scoreboard.responses_seen;
+    down = 0;
+    up = 0;
+    dropped = 0;
+    miss = 0;
+
+    // Each bit goes in on VC 0 and VC 1 and on one other VC, from three inputs that move on with the bit
+    for (int k = 0; k < 12; k++) begin
+      logic [11:0] dpid;
+      dpid = model.mgmt_id ^ (12'd1 << k);
+      for (int n = 0; n < 3; n++) begin
+        tile_packet packet;
+        int port;
+        int vc;
+        int kind;
+        int out_port;
+        int out_vc;
+        port = (k + offset + 3 * n) % 8;
+        vc = (n < 2) ? n : 2 + k % 4;
+        packet = data_packet(port, vc, dpid, spid_for(dpid, (k + n) % 8), 1);
+        packet.flits[0][47:24] = {MGMT_ID, READ};
+        model.route(port, packet.flits[0], kind, out_port, out_vc);
+        if (kind == tile_packet::ROUTED && out_vc % 2 == 1) down++;
+        if (kind == tile_packet::ROUTED && out_vc % 2 == 0) up++;
+        if (kind == tile_packet::DROPPED) dropped++;
+        if (vc % 2 == 1 && model.down_port(dpid) < 0) miss = 1;
+        send(packet);
+      end
+
+      // Queue exact requests behind the first six bits
+      if (k == 5) begin
+        for (int n = 0; n < 4; n++) begin
+          int port;
+          port = (offset + 2 * n) % 8;
+          requests.push_back(post(port, n % 2, READ, (n == 0) ? MGMT_ID : DOWN_RANGE + 16'(port), 0));
+        end
+      end
+    end
+    $display("[%0d] mgmt: %s, %0d heads turn down, %0d go up, %0d drop, %0d exact requests", cycle, what, down, up,
+             dropped, requests.size());
+    if (down == 0 || up == 0 || dropped == 0 || !miss) begin
+      tile_model::error($sformatf("bench: %s do not cover every route", what));
+    end
+
+    await_all(requests);
+    drain(what);
+    if (scoreboard.responses_seen - responses != requests.size()) begin
+      tile_model::error($sformatf("%0d responses after %s, expected %0d, so a near miss reached the agent",
+                                  scoreboard.responses_seen - responses, what, requests.size()));
+    end
+    expect_drops(drops, dropped, what);
+    expect_miss(miss, what);
+  endtask
+
+  // Near misses of a mostly-ones, a mostly-zeros and a mixed MGMT_ID
+  task automatic near_misses();
+    logic [31:0] ranges[8];
+    logic [31:0] entries[8];
+
+    // Drop some up-phase heads on invalid entry 3 and on entry 5, which names down port 2
+    entries = '{32'h8000_0006, 32'h8000_0007, 32'h8000_0006, 32'h0000_0007, 32'h8000_0006, 32'h8000_0002,
+                32'h8000_0007, 32'h8000_0007};
+
+    // Take bits 6 to 11 of 0xFFF into ranges 0 to 4. Disabled range 5 covers bits 0 to 5.
+    ranges = '{32'h87ff_07ff, 32'h8dff_0bff, 32'h8eff_0e00, 32'h8f7f_0f40, 32'h8fbf_0f80, 32'h0ffe_0fc0, 0, 0};
+    configure(ranges, entries);
+    drain("near-miss tables for 0xFFF");
+    near_miss(0, "near misses of MGMT_ID 0xFFF");
+
+    // Take 0x400 itself and bits 0 to 5, 7, 8 and 10 into ranges 0 to 4
+    expect_status(WRITE, MGMT_ID, 32'h0000_0400, 8'h82);
+    ranges = '{32'h840f_03f0, 32'h843f_0410, 32'h84ff_0480, 32'h85ff_0500, 32'h800f_0000, 32'h07ff_0440, 0, 0};
+    configure(ranges, entries);
+    drain("near-miss tables for 0x400");
+    near_miss(3, "near misses of MGMT_ID 0x400");
+
+    // Use the standard tables, which take bits 8, 9 and 10 of 0x0A5
+    expect_status(WRITE, MGMT_ID, 32'h0000_00a5, 8'h82);
+    configure_standard();
+    drain("standard configuration");
+    near_miss(5, "near misses of MGMT_ID 0x0A5");
+
+    // Restore the reset ID
+    expect_status(WRITE, MGMT_ID, 32'h0000_0fff, 8'h82);
+    $display("[%0d] mgmt: near misses done", cycle);
   endtask
 
   // Credit errors and input errors
