@@ -665,15 +665,16 @@ follow.
      - NOR2 or NAND2, an inverter where needed, and an AO22 for each
        request-class net
    * - 2, per port
-     - ``accepted head & down phase`` and ``~mgmt_hit & ~in range``
-     - two AO22 or NOR2 cells, or one where a net already holds the second term
+     - ``valid head & odd VC field`` and ``~mgmt_hit & ~in range``
+     - an AO22 or NOR2 for each term, or one cell where a net already holds the second term
    * - 2, per pair of ports
      - ``~(miss of one | miss of the other)``
      - AOI22
    * - 2, flag
      - ``next = reset_n & (miss | flag & ~clear)``, read into bit 16 of the
        response data when ``ERROR_FLAGS`` is read
-     - NAND2, NAND2, NOR2, three AO22, an inverter, a NOR2 and the spare flop
+     - two NAND2, four AO22, a NOR2 and the spare flop, which is the one
+       nearest the middle of the ports
 
 The spare flop takes the name that synthesis gives the flag register, so that
 equivalence can pair them. Its place, cell and connections to the clock and
