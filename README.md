@@ -24,22 +24,22 @@ pending rows that the audit had needed ([runs/signoff_main.rst](runs/signoff_mai
 The project's own checks (`make checks CHECK_STAGE=6_final`) pass on that layout.
 
 Stepping B, the metal-only respin, is built by `make stepping-b-final` with
-spare cells only and is **not signed off**. Every open item is a row of
+spare cells only and is **not signed off**. Equivalence proves every register
+of the routed stepping B netlist against the synthesized patched RTL, all
+twelve bench runs pass with `+stepping=b` on the patched RTL and on the routed
+netlist, and every GDS layer through M1 is the same in both steppings
+(`make check-lower-layers`). Its open items are rows of
 [signoff/pending](signoff/pending):
 
-- setup misses by 181 ps at the slow corner (run `signoff_b_eq`): the spare
+- setup misses by 162 ps at the slow corner (run `signoff_b_eq`): the spare
   gates of change 1 cost about 130 ps in the allocation loop, which stepping A
   left with 28 ps, and the flag's set path of change 2 crosses the tile from
   the route compare. No cell may be added or resized in the respin, so the
   remedy is a reserve in a new stepping A layout;
-- equivalence proves every register but the new flag register, whose next
-  state still differs from the patched RTL, although all twelve bench runs
-  pass with `+stepping=b` on the routed stepping B netlist;
 - the frozen check counts the VIA12 landings of the rerouted nets on M1 pins
-  as M1 changes (a `tool:` row); `make check-lower-layers` stands in and finds
-  every GDS layer through M1 the same in both steppings.
+  as M1 changes (a `tool:` row); the mask comparison stands in.
 
-Stepping B has had no whole sign-off run; its bench, design, lock, frozen,
+Stepping B has had no whole sign-off run; its lock, design, bench, frozen,
 equivalence, electrical and slack checks were run alone
 ([runs/stepping_b.rst](runs/stepping_b.rst)). The IR figures rest on a copy
 of the macro's Liberty view without the kit's placeholder internal power, so
@@ -54,8 +54,8 @@ view and the specification's 1.2 mW a macro, so they are estimates.
 
 | Target | Limit | Stepping A | Stepping B | Run |
 |---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +27.8 ps (func), met in shift | -181 ps | `signoff_main`; `signoff_b_eq` |
-| Hold at SS, TT and FF | slack at least 0 | +5.1 ps (FF) | +5.7 ps | `signoff_main`; `signoff_b_eq` |
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +27.8 ps (func), met in shift | -162 ps | `signoff_main`; `signoff_b_eq` |
+| Hold at SS, TT and FF | slack at least 0 | +5.1 ps (FF) | +5.2 ps | `signoff_main`; `signoff_b_eq` |
 | Throughput, uniform random full load | at least 5 flits per cycle | 5.06 flits per cycle | 5.11 | bench `workload` |
 | Port to port, uncontested | at most 7 cycles | 5 cycles | 5 cycles | bench `latency` |
 | One VC, two VCs on a port | 0.625 and 1.0 flit per cycle (specification) | 0.625, 1.0 | 0.625, 1.0 | bench `one_vc`, `two_vc` |
@@ -64,7 +64,7 @@ view and the specification's 1.2 mW a macro, so they are estimates.
 | Port registers against the mean clock arrival | max of 5% of the period and 30 ps | 52.4 ps at SS (bar 55.6) | not run | `signoff_main` |
 | Clock slew at typical | at most 60 ps | 39.4 ps | not run | `signoff_main` |
 | Spare cells | about 2% of cell area, each type within 20 um | 1.72%, every type within 11 um | 58 gates and 1 flop used | `make checks`; `signoff_b_eq` |
-| Respin changes | up to 30 gates each, 1 spare flop, spares only, nothing through M1 changed | | 30 and 30 gates, 1 flop, no cell added, moved or resized, masks through M1 equal | `make check-lower-layers` |
+| Respin changes | up to 30 gates each, 1 spare flop, spares only, nothing through M1 changed | | 30 and 28 gates, 1 flop, no cell added, moved or resized, masks through M1 equal, every register proved equivalent | `signoff_b_eq`, `make check-lower-layers` |
 | Starting utilization, aspect | 47%, west edge 1.6 times the depth | 47.2%, 1.64 | same | `make checks` |
 | Pins | west edge on M4 and M6 in strip order, clock, reset and scan south | as required | unchanged | floorplan check, frozen |
 | Signal layers | M1 to M7 | no signal above M7, no M1 wire | same | `signoff_main` routing |
