@@ -19,3 +19,4 @@ signoff_pdn2,2026-12-20,sign-off (grid macros slack routing drc power ir),42.3,0
 signoff_main,2026-12-20,sign-off,27.8,0,5.1,,0,6869.3,53.2
 ir_offset,2026-12-20,sign-off (ir power),,,,,,,
 signoff_b_eq,2026-12-20,stepping B sign-off (equiv frozen slack electrical),-162.5,-153800,5.2,,0,,
+signoff_record,2026-12-20,sign-off (SIGNOFF PASS),27.8,0,5.1,,0,6869.3,53.2

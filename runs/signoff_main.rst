@@ -15,7 +15,18 @@ because their pending rows were still listed:
     SIGNOFF FAIL switch_tile (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions; open: record
 
 The rows were removed, and the run was repeated with ``--record`` to write
-``runs/signoff.csv`` (run ``signoff_record``). The project's own checks
+``runs/signoff.csv`` (run ``signoff_record``, on the same layout with the
+testbench of commit 57ec467). It ended:
+
+::
+
+    PASS  clocks       10 of 10 items passed, 4368 s
+    PASS  sdc          20 of 20 items passed, 4371 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS switch_tile: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+A first attempt at that run was stopped, because its mutant check had
+compiled the testbench while a directed case was being added to it. The project's own checks
 (``make checks CHECK_STAGE=6_final``) passed on the same layout, the
 four-state simulation of the routed netlist included, because ``scan_out`` now
 comes from a spare flop with a tied data input.

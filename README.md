@@ -16,12 +16,16 @@ credit pin on the west edge where the port strip abuts.
 
 ## Status
 
-Stepping A is signed off by the whole run `signoff_record` (see below for its
-verdict), made on the layout that `make signoff` built from commit 3366479
-with the testbench of commit f688520. Its first whole run, `signoff_main`,
-passed every check, the constraint audit included, and failed only on the
-pending rows that the audit had needed ([runs/signoff_main.rst](runs/signoff_main.rst)).
-The project's own checks (`make checks CHECK_STAGE=6_final`) pass on that layout.
+**Stepping A is signed off.** The whole run `signoff_record` ended with
+`SIGNOFF PASS switch_tile: 28 passed` (frozen, antenna, rebuilt, levels and
+faults not applicable), on the layout that `make signoff` built from the
+scripts of commit 3366479, with the testbench of commit 57ec467, and it wrote
+[runs/signoff.csv](runs/signoff.csv). The run before it, `signoff_main`,
+passed the same checks and failed only on the pending rows that the
+constraint audit had needed ([runs/signoff_main.rst](runs/signoff_main.rst)).
+The project's own checks (`make checks CHECK_STAGE=6_final`) pass on that
+layout. The testbench has since gained directed cases, which pass on both
+steppings and in CI.
 
 Stepping B, the metal-only respin, is built by `make stepping-b-final` with
 spare cells only and is **not signed off**. Equivalence proves every register
