@@ -207,6 +207,9 @@ The Makefile builds these views from the routed database of each stepping.
    * - SDC
      - the constraints the tile is signed off with, for the functional and
        shift modes
+   * - Spare cell map
+     - every spare cell with its cell type, place and orientation, and in
+       stepping B the net that each used spare drives (``spare_cells.csv``)
 
 Each Liberty view is written alone so that no arc takes another corner's
 delays. The views are written from constraints without driving cells, so the
