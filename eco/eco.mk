@@ -4,12 +4,13 @@ STEPPING_B_DIR = build/stepping_b
 STEPPING_B_RTL = $(addprefix $(STEPPING_B_DIR)/,$(RTL_FILES))
 STEPPING_B_RESULTS = $(FLOW_WORK)/results/asap7/switch_tile/stepping_b
 STEPPING_B_REPORTS = $(FLOW_WORK)/reports/asap7/switch_tile/stepping_b
-STEPPING_B_NETS = $(STEPPING_B_DIR)/nets.tcl
+STEPPING_B_TAPS = eco/stepping_b_taps.txt
+STEPPING_B_SIGNATURES = $(STEPPING_B_DIR)/signatures.tcl
 BENCH_FILES = tb/tile_packet.sv tb/tile_model.sv tb/tile_scoreboard.sv tb/link_partner.sv tb/switch_tile_tb.sv
 SIGNATURE_TESTS = drop routing mgmt reset workload all_vcs two_vc link_reset first_cycle credit latency one_vc
 
-.PHONY: stepping-b-rtl stepping-b-synth stepping-b-bench stepping-b-eco stepping-b-final stepping-b-report signoff-b \
-	check-lower-layers check-lower-layers-bad views-b
+.PHONY: stepping-b-rtl stepping-b-synth stepping-b-bench stepping-b-signatures stepping-b-trial stepping-b-eco stepping-b-final stepping-b-report signoff-b \
+	check-lower-layers check-lower-layers-bad check-eco-counts check-eco-counts-bad views-b
 
 # Apply the RTL patch to a copy
 $(STEPPING_B_DIR)/rtl.stamp: $(RTL_FILES) eco/stepping_b.patch
@@ -29,12 +30,13 @@ stepping-b-synth: $(STEPPING_B_DIR)/rtl.stamp
 stepping-b-bench: $(STEPPING_B_DIR)/rtl.stamp $(MACRO_VIEW)
 	signoff run signoff/switch_tile_b.toml --only design,bench --out build/signoff_b_bench
 
-# Find the nets of the routed stepping A netlist that carry the signals the change needs
+# Cross-check of the taps: nets of the routed stepping A netlist whose values in the bench runs
+# match the RTL signals that the change needs. The change itself finds its taps by name.
 $(STEPPING_B_DIR)/cells.v:
 	mkdir -p $(STEPPING_B_DIR)
 	python3 scripts/kit_models.py $(KIT_CELL_MODELS) $@
 
-$(STEPPING_B_NETS): $(FLOW_RESULTS)/6_final.v eco/stepping_b_roles.txt scripts/eco_signatures.py $(STEPPING_B_DIR)/cells.v \
+$(STEPPING_B_SIGNATURES): $(FLOW_RESULTS)/6_final.v eco/stepping_b_roles.txt scripts/eco_signatures.py $(STEPPING_B_DIR)/cells.v \
 	$(BENCH_FILES) $(RTL_FILES)
 	python3 scripts/eco_signatures.py --jobs 4 --roles eco/stepping_b_roles.txt \
 	  --rtl-files $(SIM_MODELS) $(RTL_FILES) --netlist-files $(STEPPING_B_DIR)/cells.v sim/fakeregfile_32x46.v $< \
@@ -42,10 +44,12 @@ $(STEPPING_B_NETS): $(FLOW_RESULTS)/6_final.v eco/stepping_b_roles.txt scripts/e
 	  --rtl-simulate '$(call rtl_sim_command,files.f,signature_top)' \
 	  --netlist-simulate '$(call netlist_sim_command,files.f,signature_top)' --output $@
 
+stepping-b-signatures: $(STEPPING_B_SIGNATURES)
+
 # Change the routed database with spare cells and route the changed nets
-$(STEPPING_B_RESULTS)/6_1_fill.odb: $(STEPPING_B_NETS) $(wildcard eco/*.tcl) flow/global_route.tcl $(FLOW_RESULTS)/6_final.odb
+$(STEPPING_B_RESULTS)/6_1_fill.odb: $(STEPPING_B_TAPS) $(wildcard eco/*.tcl) flow/global_route.tcl $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(STEPPING_B_RESULTS) $(STEPPING_B_REPORTS) $(FLOW_WORK)/logs/asap7/switch_tile/stepping_b
-	$(call eco_command,$(FLOW_RESULTS)/6_final.odb,$(abspath $(STEPPING_B_NETS)),$@,$(STEPPING_B_REPORTS))
+	$(call eco_command,$(FLOW_RESULTS)/6_final.odb,$(abspath $(STEPPING_B_TAPS)),$@,$(STEPPING_B_REPORTS))
 	cp $(FLOW_RESULTS)/6_final.sdc $(STEPPING_B_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(STEPPING_B_RESULTS)/5_route.sdc
 
@@ -76,6 +80,28 @@ check-lower-layers-bad:
 	  echo "check-lower-layers passed a bad input"; exit 1; \
 	else echo "check-lower-layers rejected its bad input"; fi
 
+# Gates and flops of each change, from the change's spare map and the DEF, and a map with 31 gates refused
+STEPPING_B_MAP = $(STEPPING_B_REPORTS)/spare_map.txt
+STEPPING_B_DEF = $(STEPPING_B_RESULTS)/6_final.def
+
+check-eco-counts:
+	python3 scripts/check_eco_counts.py --map $(STEPPING_B_MAP) --def $(STEPPING_B_DEF)
+
+check-eco-counts-bad:
+	mkdir -p $(STEPPING_B_DIR)/bad
+	python3 tests/bad_inputs.py change $(STEPPING_B_MAP) $(STEPPING_B_DIR)/bad/spare_map.txt
+	@if python3 scripts/check_eco_counts.py --map $(STEPPING_B_DIR)/bad/spare_map.txt --def $(STEPPING_B_DEF); then \
+	  echo "check-eco-counts passed a bad input"; exit 1; \
+	else echo "check-eco-counts rejected its bad input"; fi
+
 # Hand-off views of stepping B
 views-b: stepping-b-final $(MACRO_VIEW)
 	$(MAKE) --no-print-directory write-views FLOW_VARIANT=stepping_b
+
+# Trial of both changes on a placed or globally routed stepping A database, timed with estimated wires
+TRIAL_STAGE ?= 5_1_grt
+
+stepping-b-trial:
+	ECO_TAPS=$(abspath $(STEPPING_B_TAPS)) TRIAL_STAGE=$(TRIAL_STAGE) \
+	  $(call flow_command,run RUN_SCRIPT=$(CURDIR)/eco/trial.tcl RUN_LOG_NAME_STEM=$(TRIAL_STAGE)_stepping_b_trial) \
+	  | grep -E '^(trial|change|spare:|Startpoint|Endpoint|.*slack|.*[0-9] +-?[0-9.]+ +\(?VIOLATED)'

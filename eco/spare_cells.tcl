@@ -15,6 +15,39 @@ proc spare::find_net {name} {
     return $net
 }
 
+# Read the taps: each role's net by its name, or the inverted output of a named flop
+proc spare::read_taps {file} {
+    global eco_nets
+    set block [spare::block]
+    set handle [open $file]
+    set count 0
+    while {[gets $handle line] >= 0} {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lassign $line role kind name
+        if {$kind eq "net"} {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [spare::driver $net] eq "NULL"} { error "spare: no driven net $name for $role" }
+            $net setDoNotTouch 0
+            set eco_nets($role) [list [list $name true]]
+        } elseif {$kind eq "flop"} {
+            set found {}
+            foreach inst [$block getInsts] {
+                if {[string first "$name\$" [string map {\\ ""} [$inst getName]]] == 0} { lappend found $inst }
+            }
+            if {[llength $found] != 1} { error "spare: [llength $found] flops named $name for $role" }
+            set net [[lindex $found 0] findITerm QN]
+            if {$net eq "NULL" || [$net getNet] eq "NULL"} { error "spare: flop $name has no QN net" }
+            set eco_nets($role) [list [list [[$net getNet] getName] inverted]]
+        } else {
+            error "spare: unknown kind $kind in $file"
+        }
+        incr count
+    }
+    close $handle
+    puts "spare: $count taps found by name"
+}
+
 proc spare::centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -83,15 +116,15 @@ proc spare::source {role polarity x y} {
     return $best
 }
 
-# Nearest unused spare of a cluster role (inverter, nand, nor, aoi, mux, mux_inverter, flop)
+# Nearest unused spare of a cluster role (inverter, nand, nor, aoi, mux, mux_inverter, flop,
+# and in the control region fast_inverter, fast_nand, fast_nor, fast_mux)
 proc spare::take {role x y} {
     variable used
     set best NULL
     set best_distance 0
     foreach inst [[spare::block] getInsts] {
         set name [$inst getName]
-        if {![string match "spare_*_$role" $name] || [dict exists $used $name]} continue
-        if {$role eq "inverter" && [string match *_mux_inverter $name]} continue
+        if {![regexp "^spare_\\d+_${role}\$" $name] || [dict exists $used $name]} continue
         lassign [spare::centre $inst] sx sy
         set distance [expr {abs($sx - $x) + abs($sy - $y)}]
         if {$best eq "NULL" || $distance < $best_distance} {

@@ -9,10 +9,10 @@ diff -ru a/rtl/config_agent.sv b/rtl/config_agent.sv
      input  logic [7:0]        link_down
  );
  
-@@ -157,13 +158,13 @@
-     logic       write_mgmt_id;
+@@ -158,14 +159,14 @@
      logic [7:0] write_down_range;
      logic [7:0] write_up_entry;
+     (* keep *) logic flags_write;
 -    logic [15:0] error_clear;
 +    logic [16:0] error_clear;
  
@@ -20,12 +20,13 @@ diff -ru a/rtl/config_agent.sv b/rtl/config_agent.sv
      assign write_mgmt_id    = write_enable & select_mgmt_id;
      assign write_down_range = {8{write_enable}} & select_down_range;
      assign write_up_entry   = {8{write_enable}} & select_up_entry;
--    assign error_clear      = {16{write_enable & select_error_flags}} & write_data[15:0];
-+    assign error_clear      = {17{write_enable & select_error_flags}} & write_data[16:0];
+     assign flags_write      = write_enable & select_error_flags;
+-    assign error_clear      = {16{flags_write}} & write_data[15:0];
++    assign error_clear      = {17{flags_write}} & write_data[16:0];
  
      // Hold the route tables
  
-@@ -331,21 +332,22 @@
+@@ -333,21 +334,22 @@
      // meets the clear leaves it set.
      logic [7:0]  credit_flags;
      logic [7:0]  input_flags;
@@ -100,10 +101,10 @@ diff -ru a/rtl/route_compute.sv b/rtl/route_compute.sv
 +    output logic             miss
  );
  
-     logic       mgmt_hit;
+     (* keep *) logic mgmt_hit;
      logic       single_request;
      logic [7:0] in_range;
-     logic       any_range;
+     (* keep *) logic any_range;
 -    // Kept for the stepping B drop flag
 -    /* verilator lint_off UNUSEDSIGNAL */
      logic       down_outside_ranges;
@@ -125,7 +126,7 @@ diff -ru a/rtl/switch_allocator.sv b/rtl/switch_allocator.sv
 @@ -65,6 +65,8 @@
          logic [NUM_VC-1:0][7:0] target_ok;
          logic [NUM_VC-1:0]      output_ok;
-         logic [NUM_VC-1:0]      vc_ready;
+         (* keep *) logic [NUM_VC-1:0] vc_ready;
 +        logic                   response_waiting;
 +        logic [NUM_VC-1:0]      vc_offer;
  

@@ -29,7 +29,7 @@ export CORE_AREA = $(shell tclsh $(dir $(DESIGN_CONFIG))outline.tcl $(PLATFORM_D
 
 # Floorplan hooks
 export FOOTPRINT_TCL = $(dir $(DESIGN_CONFIG))pins.tcl
-export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))macros.tcl
 export POST_MACRO_PLACE_TCL = $(dir $(DESIGN_CONFIG))blockages.tcl
 export TAPCELL_TCL = $(dir $(DESIGN_CONFIG))tapcell.tcl

@@ -128,10 +128,10 @@ module config_agent (
     logic [7:0] select_up_entry;
     logic [7:0] select_flit_count;
     logic       select_drop_count;
-    logic       select_error_flags;
+    (* keep *) logic select_error_flags;
     logic       address_known;
     logic       address_writable;
-    logic       is_read;
+    (* keep *) logic is_read;
     logic       is_write;
 
     assign select_mgmt_id     = request_address == ADDRESS_MGMT_ID;
@@ -157,13 +157,15 @@ module config_agent (
     logic       write_mgmt_id;
     logic [7:0] write_down_range;
     logic [7:0] write_up_entry;
+    (* keep *) logic flags_write;
     logic [15:0] error_clear;
 
     assign write_enable     = executing & is_write;
     assign write_mgmt_id    = write_enable & select_mgmt_id;
     assign write_down_range = {8{write_enable}} & select_down_range;
     assign write_up_entry   = {8{write_enable}} & select_up_entry;
-    assign error_clear      = {16{write_enable & select_error_flags}} & write_data[15:0];
+    assign flags_write      = write_enable & select_error_flags;
+    assign error_clear      = {16{flags_write}} & write_data[15:0];
 
     // Hold the route tables
 

@@ -52,7 +52,7 @@ module input_unit #(
     logic                  input_clk;
 
     // Arrival
-    logic [3:0]            in_vc;
+    (* keep *) logic [3:0] in_vc;
     logic [NUM_VC-1:0]     in_vc_select;
     logic [NUM_VC-1:0]     full;
     logic                  accept;
@@ -74,7 +74,7 @@ module input_unit #(
     logic                  write_enable;
     logic [4:0]            write_address;
     logic [137:0]          write_data;
-    logic                  write_head;
+    (* keep *) logic       write_head;
     logic                  write_tail;
     logic                  write_mark;
 

@@ -20,10 +20,10 @@ module route_compute #(
     output logic             drop
 );
 
-    logic       mgmt_hit;
+    (* keep *) logic mgmt_hit;
     logic       single_request;
     logic [7:0] in_range;
-    logic       any_range;
+    (* keep *) logic any_range;
     // Kept for the stepping B drop flag
     /* verilator lint_off UNUSEDSIGNAL */
     logic       down_outside_ranges;
