@@ -1,5 +1,5 @@
 # Spare cell clusters
-global dbu rows taken site_width
+global db dbu rows taken site_width
 source [file join [file dirname [info script]] outline.tcl]
 set geometry [outline::compute $::env(PLATFORM_DIR)]
 set block [ord::get_db_block]
@@ -11,15 +11,25 @@ set macro_width [dict get $geometry macro_width]
 set site_width $outline::site_width
 
 # List the cluster cells. The kit has no MUX2, so an AO22 with its own inverter stands in.
+# Spare gates are SLVT, because a respin's gates land on paths that were closed without them.
 set cluster_masters {
-    inverter INVx1_ASAP7_75t_R
-    nand NAND2x1_ASAP7_75t_R
-    nor NOR2x1_ASAP7_75t_R
-    aoi AOI22x1_ASAP7_75t_R
-    mux AO22x1_ASAP7_75t_R
-    mux_inverter INVx1_ASAP7_75t_R
+    inverter INVx1_ASAP7_75t_SL
+    nand NAND2x1_ASAP7_75t_SL
+    nor NOR2x1_ASAP7_75t_SL
+    aoi AOI22x1_ASAP7_75t_SL
+    mux AO22x1_ASAP7_75t_SL
+    mux_inverter INVx1_ASAP7_75t_SL
     flop SDFHx1_ASAP7_75t_R
     tie TIELOx1_ASAP7_75t_R
+}
+
+# Add twice the drive in the control region, where a respin gate in the allocation loop
+# may have to drive an arbiter's six request loads.
+set fast_masters {
+    fast_inverter INVx2_ASAP7_75t_SL
+    fast_nand NAND2x2_ASAP7_75t_SL
+    fast_nor NOR2x2_ASAP7_75t_SL
+    fast_mux AO22x2_ASAP7_75t_SL
 }
 set share 0.02
 set largest_pitch 24.0
@@ -36,14 +46,20 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
     set cell_area [expr {$cell_area + [master_area $master]}]
 }
-set cluster_area 0.0
-set cluster_width 0
-foreach {role name} $cluster_masters {
-    set master [$db findMaster $name]
-    if {$master eq "NULL"} { error "spares: no master $name" }
-    set cluster_area [expr {$cluster_area + [master_area $master]}]
-    incr cluster_width [$master getWidth]
+proc masters_size {masters} {
+    global db
+    set area 0.0
+    set width 0
+    foreach {role name} $masters {
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} { error "spares: no master $name" }
+        set area [expr {$area + [master_area $master]}]
+        incr width [$master getWidth]
+    }
+    list $area $width
 }
+lassign [masters_size $cluster_masters] cluster_area cluster_width
+lassign [masters_size $fast_masters] fast_area fast_width
 
 # Find the free spans between the macro columns
 set free_x {}
@@ -54,7 +70,8 @@ foreach column [dict get $geometry columns] {
 }
 lappend free_x [list $x $core_x1]
 
-# Lay points on a grid in each free span, more in the control region's middle rows for the allocators
+# Lay points on a grid in each free span, more in the control region's middle rows for the allocators.
+# Each point is x, y and whether it lies in the control region.
 proc grid_points {free_x pitch} {
     upvar geometry geometry core_y0 core_y0 core_y1 core_y1
     set points {}
@@ -69,15 +86,16 @@ proc grid_points {free_x pitch} {
         lassign $span x0 x1
         set count_x [expr {max(1, int(ceil(($x1 - $x0) / $pitch)))}]
         set step_x [expr {($x1 - $x0) / $count_x}]
+        set control [expr {$index == $last}]
         for {set i 0} {$i < $count_x} {incr i} {
             for {set j 0} {$j < $rows_y} {incr j} {
-                lappend points [list [expr {$x0 + ($i + 0.5) * $step_x}] [expr {$core_y0 + ($j + 0.5) * $step_y}]]
+                lappend points [list [expr {$x0 + ($i + 0.5) * $step_x}] [expr {$core_y0 + ($j + 0.5) * $step_y}] $control]
             }
-            if {$index != $last} continue
+            if {!$control} continue
             for {set j 1} {$j < $rows_y} {incr j} {
                 set y [expr {$core_y0 + $j * $step_y}]
                 if {$y >= $middle0 && $y <= $middle1} {
-                    lappend points [list [expr {$x0 + ($i + 0.5) * $step_x}] $y]
+                    lappend points [list [expr {$x0 + ($i + 0.5) * $step_x}] $y 1]
                 }
             }
         }
@@ -87,14 +105,23 @@ proc grid_points {free_x pitch} {
 }
 
 # Widen the pitch from the least until the clusters come to the area share, never past 24 um
-set wanted [expr {$share * $cell_area / $cluster_area}]
+proc spare_area {points} {
+    upvar cluster_area cluster_area fast_area fast_area
+    set area 0.0
+    foreach point $points {
+        set area [expr {$area + $cluster_area + ([lindex $point 2] ? $fast_area : 0.0)}]
+    }
+    return $area
+}
+set wanted [expr {$share * $cell_area}]
 set pitch 4.0
 set points [grid_points $free_x $pitch]
-while {[llength $points] > $wanted && $pitch + 0.25 <= $largest_pitch} {
+while {[spare_area $points] > $wanted && $pitch + 0.25 <= $largest_pitch} {
     set pitch [expr {$pitch + 0.25}]
     set points [grid_points $free_x $pitch]
 }
-puts [format "spares: cell area %.0f um2, cluster %.3f um2, pitch %.2f um, %d points" $cell_area $cluster_area $pitch [llength $points]]
+puts [format "spares: cell area %.0f um2, cluster %.3f um2 (%.3f more in the control region), pitch %.2f um, %d points" \
+    $cell_area $cluster_area $fast_area $pitch [llength $points]]
 
 # Collect the rows and what already stands in them
 set rows {}
@@ -141,9 +168,16 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Build, tie and fix each cluster
 set built 0
+set built_area 0.0
 foreach point $points {
-    lassign $point x y
-    set spot [find_spot $x $y $cluster_width]
+    lassign $point x y control
+    set masters $cluster_masters
+    set width $cluster_width
+    if {$control} {
+        lappend masters {*}$fast_masters
+        incr width $fast_width
+    }
+    set spot [find_spot $x $y $width]
     if {![llength $spot]} {
         puts "spares: no room near [format {%.1f %.1f} $x $y]"
         continue
@@ -151,7 +185,7 @@ foreach point $points {
     lassign $spot left row_y orient
     set prefix "spare_${built}"
     set low [odb::dbNet_create $block "${prefix}_low"]
-    foreach {role name} $cluster_masters {
+    foreach {role name} $masters {
         set inst [odb::dbInst_create $block [$db findMaster $name] "${prefix}_$role"]
         $inst setOrient $orient
         $inst setLocation $left $row_y
@@ -174,7 +208,8 @@ foreach point $points {
         if {$role ne "flop"} { $inst setDoNotTouch 1 }
     }
     dict lappend taken $row_y [list [lindex $spot 0] $left]
+    set built_area [expr {$built_area + $cluster_area + ($control ? $fast_area : 0.0)}]
     incr built
 }
 global_connect
-puts [format "spares: %d clusters, %.1f um2, %.2f%% of cell area" $built [expr {$built * $cluster_area}] [expr {100.0 * $built * $cluster_area / $cell_area}]]
+puts [format "spares: %d clusters, %.1f um2, %.2f%% of cell area" $built $built_area [expr {100.0 * $built_area / $cell_area}]]

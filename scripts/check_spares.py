@@ -21,6 +21,10 @@ ROLES = {
     "mux_inverter": ("INVx1_", ["A"]),
     "flop": ("SDFHx1_", ["D"]),
     "tie": ("TIELO", []),
+    "fast_inverter": ("INVx2_", ["A"]),
+    "fast_nand": ("NAND2x2_", ["A", "B"]),
+    "fast_nor": ("NOR2x2_", ["A", "B"]),
+    "fast_mux": ("AO22x2_", ["A1", "A2", "B1", "B2"]),
 }
 TYPES = (("INVx1", ["inverter"]), ("NAND2x1", ["nand"]), ("NOR2x1", ["nor"]), ("AOI22x1", ["aoi"]),
          ("MUX2 (AO22x1 and INVx1)", ["mux", "mux_inverter"]), ("SDFHx1", ["flop"]))
