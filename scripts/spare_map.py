@@ -17,7 +17,7 @@ COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--used", help="the ECO's list of spare gates: cell, master, net or register")
+    parser.add_argument("--used", help="the ECO's list of spare gates: cell, master, net or register, change")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -29,7 +29,7 @@ def main():
                 if line.startswith("#") or not line.strip():
                     continue
                 fields = line.split()
-                if len(fields) != 3:
+                if len(fields) != 5 or fields[3] != "change":
                     sys.exit(f"spare_map: unparsed line in {args.used}: {line.strip()}")
                 used[fields[0]] = fields[2]
 

@@ -66,3 +66,8 @@ min = 5.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: 47% starting utilization, west edge 1.6 times the depth
+[[goal]]
+figure = "die_area_um2"
+max = 19161

@@ -24,6 +24,23 @@ reason = """stepping B is a metal-only change of the routed stepping A layout, m
 The spare flop that holds the down-phase miss flag keeps its place, cell, clock and scan connections,
 and takes the name that synthesis gives the flag register, so that equivalence can pair the two."""
 
+# A metal-only change: no cell added, removed, resized or moved
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["sim/fakeregfile_32x46.v"]

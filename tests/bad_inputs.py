@@ -116,6 +116,15 @@ def extra_m1(gds, output):
     print(f"added an M1 rectangle at ({x * layout.dbu:.3f}, {y * layout.dbu:.3f}) um to a copy of {gds}")
 
 
+def crowded_change(map_file, output):
+    # List as many more change 1 gates as it takes to pass the limit of 30
+    lines = open(map_file).read().splitlines()
+    count = sum(1 for line in lines if line.endswith("change 1") and "_flop " not in line)
+    added = [f"spare_{9000 + index}_nand  NAND2x1_ASAP7_75t_SL  eco_b_added_{index}  change 1" for index in range(31 - count)]
+    open(output, "w").write("\n".join(lines + added) + "\n")
+    print(f"added {len(added)} change 1 gates to the {count} of {map_file}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -140,6 +149,9 @@ def main():
     mask = commands.add_parser("m1")
     mask.add_argument("gds")
     mask.add_argument("output")
+    change = commands.add_parser("change")
+    change.add_argument("map_file")
+    change.add_argument("output")
     arguments = parser.parse_args()
 
     if arguments.command == "chain":
@@ -148,6 +160,8 @@ def main():
         stuck_gate(arguments.netlist, arguments.output)
     elif arguments.command == "reset":
         missing_reset(arguments.design, arguments.output)
+    elif arguments.command == "change":
+        crowded_change(arguments.map_file, arguments.output)
     elif arguments.command == "m1":
         extra_m1(arguments.gds, arguments.output)
     elif arguments.command == "rows":
