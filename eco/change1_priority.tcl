@@ -1,4 +1,5 @@
 # Stepping B change 1: response class ahead of request class at each input
+# The change sits in the allocation loop, so it takes the control region's spares of twice the drive.
 set change1_gates [llength $spare::gates]
 
 for {set input 0} {$input < 8} {incr input} {
@@ -18,17 +19,17 @@ for {set input 0} {$input < 8} {incr input} {
     set open NULL
     set waiting NULL
     if {$true2 ne "NULL" && $true3 ne "NULL"} {
-        set open [spare::use nor $x $y eco_b_response_open_$input [list A $true2 B $true3] Y]
+        set open [spare::use fast_nor $x $y eco_b_response_open_$input [list A $true2 B $true3] Y]
     } elseif {$inverted2 ne "NULL" && $inverted3 ne "NULL"} {
-        set waiting [spare::use nand $x $y eco_b_response_waiting_$input [list A $inverted2 B $inverted3] Y]
+        set waiting [spare::use fast_nand $x $y eco_b_response_waiting_$input [list A $inverted2 B $inverted3] Y]
     } else {
         if {$true2 eq "NULL"} {
-            set true2 [spare::use inverter $x $y eco_b_ready_${input}_2 [list A $inverted2] Y]
+            set true2 [spare::use fast_inverter $x $y eco_b_ready_${input}_2 [list A $inverted2] Y]
         }
         if {$true3 eq "NULL"} {
-            set true3 [spare::use inverter $x $y eco_b_ready_${input}_3 [list A $inverted3] Y]
+            set true3 [spare::use fast_inverter $x $y eco_b_ready_${input}_3 [list A $inverted3] Y]
         }
-        set open [spare::use nor $x $y eco_b_response_open_$input [list A $true2 B $true3] Y]
+        set open [spare::use fast_nor $x $y eco_b_response_open_$input [list A $true2 B $true3] Y]
     }
 
     # Mask each request-class root, keeping its polarity
@@ -37,14 +38,14 @@ for {set input 0} {$input < 8} {incr input} {
         lassign [spare::net_centre $net] rx ry
         if {$polarity eq "true"} {
             if {$open eq "NULL"} {
-                set open [spare::use inverter $x $y eco_b_response_open_$input [list A $waiting] Y]
+                set open [spare::use fast_inverter $x $y eco_b_response_open_$input [list A $waiting] Y]
             }
-            set offered [spare::use mux $rx $ry eco_b_offer_${input}_$vc [list A1 $net A2 $open] Y]
+            set offered [spare::use fast_mux $rx $ry eco_b_offer_${input}_$vc [list A1 $net A2 $open] Y]
         } else {
             if {$waiting eq "NULL"} {
-                set waiting [spare::use inverter $x $y eco_b_response_waiting_$input [list A $open] Y]
+                set waiting [spare::use fast_inverter $x $y eco_b_response_waiting_$input [list A $open] Y]
             }
-            set offered [spare::use mux $rx $ry eco_b_offer_${input}_${vc}_n [list A1 $net A2 $net B1 $waiting B2 $waiting] Y]
+            set offered [spare::use fast_mux $rx $ry eco_b_offer_${input}_${vc}_n [list A1 $net A2 $net B1 $waiting B2 $waiting] Y]
         }
         set moved [spare::move_loads $net $offered]
         puts "change 1: input $input VC $vc: $moved loads of [$net getName] ($polarity) moved to [$offered getName]"
