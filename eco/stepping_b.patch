@@ -126,7 +126,7 @@ diff -ru a/rtl/switch_allocator.sv b/rtl/switch_allocator.sv
 @@ -65,6 +65,8 @@
          logic [NUM_VC-1:0][7:0] target_ok;
          logic [NUM_VC-1:0]      output_ok;
-         (* keep *) logic [NUM_VC-1:0] vc_ready;
+         (* dont_touch *) logic [NUM_VC-1:0] vc_ready;
 +        logic                   response_waiting;
 +        logic [NUM_VC-1:0]      vc_offer;
  

@@ -64,7 +64,7 @@ module switch_allocator #(
     for (genvar i = 0; i < 8; i++) begin : g_input
         logic [NUM_VC-1:0][7:0] target_ok;
         logic [NUM_VC-1:0]      output_ok;
-        (* keep *) logic [NUM_VC-1:0] vc_ready;
+        (* dont_touch *) logic [NUM_VC-1:0] vc_ready;
 
         // Check each VC against its output VC
         always_comb begin
