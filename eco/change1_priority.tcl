@@ -32,20 +32,25 @@ for {set input 0} {$input < 8} {incr input} {
         set open [spare::use fast_nor $x $y eco_b_response_open_$input [list A $true2 B $true3] Y]
     }
 
-    # Mask each request-class root, keeping its polarity
+    # Mask each request-class root, keeping its polarity. A VC whose loads hang on copies
+    # of its net gets a mask for each copy.
+    set copies {}
     foreach root $roots {
         lassign $root vc net polarity
+        dict incr copies $vc
+        set copy [dict get $copies $vc]
+        set suffix [expr {$copy > 1 ? "_$copy" : ""}]
         lassign [spare::net_centre $net] rx ry
         if {$polarity eq "true"} {
             if {$open eq "NULL"} {
                 set open [spare::use fast_inverter $x $y eco_b_response_open_$input [list A $waiting] Y]
             }
-            set offered [spare::use fast_mux $rx $ry eco_b_offer_${input}_$vc [list A1 $net A2 $open] Y]
+            set offered [spare::use fast_mux $rx $ry eco_b_offer_${input}_$vc$suffix [list A1 $net A2 $open] Y]
         } else {
             if {$waiting eq "NULL"} {
                 set waiting [spare::use fast_inverter $x $y eco_b_response_waiting_$input [list A $open] Y]
             }
-            set offered [spare::use fast_mux $rx $ry eco_b_offer_${input}_${vc}_n [list A1 $net A2 $net B1 $waiting B2 $waiting] Y]
+            set offered [spare::use fast_mux $rx $ry eco_b_offer_${input}_${vc}_n$suffix [list A1 $net A2 $net B1 $waiting B2 $waiting] Y]
         }
         set moved [spare::move_loads $net $offered]
         puts "change 1: input $input VC $vc: $moved loads of [$net getName] ($polarity) moved to [$offered getName]"

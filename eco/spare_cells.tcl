@@ -30,6 +30,10 @@ proc spare::read_taps {file} {
             if {$net eq "NULL" || [spare::driver $net] eq "NULL"} { error "spare: no driven net $name for $role" }
             $net setDoNotTouch 0
             set eco_nets($role) [list [list $name true]]
+            foreach twin [spare::twins $net] {
+                lappend eco_nets($role) [list [$twin getName] true]
+                puts "spare: $role also on [$twin getName], driven by a copy of the driver of $name"
+            }
         } elseif {$kind eq "flop"} {
             set found {}
             foreach inst [$block getInsts] {
@@ -46,6 +50,38 @@ proc spare::read_taps {file} {
     }
     close $handle
     puts "spare: $count taps found by name"
+}
+
+# Nets driven by copies of a net's driver: cells of the same kind on the same input nets.
+# Repair splits a fanout this way, so a tap's loads may hang on several such nets.
+proc spare::twins {net} {
+    set driver [[spare::driver $net] getInst]
+    set kind [regsub {x[0-9p]+_.*$} [[$driver getMaster] getName] ""]
+    set inputs {}
+    foreach term [$driver getITerms] {
+        if {[$term isInputSignal]} { lappend inputs [[$term getMTerm] getName] [$term getNet] }
+    }
+    set twins {}
+    foreach term [[lindex $inputs 1] getITerms] {
+        set other [$term getInst]
+        if {$other eq $driver || ![$term isInputSignal]} continue
+        if {[regsub {x[0-9p]+_.*$} [[$other getMaster] getName] ""] ne $kind} continue
+        set same 1
+        foreach {pin input} $inputs {
+            set other_term [$other findITerm $pin]
+            if {$other_term eq "NULL" || [$other_term getNet] ne $input} { set same 0 }
+        }
+        set output [spare::driver_net $other]
+        if {$same && $output ne "NULL"} { lappend twins $output }
+    }
+    return $twins
+}
+
+proc spare::driver_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} { return [$term getNet] }
+    }
+    return NULL
 }
 
 proc spare::centre {inst} {
