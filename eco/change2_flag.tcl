@@ -11,21 +11,27 @@ if {[llength $response] != 1} { error "change 2: [llength $response] registers f
 set response [lindex $response 0]
 lassign [spare::centre $response] agent_x agent_y
 
-# Form the miss of each port: a down-phase head that neither MGMT_ID nor a down range takes
+# Form the miss of each port: a down-phase head that neither MGMT_ID nor a down range takes.
+# Each term is formed beside the drivers of its taps, which sit at the port's route compare,
+# because the taps are kept from repair and carry no buffers.
+proc driver_centre {role} {
+    spare::centre [[spare::driver [lindex [spare::roots $role] 0 0]] getInst]
+}
+
 proc port_miss_terms {port} {
-    global eco_nets
-    lassign [spare::net_centre [lindex [spare::roots write_head_$port] 0 0]] x y
+    lassign [driver_centre write_head_$port] hx hy
+    lassign [driver_centre down_$port] vx vy
+    set x [expr {($hx + $vx) / 2}]
+    set y [expr {($hy + $vy) / 2}]
 
     # Head on a down-phase VC field, before the input error check
     set head [spare::andp [list "write_head_$port true" "down_$port true"] eco_b_down_head_$port $x $y]
 
     # Target neither the tile nor a down range
-    if {[info exists eco_nets(no_target_$port)] && [spare::available no_target_$port true $x $y]} {
-        set none [spare::source no_target_$port true $x $y]
-    } else {
-        set range_role [expr {[info exists eco_nets(any_range_$port)] ? "any_range_$port" : "route_down_$port"}]
-        set none [spare::andp [list "mgmt_hit_$port inverted" "$range_role inverted"] eco_b_no_target_$port $x $y]
-    }
+    lassign [driver_centre mgmt_hit_$port] mx my
+    lassign [driver_centre any_range_$port] rx ry
+    set none [spare::andp [list "mgmt_hit_$port inverted" "any_range_$port inverted"] eco_b_no_target_$port \
+        [expr {($mx + $rx) / 2}] [expr {($my + $ry) / 2}]]
     return [list $head $none $x $y]
 }
 
@@ -83,11 +89,9 @@ $response_pin disconnect
 $response_pin connect $new_data
 spare::touch $old_data
 
-# Name the flop as synthesis names the flag register, so that equivalence pairs the two
-set spare_name [$flag getName]
-if {![$flag rename {u_agent.miss_flag$_SDFF_PP0_}]} { error "change 2: cannot rename $spare_name" }
-puts "change 2: $spare_name renamed [$flag getName]"
-set change2_flop [list $spare_name [[$flag getMaster] getName] [$flag getName]]
+# The flop keeps its spare name, so that no cell is removed or added; equivalence pairs it
+# with the flag register by its next state
+set change2_flop [list [$flag getName] [[$flag getMaster] getName] u_agent.miss_flag]
 
 # Count the gates of the change
 set change2_count [expr {[llength $spare::gates] - $change2_gates}]

@@ -80,19 +80,25 @@ check-lower-layers-bad:
 	  echo "check-lower-layers passed a bad input"; exit 1; \
 	else echo "check-lower-layers rejected its bad input"; fi
 
-# Gates and flops of each change, from the change's spare map and the DEF, and a map with 31 gates refused
+# Gates and flops of each change, from the change's spare map and the DEF, every base cell in its place,
+# and a map with 31 gates and a moved spare refused
 STEPPING_B_MAP = $(STEPPING_B_REPORTS)/spare_map.txt
 STEPPING_B_DEF = $(STEPPING_B_RESULTS)/6_final.def
 
 check-eco-counts:
-	python3 scripts/check_eco_counts.py --map $(STEPPING_B_MAP) --def $(STEPPING_B_DEF)
+	python3 scripts/check_eco_counts.py --map $(STEPPING_B_MAP) --def $(STEPPING_B_DEF) --base $(FLOW_RESULTS)/6_final.def
 
 check-eco-counts-bad:
 	mkdir -p $(STEPPING_B_DIR)/bad
 	python3 tests/bad_inputs.py change $(STEPPING_B_MAP) $(STEPPING_B_DIR)/bad/spare_map.txt
 	@if python3 scripts/check_eco_counts.py --map $(STEPPING_B_DIR)/bad/spare_map.txt --def $(STEPPING_B_DEF); then \
-	  echo "check-eco-counts passed a bad input"; exit 1; \
-	else echo "check-eco-counts rejected its bad input"; fi
+	  echo "check-eco-counts passed a map with 31 gates"; exit 1; \
+	else echo "check-eco-counts rejected a map with 31 gates"; fi
+	python3 tests/bad_inputs.py moved $(STEPPING_B_DEF) $(STEPPING_B_DIR)/bad/moved_spare.def
+	@if python3 scripts/check_eco_counts.py --map $(STEPPING_B_MAP) --def $(STEPPING_B_DIR)/bad/moved_spare.def \
+	  --base $(FLOW_RESULTS)/6_final.def; then \
+	  echo "check-eco-counts passed a moved cell"; exit 1; \
+	else echo "check-eco-counts rejected a moved cell"; fi
 
 # Hand-off views of stepping B
 views-b: stepping-b-final $(MACRO_VIEW)

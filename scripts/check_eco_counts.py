@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Gate and flop count of each stepping B change against its spare cell map and DEF."""
+"""Gate and flop count of each stepping B change against its spare cell map and DEF, and its cells against the base."""
 
 import argparse
 import re
@@ -15,6 +15,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--map", required=True, help="spare_map.txt of the change")
     parser.add_argument("--def", dest="def_file", required=True, help="DEF of stepping B")
+    parser.add_argument("--base", help="DEF of stepping A, to which every cell must stand as it was")
     arguments = parser.parse_args()
 
     # Count the map's gates and flops by change
@@ -76,6 +77,33 @@ def main():
     print(f"  {len(wired)} spare gates wired in the layout")
     if unlisted:
         failures.append(f"{len(unlisted)} wired spare gates are not in the map, such as {unlisted[0]}")
+
+    # Each cell of the base stands in the change under its name, with its master, place and orientation
+    if arguments.base:
+        print(f"reading {arguments.base}")
+        try:
+            base = read_def(arguments.base)
+        except (OSError, AttributeError) as error:
+            print(f"change count FAIL: cannot read the base DEF: {error}")
+            return 1
+        changed = {name.replace("\\", ""): entry for name, entry in design["components"].items()}
+        expected = set()
+        counts = {"removed": [], "resized": [], "moved": []}
+        for name, entry in base["components"].items():
+            plain = name.replace("\\", "")
+            expected.add(plain)
+            if plain not in changed:
+                counts["removed"].append(plain)
+            elif changed[plain][0] != entry[0]:
+                counts["resized"].append(plain)
+            elif changed[plain][1:4] != entry[1:4]:
+                counts["moved"].append(plain)
+        counts["added"] = sorted(set(changed) - expected)
+        print(f"  {len(base['components'])} cells in the base, {len(changed)} in the change")
+        for kind in ("added", "removed", "resized", "moved"):
+            print(f"  cells {kind}: {len(counts[kind])}")
+            if counts[kind]:
+                failures.append(f"{len(counts[kind])} cells {kind}, such as {counts[kind][0]}")
 
     for failure in failures:
         print(f"  FAIL: {failure}")

@@ -4,7 +4,7 @@
 """Lists every spare cell of a DEF with its master, place and use.
 
 A cell that a stepping uses is given the net it drives, from the ECO's list
-of spare gates, and the register it became for a renamed flop.
+of spare gates, or the register that a flop holds.
 """
 
 import argparse
@@ -36,7 +36,6 @@ def main():
     # Read the units and the components
     units = None
     rows = []
-    renamed = {value: key for key, value in used.items()}
     with open(args.def_file) as handle:
         in_components = False
         for line in handle:
@@ -52,9 +51,9 @@ def main():
                     continue
                 name, master, x, y, orient = match.groups()
                 plain = name.replace("\\", "")
-                spare = plain if plain.startswith("spare_") else renamed.get(plain)
-                if spare is None:
+                if not plain.startswith("spare_"):
                     continue
+                spare = plain
                 use = used.get(spare, "free")
                 rows.append((spare, master, int(x) / units, int(y) / units, orient, use))
     if units is None or not rows:

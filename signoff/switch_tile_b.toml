@@ -19,10 +19,8 @@ gds = "$work/results/asap7/switch_tile/stepping_b/6_final.gds"
 start = "$work/results/asap7/switch_tile/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1"]
-except = ["spare_84_flop", "u_agent.miss_flag$_SDFF_PP0_"]
 reason = """stepping B is a metal-only change of the routed stepping A layout, made with spare cells alone.
-The spare flop that holds the down-phase miss flag keeps its place, cell, clock and scan connections,
-and takes the name that synthesis gives the flag register, so that equivalence can pair the two."""
+The spare flop that holds the down-phase miss flag keeps its name, place, cell, clock and scan connections."""
 
 # A metal-only change: no cell added, removed, resized or moved
 [[goal]]

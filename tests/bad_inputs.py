@@ -125,6 +125,18 @@ def crowded_change(map_file, output):
     print(f"added {len(added)} change 1 gates to the {count} of {map_file}")
 
 
+def moved_cell(def_file, output):
+    # Move the first placed spare gate one site to the east
+    text = open(def_file).read()
+    match = re.search(r"^(\s*-\s+spare_\d+_\w+\s+\S+\s+\+\s+(?:PLACED|FIXED|FIRM)\s*\(\s*)(-?\d+)(\s+-?\d+\s*\))", text, re.M)
+    if not match:
+        sys.exit(f"bad_inputs: no placed spare cell in {def_file}")
+    site = 54 * int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1)) // 1000
+    text = text[:match.start(2)] + str(int(match.group(2)) + site) + text[match.end(2):]
+    open(output, "w").write(text)
+    print(f"moved {match.group(1).split()[1]} one site east in a copy of {def_file}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -149,6 +161,9 @@ def main():
     mask = commands.add_parser("m1")
     mask.add_argument("gds")
     mask.add_argument("output")
+    moved = commands.add_parser("moved")
+    moved.add_argument("def_file")
+    moved.add_argument("output")
     change = commands.add_parser("change")
     change.add_argument("map_file")
     change.add_argument("output")
@@ -160,6 +175,8 @@ def main():
         stuck_gate(arguments.netlist, arguments.output)
     elif arguments.command == "reset":
         missing_reset(arguments.design, arguments.output)
+    elif arguments.command == "moved":
+        moved_cell(arguments.def_file, arguments.output)
     elif arguments.command == "change":
         crowded_change(arguments.map_file, arguments.output)
     elif arguments.command == "m1":
