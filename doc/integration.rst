@@ -183,10 +183,19 @@ response-class VC goes ahead of the request-class VCs at each input, and
 steppings apart, so software that reads bit 16 must know the stepping from the
 chip's own identification.
 
+The two steppings time alike at the ports. Their port budgets, the clock tree
+and the port register skew are those of stepping A. Inside the tile, stepping
+B's spare gates take some of the allocation loop's slack (see the status table
+of the README for each stepping's figures).
+
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database of each stepping.
+The Makefile builds these views from the routed database of each stepping:
+``make views`` writes stepping A's to ``build/views/base`` and ``make
+views-b`` stepping B's to ``build/views/stepping_b``. Each view rests on the
+macro's typical-only model and the 1.2 mW a macro of the specification (see
+SRAM model).
 
 .. list-table::
    :header-rows: 1
@@ -207,9 +216,13 @@ The Makefile builds these views from the routed database of each stepping.
    * - SDC
      - the constraints the tile is signed off with, for the functional and
        shift modes
+   * - Routed database
+     - the router's database and the same layout as DEF, from which a later
+       metal-only change starts
    * - Spare cell map
      - every spare cell with its cell type, place and orientation, and in
-       stepping B the net that each used spare drives (``spare_cells.csv``)
+       stepping B the net that each used spare drives, or for the flag's flop
+       the register it holds (``spare_cells.csv``)
 
 Each Liberty view is written alone so that no arc takes another corner's
 delays. The views are written from constraints without driving cells, so the

@@ -483,7 +483,11 @@ Requests that meet
    * - status read and counter update in one cycle
      - the read may return the value before or after that update
    * - flag clear and new error in one cycle
-     - the flag stays set
+     - the flag stays set, the down-phase miss flag of stepping B included
+   * - ``ERROR_FLAGS`` read and a down-phase miss in one cycle (stepping B)
+     - the read may return bit 16 before or after the miss sets it. A read
+       whose request arrives after the head's cycle in the input register
+       returns it set
    * - several drops in one cycle
      - ``DROP_COUNT`` adds each of them
    * - reset during traffic

@@ -95,8 +95,14 @@ running in step.
 
 The allocators and the credit counters sit in the middle rows of the control
 region (ports 3 and 4), so no request or grant wire is longer than about half
-the tile height. Keep slack on this loop for stepping B change 1, which puts
-a mask in front of each input arbiter.
+the tile height.
+
+Stepping B change 1 puts a mask of two spare gates in front of each input
+arbiter, which cost about 130 ps at SS with x1 RVT spares. Placement and
+repair therefore work with 150 ps more setup uncertainty on every register
+that a grant loads (``flow/loop_reserve.sdc``). The reserve is a flow setting
+only. Sign-off and the hand-off views time the tile with the functional
+constraints, in which the loop then shows its reserve as slack.
 
 One VC alone carries at most 0.625 flit per cycle, and a port reaches one
 flit per cycle with two or more active VCs. The tile must carry at least 5
@@ -410,32 +416,23 @@ Spare cells
 ~~~~~~~~~~~
 
 Spare clusters are placed as fixed cells before global placement, clear of
-the macros, on grid lines at most 24 um apart (Switch tile design review,
-R12). The columns sit in the middle of the port strip, of each channel, and
-at x = 76.0 and 90.0 um in the control region, so neighbouring columns are at
-most 20.66 um apart. The seven rows are 22.22 um apart, from y = 11.11 um.
-The farthest point of the core is then 15.15 um from the nearest cluster,
-which leaves 4.85 um for the width of a cluster and legalization against the
-20 um reach. The spare-cell reach script measures it on a 1 um grid.
+the macros, on a grid whose pitch is at most 24 um (Switch tile design
+review, R12). The script widens the pitch from 4 um until the clusters reach
+2% of the standard cell area, and adds a cluster between each pair of grid
+rows in the middle rows of the control region, beside the allocators. On the
+frozen RTL this gives a 14.25 um pitch and 102 clusters. The spare-cell reach
+script measures the farthest point from each type on a 1 um grid, 11.7 um at
+most on the routed layout, against the 20 um reach.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Clusters
-     - Count
-     - Sets each
-   * - Grid (6 columns x 7 rows)
-     - 42
-     - 2
-   * - Extra, beside the allocators in rows 3 and 4
-     - 6
-     - 3
-
-A set is one each of INVx1, NAND2x1, NOR2x1, AOI22x1, a MUX2 made of AO22x1
-and its own INVx1 (the kit has no MUX2), and SDFHx1, 0.904 um2 in all. The
-102 sets take 92.2 um2, 2.0% of the estimated cell area. Spare inputs are tied
-through tie cells and connected on M2 and above, so a change needs no edit
-through M1. Spare flops sit on ``core_clk`` leaves and on the scan chains.
+Every cluster holds one each of INVx1, NAND2x1, NOR2x1, AOI22x1, a MUX2 made
+of AO22x1 and its own INVx1 (the kit has no MUX2), and SDFHx1. The gates are
+SLVT, because a respin gate lands on a path that was closed without it. A
+cluster in the control region also holds INVx2, NAND2x2, NOR2x2 and AO22x2,
+so that a gate in the allocation loop can drive an arbiter's request loads.
+The 102 clusters take 111.5 um2, 1.6% of the routed cell area. Spare inputs
+are tied through tie cells and connected on M2 and above, so a change needs
+no edit through M1. Spare flops sit on ``core_clk`` leaves and on the scan
+chains.
 
 Clocking
 --------
@@ -644,14 +641,16 @@ the RTL and test changes as a patch that the build applies to a copy. It is
 proved equivalent to the patched RTL and signed off with the same limits as
 stepping A.
 
-The change scripts need nets of the routed netlist that carry RTL signals
-which synthesis did not keep by name, such as each input's ready VCs. The
-build finds them by running seven bench runs on the RTL and on the routed
-netlist and matching each net's value in every cycle with the RTL signal, in
-either polarity (``scripts/eco_signatures.py``). Equivalence with the
-synthesized patched RTL then proves the choice. Where a signal has several
-nets, the change rewires the root net, so the buffers and inverters behind it
-follow.
+The change scripts find the nets that they tap by name. The RTL keeps them
+through synthesis (``keep``, and ``dont_touch`` for the ready VCs, whose every
+reader must go through the named net), and the flow keeps them from repair,
+which would otherwise merge a buffer or an inverter pair into a tap and drop
+its name. ``eco/stepping_b_taps.txt`` lists them. Where repair has split a
+tap's loads onto a copy of its driver, the script masks the copy too. The
+signature matching of ``scripts/eco_signatures.py`` (``make
+stepping-b-signatures``), which compares each net's value in the bench runs
+with the RTL signal, is kept as a cross-check only. Equivalence with the
+synthesized patched RTL proves the taps.
 
 .. list-table::
    :header-rows: 1
@@ -660,25 +659,34 @@ follow.
      - Logic
      - Spare cells
    * - 1, per input
-     - ``waiting = ready[2] | ready[3]``, then ``offer[v] = ready[v] & ~waiting``
-       for v = 0 and 1, in the polarity of each ready net
-     - NOR2 or NAND2, an inverter where needed, and an AO22 for each
-       request-class net
+     - ``open = ~(ready[2] | ready[3])``, then ``offer[v] = ready[v] & open``
+       for v = 0 and 1
+     - NOR2x2 and two AO22x2 of the control region, and one AO22x2 more for
+       each copy of a ready net
    * - 2, per port
-     - ``valid head & odd VC field`` and ``~mgmt_hit & ~in range``
-     - an AO22 or NOR2 for each term, or one cell where a net already holds the second term
+     - ``write_head & vc[0]`` and ``~mgmt_hit & ~any_range``, each beside the
+       drivers of its taps at the port's route compare
+     - AO22 and NOR2
    * - 2, per pair of ports
      - ``~(miss of one | miss of the other)``
      - AOI22
    * - 2, flag
      - ``next = reset_n & (miss | flag & ~clear)``, read into bit 16 of the
        response data when ``ERROR_FLAGS`` is read
-     - two NAND2, four AO22, a NOR2 and the spare flop, which is the one
-       nearest the middle of the ports
+     - two NAND2, four AO22, a NOR2, two inverters and the spare flop nearest
+       the middle of the port pairs
 
-The spare flop takes the name that synthesis gives the flag register, so that
-equivalence can pair them. Its place, cell and connections to the clock and
-scan chain are those of stepping A.
+The flag's set path starts at the range compare of each port, about 500 ps
+after the clock edge, where the route result that it once tapped came at
+about 1,040 ps. The spare flop keeps its name, place, cell and connections
+to the clock and scan chain. Equivalence pairs it with the flag register by
+its next state, so the frozen check counts no cell added or removed.
+
+Before a stepping A layout is routed, ``make stepping-b-trial`` makes both
+changes on its placed or globally routed database and times them with
+estimated wires. ``make check-eco-counts`` counts the gates and the flop of
+each change from the change's spare map, checks that every wired spare is
+listed, and compares every cell of stepping B with stepping A.
 
 RTL freeze
 ----------
@@ -707,6 +715,11 @@ the frozen outline:
 
 The cell area that sets the outline is kept in one place, ``flow/outline.tcl``,
 so the outline does not move with later runs.
+
+One change followed the freeze. Run ``signoff_b_eq`` showed that the change
+scripts could not find their taps reliably by signature, so the tapped
+signals were given ``keep`` and ``dont_touch`` attributes. The logic is
+unchanged, and synthesis now counts 38,449 cells.
 
 Estimates and the runs that replace them
 ----------------------------------------
