@@ -20,3 +20,9 @@ signoff_main,2026-12-20,sign-off,27.8,0,5.1,,0,6869.3,53.2
 ir_offset,2026-12-20,sign-off (ir power),,,,,,,
 signoff_b_eq,2026-12-20,stepping B sign-off (equiv frozen slack electrical),-162.5,-153800,5.2,,0,,
 signoff_record,2026-12-20,sign-off (SIGNOFF PASS),27.8,0,5.1,,0,6869.3,53.2
+respin_trial_100,2026-12-20,global route (stepping B trial),-76.6,-587.5,,155 over reserve / 0 raw,,,
+respin_trial_150,2026-12-20,global route (stepping B trial),13.4,0,,155 over reserve / 0 raw,,,
+respin_keep,2026-12-20,stepping B sign-off (equiv slack electrical),22.8,0,5.9,,0,,
+respin_timing,2026-12-20,sign-off (slack electrical),60.5,0,8.2,,0,,
+respin_b,2026-12-20,stepping B sign-off (equiv frozen slack electrical goals),20.7,0,4.7,,0,,
+signoff_respin,2026-12-20,sign-off (SIGNOFF PASS),60.5,0,8.2,,0,6955.4,53.7

@@ -4,15 +4,15 @@ switch_tile,bench_flits_per_cycle,5.06
 switch_tile,bench_latency_cycles,5
 switch_tile,bench_one_vc_flits_per_cycle,0.625
 switch_tile,bench_two_vc_flits_per_cycle,1
-switch_tile,cell_area_um2,6869.34
+switch_tile,cell_area_um2,6955.45
 switch_tile,core_area_um2,17802.5
 switch_tile,die_area_um2,19160.2
 switch_tile,excepted_endpoints,0
 switch_tile,exceptions,2
-switch_tile,hold_slack_ns,0.005115
+switch_tile,hold_slack_ns,0.008186
 switch_tile,period_ns,1.111
-switch_tile,power_mw,50.9299
-switch_tile,setup_slack_ns,0.027826
-switch_tile,synth_cells,38489
-switch_tile,timed_endpoints,35750
-switch_tile,wire_length_um,498090
+switch_tile,power_mw,51.1831
+switch_tile,setup_slack_ns,0.060477
+switch_tile,synth_cells,38449
+switch_tile,timed_endpoints,35704
+switch_tile,wire_length_um,502809
