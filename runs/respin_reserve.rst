@@ -129,4 +129,4 @@ runs/signoff.csv (excerpt in runs/signoff_respin.txt).
      - 38,449
    * - SLVT share (own check)
      - 2.0%
-     - 9.3%
+     - 11.0%
