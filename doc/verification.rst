@@ -226,13 +226,24 @@ the same cycle, so both sides start with full counters.
        flits, then random 1-, 2- and 5-flit packets run back to back on all
        VCs. Write and read-back of all-ones, all-zeros and alternating
        patterns from every port, and data and requests back to back on one
-       VC. Round-robin service at outputs 7, 0 and 3 with every other input
-       contending. The class order at inputs 0 and 6, described below.
-       Partner 7 resets with 1 to 5 entries in use on its six
-       VCs, partner 2 resets while heads wait for its credits, and partner 6
-       resets with a packet open on every VC. Last, a tile reset with a
-       response pending, in which partners 0 to 4 end their codes 2 and 1
-       cycles before, with, and 1 and 2 cycles after the tile.
+       VC. Single-flit packets back to back on each VC of each input in
+       turn, to two down ports in turn, so that each head arrives as the
+       packet before it leaves and must take a route of its own.
+       Round-robin service at outputs 7, 0 and 3 with every other input
+       contending. The class order at inputs 0 and 6, described below. On
+       every VC of input 0, four heads wait in the buffer behind a head
+       that has no credit, in four batches moved on by one entry, so that
+       every entry holds a stored head that goes up (VCs 0, 2 and 4) and
+       one that turns or goes down, each to leave on the VC of its route.
+       Partner 7 resets five times with 1 to 5 entries in use on its six
+       VCs, the counts moved on by one VC each time, and must get exactly
+       one credit for each free entry. Partner 2 resets while a 2-flit
+       packet waits for its credits on every VC of the seven other inputs,
+       each behind a packet of its VC that has left, and every waiting
+       packet must reach it whole after the code. Partner 6 resets with a
+       packet open on every VC. Last, a tile reset with a response pending,
+       in which partners 0 to 4 end their codes 2 and 1 cycles before,
+       with, and 1 and 2 cycles after the tile.
      - none
 
 Every run ends by draining the tile and reading back ``FLIT_COUNT_0`` to
@@ -349,7 +360,10 @@ Results
 All twelve runs were built with Verilator 5.046 and run against the stepping
 A RTL without ``+stepping`` and against the stepping B RTL with
 ``+stepping=b``. Every run passes in both steppings with seeds 1 to 7. With
-seed 1 the four-state simulator gives the same output line for line. The
+seed 1 the four-state simulator gives the same output line for line, except
+in ``routing``, whose cycle numbers part from the drain after the cases
+inside ranges 6 and 7 on (1,745 cycles in all in stepping A and 1,736 in
+stepping B); both simulators pass it. The
 twelve runs of one stepping take about 1 s in Verilator and 5 s in the
 four-state simulator, of which ``link_reset`` and ``all_vcs`` take most.
 Sign-off's bench step passes all 15 of its items for both steppings
@@ -407,8 +421,8 @@ Sign-off's bench step passes all 15 of its items for both steppings
      - 662
      -
    * - ``all_vcs``
-     - 4,997
-     - 5,017
+     - 6,437
+     - 6,421
      - at most 6 other flits between two of one input, with 7 contending
 
 Every stepping B check but one was seen to fail (see Limits). The stepping A
@@ -464,10 +478,15 @@ cycle in which its input register holds that partner's code. The flit reaches
 the partner 4 cycles into the code, within the 5 cycles that the
 specification allows.
 
-With ``all_vcs`` added, the sign-off mutant check catches 26 of the 30
-mutants drawn over all modules (21 before) and 17 of the 20 in control logic
-(13 before). The survivors are listed under Limits. These figures are for
-stepping A and were not taken again after the stepping B checks were added.
+The sign-off mutant check (``signoff run CONFIG -j 4 --only
+lock,design,bench,mutants``) catches 28 of the 30 mutants drawn over all
+modules and 18 of the 20 in control logic in stepping A (run folder
+``build/mut_a``), and 28 of 30 and 19 of 20 in stepping B (run folder
+``build/mut_b``). Before the stored heads, the routes back to back, the five
+partner 7 resets and the waiting heads on every VC were added to
+``all_vcs``, stepping A gave 26 of 30 and 17 of 20 (run folder
+``build/mut_a0``). Sign-off's bench step for stepping B was run on its own
+in ``build/bench_b``. The survivors are listed under Limits.
 
 Limits
 ------
@@ -500,16 +519,31 @@ A response is discarded by a partner reset only in the case where it already
 waits for a credit. Counter wrap at 2\ :sup:`32`, scan shift and a
 ``+period_ns`` other than the functional clock are not exercised.
 
-Seven mutants survive. The free-entry count of input 7 (11) and the lost
-``in_progress`` clear on inputs 6 and 7 (25, 91) act only on one VC that the
-partner-reset and waiting-head cases do not yet load in the needed state. The
-stored down flag of input 0 (101) needs an up-going head stored behind
-another flit on its one VC and entry. The mark bit of an added closing tail on
-input 6 (17) appears to have no visible effect, because an added tail is
-already written with poison set. Bit 22 of ``FLIT_COUNT_7`` (23) needs
-2\ :sup:`22` flits on one port, and the
-agent's ``awaiting`` flag without reset (93) only gates request data, which
-never arrives without a new take.
+Four mutants survive in stepping A. Bit 22 of ``FLIT_COUNT_7`` (23) needs
+2\ :sup:`22` flits on one port. No port can see the other three:
+
+* The mark of an added closing tail on input 6 (17). Marking a flit can
+  only set its poison bit, and the specification already gives every added
+  closing tail poison, with tail set and payload, head and QoS 0, so the
+  flit that leaves is the same with and without the mark.
+* The config agent's ``awaiting`` flag without reset (93). It covers the
+  wait between taking a request from its buffer and reading its payload,
+  which reaches the agent only in the second cycle after the take. A tile
+  reset ends every take in flight, so after a reset a payload comes only
+  behind a new take, which sets the flag anyway, and a flag left set by a
+  reset or at power-up lets no payload in.
+* The stored down flag of one entry of input 0 VC 3 (101). It is never
+  written and keeps its start value, which the mutant check sets to all
+  ones. VC 3 is a down-phase VC, and a down-phase head never turns up, so
+  every head stored there needs that value. From a start of zeros the
+  stored heads of ``all_vcs`` find it, as a head that leaves on VC 2.
+
+In stepping B, 17, 23 and 101 survive for the same reasons. Sign-off sets
+93 aside there by rule, without proof, and draws another control mutant in
+its place. The route of a head written to input 6 VC 2 as the flit before it
+leaves (90) was caught in stepping A only by chance in the random load, and
+survived it in stepping B; the routes back to back of ``all_vcs`` catch it in
+both.
 
 The class order assumes that a round-robin arbiter gives the highest priority
 to the VC after the last one granted, counting up. The specification says

@@ -1775,6 +1775,31 @@ module switch_tile_tb;
     $display("[%0d] all_vcs: ones, zeros and alternating patterns from every port", cycle);
   endtask
 
+  // Single-flit packets back to back on one VC of one input, to two down ports in turn, so that each head arrives
+  // in the cycle in which the packet before it leaves its VC and takes a route of its own. Each input VC in turn.
+  task automatic back_to_back_routes();
+    for (int p = 0; p < 8; p++) begin
+      int targets[2];
+      targets[0] = (p + 1) % 6;
+      targets[1] = (p + 2) % 6;
+      for (int v = 0; v < 6; v++) begin
+        tile_packet packets[$];
+        bit done;
+        for (int n = 0; n < 4; n++) begin
+          packets.push_back(aimed_packet(p, v, targets[n % 2], 1));
+          send(packets[n]);
+        end
+        done = 0;
+        for (int n = 0; n < 60 && !done; n++) begin
+          wait_cycles(1);
+          done = 1;
+          foreach (packets[k]) if (packets[k].seen != 1) done = 0;
+        end
+      end
+    end
+    drain("routes back to back");
+  endtask
+
   // A data flit and a request back to back on one VC
   task automatic back_to_back_requests();
     for (int p = 0; p < 8; p++) begin
@@ -1960,47 +1985,140 @@ module switch_tile_tb;
     drain("class order");
   endtask
 
-  // Partner 7 resets while entries of every input VC are in use
-  task automatic reset_with_entries_used();
-    int occupied[6] = '{1, 2, 3, 4, 5, 3};
-    for (int v = 0; v < 6; v++) begin
-      partner[v].hold[(v / 2) * 2 + 1] = 1;
-      for (int n = 0; n < 5 + occupied[v]; n++) send(aimed_packet(7, v, v, 1));
-    end
-    wait_cycles(60);
-    for (int v = 0; v < 6; v++) begin
-      if (partner[7].credits[v] != 5 - occupied[v] || partner[7].queued(v) != 0) begin
-        tile_model::error($sformatf("bench: input 7 VC %0d not at %0d entries in use", v, occupied[v]));
+  // Heads stored behind a waiting flit on every VC of input 0. In each batch a head for port 4 waits for a credit on
+  // each VC and four heads queue behind it in the buffer. On VCs 0, 2 and 4 they go up to port 7 in the first two
+  // batches and turn down to port 3 in the last two; on VCs 1, 3 and 5 they go down to port 3. One more flit after
+  // each batch moves the entries on by one, so every entry of every VC holds a stored head of each kind its VC allows.
+  task automatic stored_heads();
+    bit full;
+    string what;
+
+    for (int batch = 0; batch < 4; batch++) begin
+      // Fill VCs 1, 3 and 5 of partner 4 from input 1
+      for (int w = 1; w < 6; w += 2) begin
+        partner[4].hold[w] = 1;
+        for (int n = 0; n < 5; n++) send(aimed_packet(1, w, 4, 1));
       end
+      full = 0;
+      for (int n = 0; n < 100 && !full; n++) begin
+        wait_cycles(1);
+        full = partner[4].held[1] == 5 && partner[4].held[3] == 5 && partner[4].held[5] == 5;
+      end
+      if (!full) tile_model::error("bench: partner 4 did not fill VCs 1, 3 and 5");
+
+      // A head for port 4 waits on each VC of input 0 and four heads are stored behind it
+      for (int v = 0; v < 6; v++) begin
+        send(aimed_packet(0, v, 4, 1));
+        for (int n = 0; n < 4; n++) send(aimed_packet(0, v, (v % 2 == 0 && batch < 2) ? 7 : 3, 1));
+      end
+      full = 0;
+      for (int n = 0; n < 100 && !full; n++) begin
+        wait_cycles(1);
+        full = partner[0].idle();
+        for (int v = 0; v < 6; v++) if (partner[0].credits[v] != 0) full = 0;
+      end
+      if (!full) tile_model::error("bench: the VCs of input 0 did not fill for the stored heads");
+      for (int w = 1; w < 6; w += 2) partner[4].release_vc(cycle, w);
+      drain("stored heads");
+
+      for (int v = 0; v < 6; v++) send(aimed_packet(0, v, (v % 2 == 0) ? 7 : 3, 1));
+      drain("stored heads, one more flit");
+      if (batch < 2) what = "up";
+      else what = "down";
+      $display("[%0d] all_vcs: input 0, four heads stored behind a waiting head on each VC, %s on VCs 0, 2 and 4",
+               cycle, what);
     end
-    partner_reset(7, cycle + 1, cycle + 10);
-    wait_cycles(30);
-    $display("[%0d] all_vcs: partner 7 reset with 1 to 5 entries in use on each VC", cycle);
-    for (int v = 0; v < 6; v++) partner[v].release_vc(cycle, (v / 2) * 2 + 1);
-    drain("free-entry credits");
   endtask
 
-  // A head waits for a credit while its output link resets
-  task automatic head_waits_across_link_reset();
-    tile_packet waiting[$];
-    partner[2].hold[1] = 1;
-    for (int n = 0; n < 5; n++) send(aimed_packet(0, 1, 2, 1));
-    for (int n = 0; n < 100 && partner[2].held[1] < 5; n++) wait_cycles(1);
-    for (int p = 0; p < 8; p++) begin
-      tile_packet packet;
-      if (p == 2) continue;
-      send(aimed_packet(p, 1, (p == 4) ? 5 : 4, 2));
-      packet = aimed_packet(p, 1, 2, 2);
-      send(packet);
-      waiting.push_back(packet);
+  // Partner 7 resets while entries of every input VC are in use, five times with the counts moved on by one VC, so
+  // that each VC goes through the reset with 1 to 5 entries in use
+  task automatic reset_with_entries_used();
+    int occupied[$];
+    for (int round = 0; round < 5; round++) begin
+      occupied.delete();
+      for (int v = 0; v < 6; v++) occupied.push_back((v + round) % 5 + 1);
+      for (int v = 0; v < 6; v++) begin
+        partner[v].hold[(v / 2) * 2 + 1] = 1;
+        for (int n = 0; n < 5 + occupied[v]; n++) send(aimed_packet(7, v, v, 1));
+      end
+      wait_cycles(60);
+      for (int v = 0; v < 6; v++) begin
+        if (partner[7].credits[v] != 5 - occupied[v] || partner[7].queued(v) != 0) begin
+          tile_model::error($sformatf("bench: input 7 VC %0d not at %0d entries in use", v, occupied[v]));
+        end
+      end
+      partner_reset(7, cycle + 1, cycle + 10);
+      wait_cycles(30);
+
+      // One credit for each free entry, and none for the entries still in use
+      for (int v = 0; v < 6; v++) begin
+        if (partner[7].returned[v] != 5 - occupied[v]) begin
+          tile_model::error($sformatf("port 7 VC %0d: %0d free-entry credits after the partner reset with %0d of 5 %s",
+                                      v, partner[7].returned[v], occupied[v], "entries in use"));
+        end
+      end
+      $display("[%0d] all_vcs: partner 7 reset with%s entries in use on VCs 0 to 5", cycle, vc_list(occupied));
+      for (int v = 0; v < 6; v++) partner[v].release_vc(cycle, (v / 2) * 2 + 1);
+      drain("free-entry credits");
     end
-    wait_cycles(50);
+  endtask
+
+  // Heads wait for credits on every VC of every other input while their output link resets. Each waits behind a
+  // packet of its VC that has left, so the link reset finds no packet in progress on that VC.
+  task automatic head_waits_across_link_reset();
+    tile_packet leaving[$];
+    tile_packet waiting[$];
+    bit full;
+    bit left;
+
+    // Fill the three VCs of partner 2 that packets turning down to it use
+    for (int w = 1; w < 6; w += 2) begin
+      partner[2].hold[w] = 1;
+      for (int n = 0; n < 5; n++) send(aimed_packet(0, w, 2, 1));
+    end
+    full = 0;
+    for (int n = 0; n < 100 && !full; n++) begin
+      wait_cycles(1);
+      full = partner[2].held[1] == 5 && partner[2].held[3] == 5 && partner[2].held[5] == 5;
+    end
+    if (!full) tile_model::error("bench: partner 2 did not fill VCs 1, 3 and 5");
+
+    for (int p = 0; p < 8; p++) begin
+      if (p == 2) continue;
+      for (int v = 0; v < 6; v++) begin
+        tile_packet packet;
+        packet = aimed_packet(p, v, (p == 4) ? 5 : 4, 2);
+        send(packet);
+        leaving.push_back(packet);
+        packet = aimed_packet(p, v, 2, 2);
+        send(packet);
+        waiting.push_back(packet);
+      end
+    end
+    left = 0;
+    for (int n = 0; n < 300 && !left; n++) begin
+      wait_cycles(1);
+      left = 1;
+      foreach (leaving[k]) if (leaving[k].seen != 2) left = 0;
+    end
+    wait_cycles(10);
+    if (!left) tile_model::error("bench: the packets ahead of the waiting heads did not leave");
     foreach (waiting[n]) begin
       if (waiting[n].seen != 0) tile_model::error("bench: a waiting packet reached port 2 without a credit");
     end
     partner_reset(2, cycle + 1, cycle + 10);
     wait_cycles(30);
     drain("heads waiting across a link reset");
+
+    // No waiting packet was being sent, so the link reset drops none of them
+    foreach (waiting[n]) begin
+      if (waiting[n].seen != 2) begin
+        tile_model::error($sformatf("packet %0d from input %0d VC %0d: %0d of 2 flits reached port 2 after its partner reset",
+                                    waiting[n].id, waiting[n].port, waiting[n].vc, waiting[n].seen));
+      end
+    end
+    $display("[%0d] all_vcs: partner 2 reset while %0d heads waited for it on VCs 0 to 5 of 7 inputs", cycle,
+             waiting.size());
   endtask
 
   // Partner 6 resets with a packet open on every VC
@@ -2067,11 +2185,13 @@ module switch_tile_tb;
     fill_every_vc();
     load_every_vc(300);
     back_to_back_requests();
+    back_to_back_routes();
     fairness(7);
     fairness(0);
     fairness(3);
     class_order(0, '{0, 2}, '{3, 6}, 2, 7);
     class_order(6, '{1, 3, 5}, '{1, 2, 4}, 5, 0);
+    stored_heads();
     reset_with_entries_used();
     head_waits_across_link_reset();
     close_every_vc();
