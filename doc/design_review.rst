@@ -252,7 +252,7 @@ Status
      - bench run ``mgmt`` passes; message model passes and shows the deadlock without the fix
    * - R5
      - closed
-     - cell count recorded (Runs, First synthesis); change 1 takes 30 spare gates (Runs, Stepping B)
+     - cell count recorded (Runs, First synthesis); change 1 takes 24 spare gates (run ``respin_b``, Runs, Respin reserve in stepping A)
    * - R6
      - closed
      - bench run ``mgmt`` with ``+stepping=b`` passes on the patched RTL and on the routed stepping B netlist; requests from above leave the flag clear
@@ -292,3 +292,11 @@ Status
    * - R18
      - closed
      - integration notes fix the alignment; sign-off ``ir`` reads 1.73% and 2.40% there (run ``signoff_main``), and 2.05% and 1.72% with the bumps 25 um north (run ``ir_offset``)
+
+The respin reserve of stepping A changed no logic and no rule of either
+stepping. It adds a setup margin in the layout flow only, keeps the tapped
+signals by name with synthesis attributes, and changes the spare cell types.
+The allocation loop's RTL and the stepping B rules are those that were
+reviewed, so the changed plan was not reviewed again. The one added row of
+"Requests that meet" states what a status read returns in the cycle of a
+down-phase miss, which the rules already implied.
