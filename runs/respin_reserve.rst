@@ -130,3 +130,44 @@ runs/signoff.csv (excerpt in runs/signoff_respin.txt).
    * - SLVT share (own check)
      - 2.0%
      - 11.0%
+
+The whole sign-off of stepping B on it, run ``signoff_respin_b``
+(``signoff run signoff/switch_tile_b.toml -j 8 --record``), ended with
+``SIGNOFF OPEN switch_tile-b: 28 passed; open: frozen``. The one open item is
+the frozen check's M1 row, a listed fault of the check: it counts the VIA12
+landings of 165 rerouted nets on M1 pins as M1 changes, although neither
+stepping has an M1 wire and every GDS layer through M1 is the same in both
+(``make check-lower-layers``, 475,260 merged M1 shapes). Excerpt in
+runs/signoff_respin_b.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``signoff_b_eq`` (before)
+     - ``signoff_respin_b`` (after)
+   * - Setup slack, SS
+     - -162.5 ps, 1,815 endpoints
+     - +20.7 ps
+   * - Hold slack, FF
+     - +5.2 ps
+     - +4.7 ps
+   * - Change 1, change 2
+     - 30 and 28 gates, 1 flop
+     - 24 and 29 gates, 1 flop
+   * - Cells added, removed, resized, moved
+     - 0, 1, 0, 0 by name (renamed flag flop)
+     - 0, 0, 0, 0
+   * - Port register skew, SS (bar 55.6 ps)
+     - not run
+     - 53.6 ps
+   * - Static IR, VDD and VSS (estimate)
+     - not run
+     - 1.29%, 2.39%
+   * - Power (estimate)
+     - not run
+     - 51.3 mW
+
+The bench, coverage and mutant figures of this run come from the testbench
+before the directed cases of ``all_vcs`` were extended (coverage 99.4% of
+lines and branches, mutants 26 of 30 and 18 of 20).

@@ -16,3 +16,20 @@ switch_tile,setup_slack_ns,0.060477
 switch_tile,synth_cells,38449
 switch_tile,timed_endpoints,35704
 switch_tile,wire_length_um,502809
+switch_tile-b,bench_cycles,2643
+switch_tile-b,bench_flits_per_cycle,5.11
+switch_tile-b,bench_latency_cycles,5
+switch_tile-b,bench_one_vc_flits_per_cycle,0.625
+switch_tile-b,bench_two_vc_flits_per_cycle,1
+switch_tile-b,cell_area_um2,6955.45
+switch_tile-b,core_area_um2,17802.5
+switch_tile-b,die_area_um2,19160.2
+switch_tile-b,excepted_endpoints,0
+switch_tile-b,exceptions,2
+switch_tile-b,hold_slack_ns,0.004676
+switch_tile-b,period_ns,1.111
+switch_tile-b,power_mw,51.2664
+switch_tile-b,setup_slack_ns,0.020687
+switch_tile-b,synth_cells,38254
+switch_tile-b,timed_endpoints,35706
+switch_tile-b,wire_length_um,505500
