@@ -156,7 +156,7 @@ runs/signoff_respin_b.txt.
      - 30 and 28 gates, 1 flop
      - 24 and 29 gates, 1 flop
    * - Cells added, removed, resized, moved
-     - 0, 1, 0, 0 by name (renamed flag flop)
+     - not measured (the flag flop took the register's name)
      - 0, 0, 0, 0
    * - Port register skew, SS (bar 55.6 ps)
      - not run
