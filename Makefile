@@ -55,6 +55,7 @@ signoff:
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
 	$(MAKE) --no-print-directory check-lower-layers || status=1; \
+	$(MAKE) --no-print-directory check-eco-counts || status=1; \
 	exit $$status
 
 # An explicit signoff-full rule in flow/Makefile.inc takes precedence over this pattern.
