@@ -230,7 +230,7 @@ the same cycle, so both sides start with full counters.
        turn, to two down ports in turn, so that each head arrives as the
        packet before it leaves and must take a route of its own.
        Round-robin service at outputs 7, 0 and 3 with every other input
-       contending. The class order at inputs 0 and 6, described below. On
+       contending. The class order at every input, described below. On
        every VC of input 0, four heads wait in the buffer behind a head
        that has no credit, in four batches moved on by one entry, so that
        every entry holds a stored head that goes up (VCs 0, 2 and 4) and
@@ -260,36 +260,100 @@ while the tile is in reset never reach it.
 Class order
 -----------
 
-The class-order phase of ``all_vcs`` checks the order in which one input
-grants its VCs. Each VC of the input goes to an output of its own. The
-partner of that output first takes five flits and holds its entries, so the
-output has no credit left. Then one flit is sent alone on the highest VC of
-the input (VC 2 at input 0, VC 5 at input 6), so that the input's round-robin
-pointer stands just past it. Last,
-five single-flit packets wait on each VC. All the partners release their
-entries in the same cycle, and each output then gets one credit a cycle for 5
-cycles. Every VC therefore stays ready until its flits are gone, and the
-input's flits must leave one per cycle in exactly this order:
+The class-order phase of ``all_vcs`` checks the order in which an input
+grants its VCs when a request-class VC and a response-class VC are ready
+together. Each VC that takes part goes to an output of its own. The partner of
+that output first takes five flits and holds its entries, so the output has no
+credit left. Then one flit is sent alone on a chosen VC of the input, so that
+the input's round-robin pointer stands just past it. Last, five single-flit
+packets wait on each VC. All the partners release their entries in the same
+cycle, and each output then gets one credit a cycle for 5 cycles. Every VC
+therefore stays ready until its flits are gone, and the input's flits must
+leave one per cycle in the order that the allocation rules give. The
+testbench computes that order and compares it with the order it sees.
+
+The stepping B mask is placed in front of each input's own arbiter, so a
+fault in it shows only at that input, and often only at some pointer
+positions. The phase therefore checks every input, in five rounds. No two
+inputs of a round share an output, because a partner returns one credit a
+cycle and an input that loses an output to another input leaves its order.
+
+The first round checks inputs 0 and 6:
 
 .. list-table::
    :header-rows: 1
 
    * - Input
      - VCs and outputs
+     - Last grant
      - Stepping A
      - Stepping B
    * - 0
      - VC 0 to port 3, VC 2 to port 6
+     - VC 2 to port 7
      - 0 2 0 2 0 2 0 2 0 2
      - 2 2 2 2 2 0 0 0 0 0
    * - 6
      - VC 1 to port 1, VC 3 to port 2, VC 5 to port 4
+     - VC 5 to port 0
      - 1 3 5 1 3 5 1 3 5 1 3 5 1 3 5
      - 3 5 3 5 3 5 3 5 3 5 1 1 1 1 1
 
 In stepping B the request VC waits while the response VC is ready, and the
-snoop VC still takes its turn with the response VC. The testbench computes
-the order from the allocation rules and compares it with the order it sees.
+snoop VC still takes its turn with the response VC.
+
+Rounds 2 and 3 check inputs 0 to 3 and then inputs 4 to 7 with VC 1 waiting,
+and rounds 4 and 5 do the same with VC 0. In these rounds the last grant
+before the release is a flit on VC 0 that goes up on output VC 0 (to port 7
+from the even inputs and to port 6 from the odd ones). No round holds that
+output VC. VC 1 then comes first in round-robin order, and VC 0 comes last.
+Each input waits once behind VC 2 alone and once behind VC 3 alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Rounds 2 and 3
+     - Rounds 4 and 5
+   * - 0
+     - VC 1 to port 3, VC 3 to port 4
+     - VC 0 to port 5, VC 2 to port 6
+   * - 1
+     - VC 1 to port 5, VC 3 to port 0
+     - VC 0 to port 4, VC 2 to port 7
+   * - 2
+     - VC 1 to port 1, VC 2 to port 6
+     - VC 0 to port 0, VC 3 to port 3
+   * - 3
+     - VC 1 to port 2, VC 2 to port 7
+     - VC 0 to port 1, VC 3 to port 2
+   * - 4
+     - VC 1 to port 0, VC 3 to port 1
+     - VC 0 to port 2, VC 2 to port 6
+   * - 5
+     - VC 1 to port 2, VC 3 to port 3
+     - VC 0 to port 3, VC 2 to port 7
+   * - 6
+     - VC 1 to port 4, VC 2 to port 7
+     - VC 0 to port 0, VC 3 to port 1
+   * - 7
+     - VC 1 to port 5, VC 2 to port 6
+     - VC 0 to port 4, VC 3 to port 5
+
+With r for the response VC of the input, the orders are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounds
+     - Stepping A
+     - Stepping B
+   * - 2 and 3
+     - 1 r 1 r 1 r 1 r 1 r
+     - r r r r r 1 1 1 1 1
+   * - 4 and 5
+     - r 0 r 0 r 0 r 0 r 0
+     - r r r r r 0 0 0 0 0
 
 Checks made in every cycle
 --------------------------
@@ -364,7 +428,7 @@ seed 1 the four-state simulator gives the same output line for line, except
 in ``routing``, whose cycle numbers part from the drain after the cases
 inside ranges 6 and 7 on (1,745 cycles in all in stepping A and 1,736 in
 stepping B); both simulators pass it. The
-twelve runs of one stepping take about 1 s in Verilator and 5 s in the
+twelve runs of one stepping take about 1.5 s in Verilator and 5 s in the
 four-state simulator, of which ``link_reset`` and ``all_vcs`` take most.
 Sign-off's bench step passes all 15 of its items for both steppings
 (``signoff/switch_tile.toml`` and ``signoff/switch_tile_b.toml``).
@@ -421,8 +485,8 @@ Sign-off's bench step passes all 15 of its items for both steppings
      - 662
      -
    * - ``all_vcs``
-     - 6,437
-     - 6,421
+     - 6,649
+     - 6,637
      - at most 6 other flits between two of one input, with 7 contending
 
 Every stepping B check but one was seen to fail (see Limits). The stepping A
@@ -445,7 +509,7 @@ same checks:
    * - ``drop``, ``routing``, ``reset``, ``link_reset``, ``first_cycle``
      - the ``ERROR_FLAGS`` read-backs
    * - ``all_vcs``
-     - both class orders
+     - the class order at every input, in every round
 
 The checks that bit 16 stays clear, or is cleared, can only fail on a tile
 that sets or keeps it wrongly. They were run with ``+stepping=b`` against
@@ -472,21 +536,25 @@ copies of the stepping B RTL with one fault each, kept in a build folder:
      - ``all_vcs``, input 6 order 3 3 3 3 3 5 1 5 1 5 1 5 1 5 1
    * - only VC 2 holds the request VCs back
      - ``all_vcs``, input 6 order 1 3 5 1 3 5 (round-robin)
+   * - VC 0 of input 5 offered to its arbiter without the mask
+     - ``all_vcs``, input 5 order 2 0 2 0 2 0 2 0 2 0 in round 5
 
 In ``link_reset`` the tile still grants a flit to a partner in the first
 cycle in which its input register holds that partner's code. The flit reaches
 the partner 4 cycles into the code, within the 5 cycles that the
 specification allows.
 
-The sign-off mutant check (``signoff run CONFIG -j 4 --only
-lock,design,bench,mutants``) catches 28 of the 30 mutants drawn over all
-modules and 18 of the 20 in control logic in stepping A (run folder
-``build/mut_a``), and 28 of 30 and 19 of 20 in stepping B (run folder
-``build/mut_b``). Before the stored heads, the routes back to back, the five
-partner 7 resets and the waiting heads on every VC were added to
-``all_vcs``, stepping A gave 26 of 30 and 17 of 20 (run folder
-``build/mut_a0``). Sign-off's bench step for stepping B was run on its own
-in ``build/bench_b``. The survivors are listed under Limits.
+The sign-off mutant check (``signoff run CONFIG --only
+lock,design,bench,coverage,mutants``) catches 28 of the 30 mutants drawn over
+all modules and 18 of the 20 in control logic in stepping A (run
+``mutants_respin``), and 28 of 30 and 19 of 20 in stepping B (run
+``mutants_respin_b``), with the class order at every input. Before the stored
+heads, the routes back to back, the five partner 7 resets and the waiting
+heads on every VC were added to ``all_vcs``, stepping A gave 26 of 30 and 17
+of 20 (runs ``signoff_respin`` and ``signoff_respin_b``). The same runs cover
+every line and branch of the stepping A RTL, and 509 of 512 lines and 163 of
+164 branches of the stepping B RTL. The survivors and the lines left
+uncovered are listed under Limits.
 
 Limits
 ------
@@ -496,7 +564,9 @@ between inputs or the rule that a round-robin pointer moves only on use.
 Fairness is checked only in the contention phase of ``all_vcs``, where every
 contender always has a flit and a credit, so the order must be a strict
 rotation. The order between the VCs of one input is checked only in the
-class-order phase, at inputs 0 and 6 with every other input idle. Exact cycle
+class-order phase, with single-flit packets and a pointer set by a grant. The
+specification does not give the pointer after reset, so the first grants
+after a reset are not checked for their order. Exact cycle
 counts are checked only in ``latency``, for the first-cycle credits, for the
 credits after a partner code in ``link_reset`` and for the one flit per cycle
 of the class order.
@@ -544,6 +614,12 @@ its place. The route of a head written to input 6 VC 2 as the flit before it
 leaves (90) was caught in stepping A only by chance in the random load, and
 survived it in stepping B; the routes back to back of ``all_vcs`` catch it in
 both.
+
+In stepping B no run reaches the branch of ``input_unit.sv`` that marks the
+newest stored flit of a packet that a partner reset closes (it sets the tail
+and mark of an entry already in the buffer). The same runs reach it in
+stepping A. Which case loses it under the stepping B priority was not looked
+into, and no stepping B case loads that state yet.
 
 The class order assumes that a round-robin arbiter gives the highest priority
 to the VC after the last one granted, counting up. The specification says

@@ -96,9 +96,9 @@ module switch_tile_tb;
   int unsigned out_cycles[int][$];
   bit tracking = 1'b0;
   int out_sources[int][$];
-  int watch_port = -1;
-  int watched_vcs[$];
-  int unsigned watched_cycles[$];
+  bit watching[8];
+  int watched_vcs[int][$];
+  int unsigned watched_cycles[int][$];
 
   // Generate the clock at the period signoff passes
   initial begin
@@ -150,6 +150,7 @@ module switch_tile_tb;
     for (int p = 0; p < 8; p++) begin
       logic [4:0] credit;
       logic [137:0] flit;
+      int source;
 
       if (partner[p].in_reset(cycle) && !partner[p].in_reset(cycle - 1)) begin
         $display("[%0d] partner %0d enters reset", cycle, p);
@@ -183,10 +184,11 @@ module switch_tile_tb;
           tile_model::error($sformatf("flit_out_%0d has unknown bits: %b", p, flit));
         end else begin
           scoreboard.check_out(p, flit);
-          if (tracking) out_sources[p].push_back(source_port(flit));
-          if (watch_port >= 0 && source_port(flit) == watch_port) begin
-            watched_vcs.push_back(scoreboard.by_tag[flit[127:96]].vc);
-            watched_cycles.push_back(cycle);
+          source = source_port(flit);
+          if (tracking) out_sources[p].push_back(source);
+          if (source < 8 && watching[source]) begin
+            watched_vcs[source].push_back(scoreboard.by_tag[flit[127:96]].vc);
+            watched_cycles[source].push_back(cycle);
           end
           partner[p].take_flit(cycle, flit);
           model.flit_count[p]++;
@@ -1912,76 +1914,137 @@ module switch_tile_tb;
     return text;
   endfunction
 
-  // Classes meeting at one input: each VC of the input holds five flits for an output of its own, and the outputs
-  // get their credits back in the same cycles
-  task automatic class_order(int port, int vcs[$], int targets[$], int warm_vc, int warm_target);
+  // Inputs of the next class-order round, one entry for each waiting VC
+  int lane_port[$];
+  int lane_vc[$];
+  int lane_target[$];
+  int warm_vc[int];
+  int warm_target[int];
+
+  // Add an input to the next class-order round
+  function automatic void order_lane(int port, int vcs[$], int targets[$], int last_vc, int last_target);
+    foreach (vcs[n]) begin
+      lane_port.push_back(port);
+      lane_vc.push_back(vcs[n]);
+      lane_target.push_back(targets[n]);
+    end
+    warm_vc[port] = last_vc;
+    warm_target[port] = last_target;
+  endfunction
+
+  // Classes meeting at several inputs at once. Each waiting VC holds five flits for an output of its own, and the
+  // outputs get their credits back in the same cycles. No two VCs of a round may share an output, because a partner
+  // returns one credit a cycle and an input that loses an output to another input leaves its order.
+  task automatic class_order();
+    int ports[$];
     int out_vc[$];
-    int expected[$];
-    tile_packet warm;
+    int longest;
+    tile_packet warm[$];
     bit full;
 
+    foreach (warm_vc[p]) ports.push_back(p);
+    foreach (lane_target[n]) begin
+      for (int k = 0; k < n; k++) begin
+        if (lane_target[k] == lane_target[n]) tile_model::error($sformatf("bench: two class-order VCs share output %0d",
+                                                                          lane_target[n]));
+      end
+    end
+
     // Fill the partner entries that the waiting flits will need
-    foreach (vcs[n]) begin
+    foreach (lane_port[n]) begin
       tile_packet packet;
       int kind;
       int out_port;
       int vc;
-      packet = aimed_packet(port, vcs[n], targets[n], 1);
-      model.route(port, packet.flits[0], kind, out_port, vc);
+      packet = aimed_packet(lane_port[n], lane_vc[n], lane_target[n], 1);
+      model.route(lane_port[n], packet.flits[0], kind, out_port, vc);
       out_vc.push_back(vc);
-      partner[targets[n]].hold[vc] = 1;
+      partner[lane_target[n]].hold[vc] = 1;
       send(packet);
-      for (int k = 1; k < 5; k++) send(aimed_packet(port, vcs[n], targets[n], 1));
+      for (int k = 1; k < 5; k++) send(aimed_packet(lane_port[n], lane_vc[n], lane_target[n], 1));
     end
     full = 0;
     for (int n = 0; n < 100 && !full; n++) begin
       wait_cycles(1);
       full = 1;
-      foreach (vcs[k]) if (partner[targets[k]].held[out_vc[k]] != 5) full = 0;
+      foreach (lane_port[k]) if (partner[lane_target[k]].held[out_vc[k]] != 5) full = 0;
     end
     if (!full) tile_model::error("bench: the partners did not fill for the class order");
 
-    // The last grant of the input before the release sets its pointer
-    warm = aimed_packet(port, warm_vc, warm_target, 1);
-    send(warm);
-    for (int n = 0; n < 50 && warm.seen == 0; n++) wait_cycles(1);
-    if (warm.seen == 0) tile_model::error("bench: the flit that sets the pointer did not leave");
+    // Set each pointer with one last grant before the release
+    foreach (ports[n]) begin
+      warm.push_back(aimed_packet(ports[n], warm_vc[ports[n]], warm_target[ports[n]], 1));
+      send(warm[n]);
+    end
+    full = 0;
+    for (int n = 0; n < 50 && !full; n++) begin
+      wait_cycles(1);
+      full = 1;
+      foreach (warm[k]) if (warm[k].seen == 0) full = 0;
+    end
+    if (!full) tile_model::error("bench: a flit that sets the pointer did not leave");
 
     // Five flits wait on each VC
-    foreach (vcs[n]) begin
-      for (int k = 0; k < 5; k++) send(aimed_packet(port, vcs[n], targets[n], 1));
+    foreach (lane_port[n]) begin
+      for (int k = 0; k < 5; k++) send(aimed_packet(lane_port[n], lane_vc[n], lane_target[n], 1));
     end
     full = 0;
     for (int n = 0; n < 100 && !full; n++) begin
       wait_cycles(1);
-      full = partner[port].idle();
-      foreach (vcs[k]) if (partner[port].credits[vcs[k]] != 0) full = 0;
+      full = 1;
+      foreach (ports[k]) if (!partner[ports[k]].idle()) full = 0;
+      foreach (lane_port[k]) if (partner[lane_port[k]].credits[lane_vc[k]] != 0) full = 0;
     end
     wait_cycles(5);
-    if (!full) tile_model::error($sformatf("bench: the VCs of input %0d did not fill for the class order", port));
+    if (!full) tile_model::error("bench: the input VCs did not fill for the class order");
 
     // Release every output in the same cycle
-    watched_vcs.delete();
-    watched_cycles.delete();
-    watch_port = port;
-    foreach (vcs[n]) partner[targets[n]].release_vc(cycle, out_vc[n]);
-    wait_cycles(20 + 5 * vcs.size());
-    watch_port = -1;
-
-    predict_order(vcs, warm_vc, expected);
-    $display("[%0d] all_vcs: input %0d VCs%s released together, stepping %s, order%s", cycle, port, vc_list(vcs),
-             stepping.toupper(), vc_list(watched_vcs));
-    if (watched_vcs != expected) begin
-      tile_model::error($sformatf("input %0d granted its VCs in the order%s, expected%s", port, vc_list(watched_vcs),
-                                  vc_list(expected)));
+    longest = 0;
+    foreach (ports[n]) begin
+      int count;
+      watched_vcs[ports[n]] = {};
+      watched_cycles[ports[n]] = {};
+      watching[ports[n]] = 1;
+      count = 0;
+      foreach (lane_port[k]) if (lane_port[k] == ports[n]) count++;
+      if (count > longest) longest = count;
     end
-    foreach (watched_cycles[n]) begin
-      if (n > 0 && watched_cycles[n] != watched_cycles[n - 1] + 1) begin
-        tile_model::error($sformatf("input %0d: flit %0d of the class order left %0d cycles after the one before, 1 expected",
-                                    port, n + 1, watched_cycles[n] - watched_cycles[n - 1]));
-        break;
+    foreach (lane_port[n]) partner[lane_target[n]].release_vc(cycle, out_vc[n]);
+    wait_cycles(20 + 5 * longest);
+    foreach (ports[n]) watching[ports[n]] = 0;
+
+    // Compare each input with the allocation rules
+    foreach (ports[n]) begin
+      int port;
+      int vcs[$];
+      int expected[$];
+      int seen[$];
+      int unsigned seen_cycles[$];
+      port = ports[n];
+      foreach (lane_port[k]) if (lane_port[k] == port) vcs.push_back(lane_vc[k]);
+      seen = watched_vcs[port];
+      seen_cycles = watched_cycles[port];
+      predict_order(vcs, warm_vc[port], expected);
+      $display("[%0d] all_vcs: input %0d VCs%s released together after a grant on VC %0d, stepping %s, order%s", cycle,
+               port, vc_list(vcs), warm_vc[port], stepping.toupper(), vc_list(seen));
+      if (seen != expected) begin
+        tile_model::error($sformatf("input %0d granted its VCs in the order%s, expected%s", port, vc_list(seen),
+                                    vc_list(expected)));
+      end
+      foreach (seen_cycles[k]) begin
+        if (k > 0 && seen_cycles[k] != seen_cycles[k - 1] + 1) begin
+          tile_model::error($sformatf("input %0d: flit %0d of the class order left %0d cycles after the one before, 1 expected",
+                                      port, k + 1, seen_cycles[k] - seen_cycles[k - 1]));
+          break;
+        end
       end
     end
+
+    lane_port.delete();
+    lane_vc.delete();
+    lane_target.delete();
+    warm_vc.delete();
+    warm_target.delete();
     drain("class order");
   endtask
 
@@ -2177,6 +2240,39 @@ module switch_tile_tb;
     check_status("reset boundaries");
   endtask
 
+  // Class order at every input. A grant on VC 0 before the release puts VC 1 first in round-robin order and VC 0
+  // last. Every input waits on VC 1 and on VC 0 in turn, once behind VC 2 alone and once behind VC 3 alone.
+  task automatic class_orders();
+    // Request VC first after a response or snoop grant
+    order_lane(0, '{0, 2}, '{3, 6}, 2, 7);
+    order_lane(6, '{1, 3, 5}, '{1, 2, 4}, 5, 0);
+    class_order();
+
+    // VC 1 first
+    order_lane(0, '{1, 3}, '{3, 4}, 0, 7);
+    order_lane(1, '{1, 3}, '{5, 0}, 0, 6);
+    order_lane(2, '{1, 2}, '{1, 6}, 0, 7);
+    order_lane(3, '{1, 2}, '{2, 7}, 0, 6);
+    class_order();
+    order_lane(4, '{1, 3}, '{0, 1}, 0, 7);
+    order_lane(5, '{1, 3}, '{2, 3}, 0, 6);
+    order_lane(6, '{1, 2}, '{4, 7}, 0, 7);
+    order_lane(7, '{1, 2}, '{5, 6}, 0, 6);
+    class_order();
+
+    // VC 0 last
+    order_lane(0, '{0, 2}, '{5, 6}, 0, 7);
+    order_lane(1, '{0, 2}, '{4, 7}, 0, 6);
+    order_lane(2, '{0, 3}, '{0, 3}, 0, 7);
+    order_lane(3, '{0, 3}, '{1, 2}, 0, 6);
+    class_order();
+    order_lane(4, '{0, 2}, '{2, 6}, 0, 7);
+    order_lane(5, '{0, 2}, '{3, 7}, 0, 6);
+    order_lane(6, '{0, 3}, '{0, 1}, 0, 7);
+    order_lane(7, '{0, 3}, '{4, 5}, 0, 6);
+    class_order();
+  endtask
+
   task automatic run_all_vcs();
     tap_patterns();
     check_status("request tap");
@@ -2189,8 +2285,7 @@ module switch_tile_tb;
     fairness(7);
     fairness(0);
     fairness(3);
-    class_order(0, '{0, 2}, '{3, 6}, 2, 7);
-    class_order(6, '{1, 3, 5}, '{1, 2, 4}, 5, 0);
+    class_orders();
     stored_heads();
     reset_with_entries_used();
     head_waits_across_link_reset();

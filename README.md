@@ -43,9 +43,11 @@ B). Power, IR and the paths through the macros rest on the macro's
 typical-only view and the specification's 1.2 mW a macro, so they are
 estimates. Both whole runs used the testbench before the directed cases of
 `all_vcs` were extended. With the extended testbench the sign-off mutant check
-catches 28 of 30 and 18 of 20 mutants in stepping A (run `mutants_respin`),
-and every bench run passes in both steppings; the verification guide lists
-the survivors and why no port can see them.
+catches 28 of 30 and 18 of 20 mutants in stepping A (run `mutants_respin`)
+and 28 of 30 and 19 of 20 in stepping B (run `mutants_respin_b`), and every
+bench run passes in both steppings; the verification guide lists the
+survivors, why no port can see them, and the three lines of the stepping B
+RTL that no run reaches.
 
 ## Targets and results
 
