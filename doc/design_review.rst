@@ -134,7 +134,7 @@ The bench runs belong to the testbench ``switch_tile_tb``.
      - On a 28 um spare grid the centre of a square is 19.8 um from its
        clusters, and a legalization shift of 0.6 um breaks the 20 um reach.
      - medium
-     - Grid lines at most 24 um apart (20.66 by 22.22 um in the plan),
+     - Grid lines at most 24 um apart (14.25 um on the frozen RTL),
        clusters fixed before global placement and clear of the macros.
      - Spare-cell reach script (scripts/check_spares.py) on a 1 um grid,
        which must be seen to fail on a 30 um grid.

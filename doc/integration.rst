@@ -2,21 +2,22 @@ Switch tile integration notes
 =============================
 
 The switch tile (``switch_tile``) is one of eight identical tiles of the CXL 3
-fabric switch. It is a flat ASAP7 block clocked by ``core_clk`` at 900 MHz,
-with a core of 96.50 by 155.52 um by the plan's estimate. The outline is
-fixed at RTL freeze and given in the LEF of each build. Every flit and credit
-pin is on the west edge, where the hardened port strip abuts. Clock, reset
-and scan pins are on the south edge, and the north and east edges have no
-pins. The behaviour at the ports is specified in "Switch tile interface", and
-the sizes below are derived in "Switch tile implementation plan", section
-Floorplan.
+fabric switch. It is a flat ASAP7 block clocked by ``core_clk`` at 900 MHz.
+The outline was frozen with the RTL: a die of 109.512 um east to west by
+174.960 um south to north (19,160 um2) around a core of 104.33 by 170.64 um,
+the same in both steppings and given in the LEF of each build. Every flit and
+credit pin is on the west edge, where the hardened port strip abuts. Clock,
+reset and scan pins are on the south edge, and the north and east edges have
+no pins. The behaviour at the ports is specified in "Switch tile interface",
+and the sizes below are derived in "Switch tile implementation plan", sections
+Floorplan and RTL freeze.
 
 Port strip
 ----------
 
 The west edge holds 2,288 pins, 286 per port. Port p owns the row from
-y = 19.44 p to 19.44 (p + 1) um, ports 0 to 7 from south to north. Within a
-port the pins run from south to north in this order:
+y = 21.33 p to 21.33 (p + 1) um above the core origin, ports 0 to 7 from
+south to north. Within a port the pins run from south to north in this order:
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +35,10 @@ port the pins run from south to north in this order:
 
 Pins with an even index are on M4 and pins with an odd index on M6. The pins
 of a port are 0.064 um apart and centred in its row, so pin i of port p lies
-at about y = 19.44 (p + 0.5) + 0.064 (i - 142.5) um from the core origin,
-snapped to the nearest track of its layer. These positions are estimates until the outline is fixed,
-and the LEF of the build is the reference.
+at about y = 21.33 (p + 0.5) + 0.064 (i - 142.5) um from the core origin,
+snapped to the nearest track of its layer. The core origin is at
+(3.024, 2.16) um in die coordinates. The LEF of the build is the reference
+for the exact positions.
 
 Every port is registered inside the tile next to its pin. The budgets below
 are the time the strip may take outside the tile. They count from the mean
@@ -76,19 +78,26 @@ the credit bus unchanged, the link-reset code included.
 Clock
 -----
 
-``core_clk`` enters at the south edge, near the boundary between the port
-strip and the first channel. It is 1.111 ns in functional mode and 10 ns in
-scan shift. Inside the tile the port registers stay within 55 ps of the mean
-arrival, input registers at or before it and output registers at or after
-it. The chip must clock the port strip so that its registers are aligned with
-that mean arrival.
+``core_clk`` enters at the south edge under the middle of channel 0, east of
+the port strip. ``rst_n`` and ``scan_en`` are near the middle of the south
+edge. The clock is 1.111 ns in functional mode and 10 ns in scan shift.
+Inside the tile the port registers stay within 55 ps of the mean arrival,
+input registers at or before it and output registers at or after it. The
+chip must clock the port strip so that its registers are aligned with that
+mean arrival.
 
 The latency from the ``core_clk`` pin to the mean arrival of the port
-registers is 322 ps at the slow corner, 230 ps at the typical corner and
-178 ps at the fast corner (``make clock-report`` on the routed database of run
-``route_final``, with the flow's extraction). The macro clock pins lead the
-register mean by 62, 44 and 33 ps. The tile has no other clock and no
-asynchronous input.
+registers was 322 ps at the slow corner, 230 ps at the typical corner and
+178 ps at the fast corner on the routed layout of run ``route_final``
+(``make clock-report CLOCK_STAGE=6_final``, with the flow's extraction). The
+macro clock pins led the register mean by 62, 44 and 33 ps. On the
+signed-off layout the sign-off command measures the mean arrival of
+``core_clk`` at the registers, from which the port budgets count, as 317 ps at
+the slow corner, 226 ps at the typical corner and 175 ps at the fast corner
+(run ``signoff_respin``, the same within 0.3 ps in ``signoff_respin_b``).
+Balance the port strip's clock against these. In sign-off the port registers stay within 53.9 ps
+of the mean at the slow corner in stepping A and within 53.6 ps in stepping
+B. The tile has no other clock and no asynchronous input.
 
 Reset
 -----
@@ -96,7 +105,9 @@ Reset
 ``rst_n`` is active low and synchronous. It is timed like data, with a budget
 of 0.0 / 0.550 ns from the mean arrival, so the chip must drive it from a
 register clocked by ``core_clk``, behind a synchronizer if its source is
-asynchronous. Hold it low for at least 8 cycles.
+asynchronous. Hold it low for at least 8 cycles, because flits that a
+partner granted before it saw the link-reset code can still arrive for
+5 cycles.
 
 A reset of the tile is a reset of its eight links. While in reset the tile
 sends no valid flit and drives the link-reset code (valid with VC 15,
@@ -116,7 +127,8 @@ south edge. Every register is on a chain, spare registers included. With
 ``scan_en`` high the chains shift at up to 100 MHz, and the clock gates pass
 the clock. ``scan_en`` must be low in functional mode, where ``scan_out``
 carries no meaning. The chain order and length are given in the chain report
-of each build (about 288 flops a chain by the plan's estimate).
+of each build. On the signed-off layout the chains hold 480 or 481 flops each
+(``make checks``).
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +181,10 @@ The limit of 3% of the supply per rail (21 mV at 0.70 V) covers the whole
 on-die drop from the bumps to the cells. The chip's grid above the tile must
 therefore add no drop between a bump and the tile's M9 strap under it. If it
 does, the chip and the tile must share the 3% budget, and the tile is
-analysed again with its share, because the two drops add.
+analysed again with its share, because the two drops add. At the signed-off
+alignment the tile reads 1.29% on VDD and 2.39% on VSS in both steppings
+(estimates, at about 51 mW). A chip grid that adds more than 0.61% of the
+supply on VSS or 1.71% on VDD therefore breaks the 3% limit.
 
 Steppings
 ---------
@@ -183,10 +198,22 @@ response-class VC goes ahead of the request-class VCs at each input, and
 steppings apart, so software that reads bit 16 must know the stepping from the
 chip's own identification.
 
-The two steppings time alike at the ports. Their port budgets, the clock tree
-and the port register skew are those of stepping A. Inside the tile, stepping
-B's spare gates take some of the allocation loop's slack (see the status table
-of the README for each stepping's figures).
+The two steppings time alike at the ports. Their port budgets and the clock
+tree are those of stepping A. Inside the tile, stepping B's spare gates take
+some of the allocation loop's slack: setup at SS is met with +60.5 ps in
+stepping A and +20.7 ps in stepping B, and hold at FF with +8.2 and +4.7 ps.
+Stepping A's layout was placed and repaired with 150 ps more setup
+uncertainty on the allocation loop, so that stepping B's change there still
+meets setup. That reserve is a setting of the layout flow only, and the SDC
+views of both steppings carry the functional constraints without it. The
+status table of the README gives each stepping's other figures.
+
+Stepping A is signed off. Stepping B passes every check of its whole
+sign-off but one: the frozen check's M1 row stays open, because the check
+counts the VIA12 landings of 165 rerouted nets on M1 pins as M1 changes,
+although the landings lie inside the pins and neither stepping has an M1
+wire. The mask comparison between the steppings (``make check-lower-layers``)
+stands in for that row and finds every GDS layer through M1 equal.
 
 Hand-off views
 --------------

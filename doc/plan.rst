@@ -179,7 +179,7 @@ of 47%:
 If the first synthesis counts 48,000 cells with the same flops, the cell area
 is about 5,930 um2 and the same rules give a core of about 106 by 169 um. The
 outline is fixed at RTL freeze from the measured area, and every width below
-is derived again then.
+is derived again then (see RTL freeze).
 
 Regions, west to east
 ~~~~~~~~~~~~~~~~~~~~~
@@ -246,9 +246,11 @@ Column k holds macro k of every port, stacked south to north in port order,
 in orientation R0 so that the pins face west into channel k. Each macro sits
 in its own port row with a keep-out of 1.08 um on its west side for pin
 access and 0.54 um on its east side, which puts the macro origins at
-x = 31.32, 47.66 and 64.00 um. The floorplan script centres each macro in its
-row and snaps it to the rows and M4 tracks. The 2.64 um gap between two
-macros of a column is a placement blockage.
+x = 31.32, 47.66 and 64.00 um on this outline. The floorplan script places
+port 0's macros flush with the south edge of the core and port 7's flush with
+the north edge, spreads the others evenly between and snaps them to the M4
+tracks. Each column is a placement blockage over its whole height, so the
+gap between two macros of a column (2.64 um on this outline) stays empty.
 
 Pins
 ~~~~
@@ -265,8 +267,8 @@ neighbours on a layer. A port's 286 pins then span 18.30 um, centred in its
 19.44 um row. The edge uses 1,144 of 3,240 M4 tracks and 1,144 of 2,430 M6
 tracks.
 
-The south edge holds ``core_clk``, ``rst_n`` and ``scan_en`` near the
-boundary between the port strip and channel 0, and the 32 scan pins spread
+The south edge holds ``core_clk`` under the middle of channel 0, ``rst_n``
+and ``scan_en`` near the middle of the edge, and the 32 scan pins spread
 along it. The north and east edges have no pins.
 
 Port strip
@@ -488,8 +490,10 @@ every build, not left to the tree builder.
      - at most 60 ps
 
 ``make clock-report`` prints the arrival of each group at the slow, typical
-and fast corners and fails when a group leaves its rule. The figures of each
-build are in the run records.
+and fast corners and fails when a group leaves its rule. It reads the
+database of the clock tree stage unless you give another, for example
+``CLOCK_STAGE=6_final`` for the routed layout. The figures of each build are
+in the run records.
 
 Because input registers are clocked earlier than output registers, each
 scan chain is stitched from the output registers through the other registers
@@ -691,11 +695,11 @@ listed, and compares every cell of stepping B with stepping A.
 RTL freeze
 ----------
 
-The RTL is frozen at the state of commit 253f85c, the last change to rtl/.
-A later RTL change needs a reason from a report, a review or a failing test,
-written in its commit. At freeze, synthesis of the frozen RTL (``make synth``)
-counts 38,513 cells, 7,585 of them registers, and 7,317 um2 of cell and macro
-area. After the scan swap the standard cells take 5,903 um2, and the macros
+The RTL is frozen at the state of commit 253f85c, the last change to its
+logic. A later RTL change needs a reason from a report, a review or a failing
+test, written in its commit. At freeze, synthesis of the frozen RTL
+(``make synth``) counts 38,513 cells, 7,585 of them registers, and 7,317 um2
+of cell and macro area. After the scan swap the standard cells take 5,903 um2, and the macros
 2,451 um2. At 47% utilization and a west edge 1.6 times the depth, that gives
 the frozen outline:
 
@@ -714,7 +718,13 @@ the frozen outline:
      - 1.64 (core)
 
 The cell area that sets the outline is kept in one place, ``flow/outline.tcl``,
-so the outline does not move with later runs.
+so the outline does not move with later runs. The same script derives the
+floorplan from it again: port rows of 21.33 um, in which a port's pins span
+18.30 um, a port strip 11.45 um wide, channels of 17.17, 16.69 and 16.69 um
+and a control region of 24.10 um, each measured to the macro edges with the
+keep-outs included. The macro origins lie at x = 31.644, 54.432 and
+77.166 um in die coordinates. These replace the widths of the Floorplan
+section, which rest on the plan's estimate.
 
 One change followed the freeze. Run ``signoff_b_eq`` showed that the change
 scripts could not find their taps reliably by signature, so the tapped
@@ -756,4 +766,4 @@ Estimates and the runs that replace them
      - 1.46% on VDD and 2.39% on VSS at 50.9 mW, an estimate (run ``signoff_pdn2``, Runs, Static IR drop)
    * - Clock latency, pin to mean arrival
      - none
-     - 322 ps slow, 230 ps typical, 178 ps fast (``make clock-report`` on ``route_final``)
+     - 322 ps slow, 230 ps typical, 178 ps fast (``make clock-report CLOCK_STAGE=6_final`` on ``route_final``)

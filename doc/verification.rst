@@ -60,8 +60,8 @@ test::
 
 For stepping B, run ``make stepping-b-rtl`` first. It applies
 ``eco/stepping_b.patch`` to a copy of the RTL in ``build/stepping_b/rtl``.
-Build with ``build/stepping_b/rtl/*.sv`` in place of ``rtl/*.sv`` and add
-``+stepping=b`` to every run::
+Build with ``build/stepping_b/rtl/*.sv`` in place of ``rtl/*.sv`` and with
+``-Mdir build/tb_b/obj``, and add ``+stepping=b`` to every run::
 
     build/tb_b/obj/Vswitch_tile_tb +test=mgmt +stepping=b +period_ns=1.111
 
@@ -551,10 +551,10 @@ all modules and 18 of the 20 in control logic in stepping A (run
 ``mutants_respin_b``), with the class order at every input. Before the stored
 heads, the routes back to back, the five partner 7 resets and the waiting
 heads on every VC were added to ``all_vcs``, stepping A gave 26 of 30 and 17
-of 20 (runs ``signoff_respin`` and ``signoff_respin_b``). The same runs cover
-every line and branch of the stepping A RTL, and 509 of 512 lines and 163 of
-164 branches of the stepping B RTL. The survivors and the lines left
-uncovered are listed under Limits.
+of 20 (run ``signoff_respin``) and stepping B 26 of 30 and 18 of 20 (run
+``signoff_respin_b``). The same runs cover every line and branch of the
+stepping A RTL, and 509 of 512 lines and 163 of 164 branches of the stepping
+B RTL. The survivors and the lines left uncovered are listed under Limits.
 
 Limits
 ------

@@ -65,7 +65,7 @@ Runs are listed in [runs/runs.csv](runs/runs.csv).
 | SLVT share | at most 35% of cells | 11.0% (`make checks`) | same cells |
 | Port registers against the mean clock arrival | max of 5% of the period and 30 ps | 53.9 ps at SS (bar 55.6) | 53.6 ps |
 | Clock slew at typical | at most 60 ps | 35.5 ps | 35.5 ps |
-| Spare cells | about 2% of cell area, each type within 20 um | 1.60%, every type within 11.8 um (`make checks`) | 54 of 936 spare cells used |
+| Spare cells | about 2% of cell area, each type within 20 um | 1.60%, every type within 11.7 um (`make checks`) | 54 of 936 spare cells used |
 | Respin changes | up to 30 gates each, 1 spare flop, spares only, nothing through M1 changed | | 24 and 29 gates, 1 flop (`make check-eco-counts`); 0 cells added, removed, resized or moved; masks through M1 equal (`make check-lower-layers`) |
 | Equivalence | every register | with the synthesized RTL | with the synthesized patched RTL |
 | Starting utilization, aspect | 47%, west edge 1.6 times the depth | 47.2%, 1.64 (`make checks`) | same |
@@ -96,12 +96,18 @@ says which tool runs each step. Every build result goes to `build/`.
 | `make place`, `make cts`, `make route`, `make gds` | the layout stages; a stage is redone when the content of its inputs changes |
 | `make checks` | the project's own checks: scan shift, four-state simulation, SLVT share, spare cells, outline |
 | `make signoff` | rebuilds both steppings to GDS and runs both whole sign-offs, the project's own checks and the mask comparison |
-| `make views`, `make views-b` | the hand-off views of each stepping: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF and SDC per mode, under `build/views/` |
+| `make views`, `make views-b` | the hand-off views of each stepping: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF, SDC per mode, the routed database and the spare cell map, under `build/views/` |
 | `make stepping-b-final`, `make signoff-b` | the stepping B change on the routed stepping A database, and its whole sign-off |
 | `make stepping-b-trial` | both changes made on a placed or globally routed stepping A database and timed with estimated wires |
 | `make check-eco-counts` | the gates and flop of each change, and every cell of stepping B against stepping A |
 | `make check-lower-layers` | every GDS layer through M1 compared between the steppings |
 | `make floorplan-figure` | the floorplan picture above |
+
+The stepping B targets, `make views-b`, `make check-eco-counts` and `make
+check-lower-layers` start from the routed stepping A layout and stop with "No
+rule to make target" until it exists, so run `make gds` first (`make signoff`
+does this itself). `make stepping-b-trial` reads the global route by default
+(`make grt`), or the placed database with `TRIAL_STAGE=3_5_place_dp`.
 
 ## Documents
 
