@@ -12,48 +12,46 @@ credit pin on the west edge where the port strip abuts.
 
 <img src="doc/figures/switch_tile_floorplan.png" alt="Switch tile floorplan" height="300">
 
-*Stepping A as routed for run `signoff_respin`, wiring and power grid hidden (`make floorplan-figure`): the port strip in eight rows on the west edge, three columns of eight buffer macros (cyan) with the crossbar channels between them, the control region to the east, and the spare cell clusters (magenta).*
+*Stepping A as routed for runs `signoff_respin` and `release_run_a` (the same layout), wiring and power grid hidden (`make floorplan-figure`): the port strip in eight rows on the west edge, three columns of eight buffer macros (cyan) with the crossbar channels between them, the control region to the east, and the spare cell clusters (magenta).*
 
 ## Status
 
-**Stepping A is signed off.** The whole run `signoff_respin` ended with
-`SIGNOFF PASS switch_tile: 28 passed` (frozen, antenna, rebuilt, levels and
-faults not applicable) and wrote [runs/signoff.csv](runs/signoff.csv). Its
-layout keeps a reserve for the respin: placement and repair work with 150 ps
-more setup uncertainty on the allocation loop than sign-off does, the spare
-gates are SLVT, and the control region holds spares of twice the drive
-([runs/respin_reserve.rst](runs/respin_reserve.rst)). The project's own checks
-(`make checks CHECK_STAGE=6_final`) pass on it.
+**Stepping A is signed off.** The release run, `make signoff` from a clean
+checkout of commit `4ddecf8` with an empty `build/` (108 minutes, runs
+`release_run_a` and `release_run_b`, [runs/release_run.rst](runs/release_run.rst)),
+rebuilt both steppings and ended with `SIGNOFF PASS switch_tile: 29 passed`
+(frozen, antenna, rebuilt, levels and faults not applicable), the record of
+[runs/signoff.csv](runs/signoff.csv) included. The project's own checks pass
+on it. Its layout keeps a reserve for the respin: placement and repair work
+with 150 ps more setup uncertainty on the allocation loop than sign-off does,
+the spare gates are SLVT, and the control region holds spares of twice the
+drive ([runs/respin_reserve.rst](runs/respin_reserve.rst)).
 
 **Stepping B is not signed off, with one open item that is a fault of the
-sign-off command.** Its whole run `signoff_respin_b` ended with `SIGNOFF OPEN
-switch_tile-b: 28 passed; open: frozen`. The frozen check counts the VIA12
-landings of the 165 rerouted nets on M1 pins as M1 changes, although the
-landings lie inside the pins and neither stepping has an M1 wire. The `tool:`
-row in [signoff/pending](signoff/pending) keeps it open, and `make
+sign-off command.** The same run ended with `SIGNOFF OPEN switch_tile-b: 29
+passed; open: frozen`. The frozen check counts the VIA12 landings of the 165
+rerouted nets on M1 pins as M1 changes, although the landings lie inside the
+pins and neither stepping has an M1 wire. The `tool:` row in
+[signoff/pending](signoff/pending) keeps it open, and `make
 check-lower-layers` stands in: every GDS layer through M1 is the same in both
 steppings, and the check refuses a copy with one more M1 shape. Everything
 else passes: setup and hold in both modes at every corner, equivalence of
 every register with the synthesized patched RTL, the twelve bench runs on the
-routed netlist, and no cell added, removed, resized or moved.
+routed netlist, and no cell added, removed, resized or moved (`make
+check-eco-counts`).
 
-The figures below come from the layouts that the scripts of commit `c132c97`
-build (stepping A) and the change scripts of the same commit apply (stepping
-B). Power, IR and the paths through the macros rest on the macro's
-typical-only view and the specification's 1.2 mW a macro, so they are
-estimates. Both whole runs used the testbench before the directed cases of
-`all_vcs` were extended. With the extended testbench the sign-off mutant check
-catches 28 of 30 and 18 of 20 mutants in stepping A (run `mutants_respin`)
-and 28 of 30 and 19 of 20 in stepping B (run `mutants_respin_b`), and every
-bench run passes in both steppings; the verification guide lists the
-survivors, why no port can see them, and the three lines of the stepping B
-RTL that no run reaches.
+Every figure below comes from the release run on commit `4ddecf8`. Power, IR
+and the paths through the macros rest on the macro's typical-only view and
+the specification's 1.2 mW a macro, so they are estimates. The hand-off views
+of both steppings (`make views views-b`) were built from it. `signoff run
+--release` has not yet been run on either configuration; stepping B would
+fail it on the open frozen row alone.
 
 ## Targets and results
 
-Runs are listed in [runs/runs.csv](runs/runs.csv).
+Runs are listed in [runs/runs.csv](runs/runs.csv). The own checks, the change count and the mask comparison ran in the same release run.
 
-| Target | Limit | Stepping A (`signoff_respin`) | Stepping B (`signoff_respin_b`) |
+| Target | Limit | Stepping A (`release_run_a`) | Stepping B (`release_run_b`) |
 |---|---|---|---|
 | Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +60.5 ps (func), met in shift | +20.7 ps (func), met in shift |
 | Hold at SS, TT and FF | slack at least 0 | +8.2 ps (FF) | +4.7 ps (FF) |
@@ -73,9 +71,9 @@ Runs are listed in [runs/runs.csv](runs/runs.csv).
 | Pins | west edge on M4 and M6 in strip order, clock, reset and scan south | as required | unchanged (frozen) |
 | Signal layers | M1 to M7 | no signal above M7, no M1 wire | same |
 | DRC, LVS | no class beyond a stock block's, clean | pass | pass |
-| Cells | about 48,000 and 24 macros | 50,810 placed cells, 24 macros (38,449 at synthesis) | same cells |
-| Testbench coverage | 90% of lines and branches | 100%, 100% | 99.4%, 99.4% |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | 26 of 30, 18 of 20 |
+| Cells | about 48,000 and 24 macros | 50,810 placed cells, 24 macros (38,449 at synthesis) | same cells (38,581 at synthesis of the patched RTL) |
+| Testbench coverage | 90% of lines and branches | 100%, 100% | 99.4%, 99.4% (three lines of a partner-reset branch unreached) |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 |
 
 The RTL is frozen with 5,903 um2 of standard cells after the scan swap and
 2,451 um2 of macros, which at 47% utilization and a 1.6 aspect ratio give a
