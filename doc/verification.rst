@@ -617,9 +617,13 @@ both.
 
 In stepping B no run reaches the branch of ``input_unit.sv`` that marks the
 newest stored flit of a packet that a partner reset closes (it sets the tail
-and mark of an entry already in the buffer). The same runs reach it in
-stepping A. Which case loses it under the stepping B priority was not looked
-into, and no stepping B case loads that state yet.
+and mark of an entry already in the buffer). Stepping A
+reaches it only by chance, in the partner 6 reset of ``all_vcs``. There two
+packets of input 6 draw the same output VC, and the second head still holds
+three unsent flits when the reset comes. The testbench draws its targets and the
+noise on idle inputs from one random sequence, and the stepping B priority
+changes the grant order from the first loaded phase on, so every later target
+differs and no packet of input 6 is left waiting at that reset.
 
 The class order assumes that a round-robin arbiter gives the highest priority
 to the VC after the last one granted, counting up. The specification says

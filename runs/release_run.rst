@@ -69,5 +69,29 @@ listed fault of the check (signoff/pending): 165 VIA12 landings inside M1 pins
 are counted as M1 changes, while no net has M1 wire and every mask through M1
 is the same in both steppings.
 
-Not run: ``signoff run --release`` on either configuration, which makes a
-whole run of its own for each.
+Release check
+-------------
+
+``signoff run --release``, a whole run that allows no open item, was then run
+on the same build for each configuration, one after the other with 8 threads
+(runs ``release_check_a`` and ``release_check_b``, excerpt in
+runs/release_check.txt). Every figure equals the release run's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+     - Wall time
+   * - ``signoff/switch_tile.toml``
+     - ``SIGNOFF PASS switch_tile: 29 passed``
+     - 67 min
+   * - ``signoff/switch_tile_b.toml``
+     - ``SIGNOFF FAIL switch_tile-b (not signed off): 29 passed; failed: frozen``
+     - 38 min
+
+Stepping B fails the release check on the frozen check's M1 row alone, the
+``tool:`` row of signoff/pending. At a release the listed row counts as a
+failure instead of an open item. It still reports the same 165 VIA12 landings
+(``_00721_`` first, at 40.689 80.685), so the check has not changed, and the
+mask comparison stays the stand-in.

@@ -43,9 +43,16 @@ check-eco-counts`).
 Every figure below comes from the release run on commit `4ddecf8`. Power, IR
 and the paths through the macros rest on the macro's typical-only view and
 the specification's 1.2 mW a macro, so they are estimates. The hand-off views
-of both steppings (`make views views-b`) were built from it. `signoff run
---release` has not yet been run on either configuration; stepping B would
-fail it on the open frozen row alone.
+of both steppings (`make views views-b`) were built from it.
+
+`signoff run --release`, which allows nothing open, was then run on the same
+build for each configuration (runs `release_check_a` and `release_check_b`,
+[runs/release_run.rst](runs/release_run.rst)). Stepping A passed it with
+`SIGNOFF PASS switch_tile: 29 passed`. Stepping B failed it on the listed frozen
+row alone, with `SIGNOFF FAIL switch_tile-b (not signed off): 29 passed;
+failed: frozen`. A release allows no open item, so the `tool:` row counts as
+a failure there. The row was tried again in that run and still finds the same
+165 VIA12 landings.
 
 ## Targets and results
 
@@ -78,6 +85,30 @@ Runs are listed in [runs/runs.csv](runs/runs.csv). The own checks, the change co
 The RTL is frozen with 5,903 um2 of standard cells after the scan swap and
 2,451 um2 of macros, which at 47% utilization and a 1.6 aspect ratio give a
 core of 104.33 x 170.64 um and a die of 109.512 x 174.960 um (19,160 um2).
+
+## Release 1.0
+
+The tag `v1.0` marks the first release of both steppings. It holds the
+stepping A RTL and testbench, the constraints of the `func` and `shift` modes,
+the scripts that build the layout to GDS and the views, and the sign-off
+configurations. Stepping B is held as a patch of the RTL
+([eco/stepping_b.patch](eco/stepping_b.patch)), the testbench's `+stepping=b`
+runs, and the two change scripts that
+`make stepping-b-final` runs on the routed stepping A database. No view is
+committed, so you build them from the tag with `make views views-b`. The
+tagged commit differs from commit `4ddecf8`, on which the release run was made,
+only in documents and run records, so every figure above holds for it.
+
+Open at 1.0:
+
+* Stepping B is not signed off by the command. Its one open item is the
+  frozen check's M1 row, a fault of the check, and `make check-lower-layers`
+  stands in for it.
+* In stepping B no run reaches three lines of `input_unit.sv` (coverage
+  99.4%). The verification guide gives the cause.
+* Mutants 17, 23, 93 and 101 survive, as the verification guide lists.
+* Power, IR drop and the paths through the macros rest on the macro's
+  typical-only view, so they are estimates.
 
 ## Using the repository
 
