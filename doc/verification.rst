@@ -241,7 +241,9 @@ the same cycle, so both sides start with full counters.
        packet waits for its credits on every VC of the seven other inputs,
        each behind a packet of its VC that has left, and every waiting
        packet must reach it whole after the code. Partner 6 resets with a
-       packet open on every VC. Last, a tile reset with a response pending,
+       packet open on every VC, VCs 2 and 3 aimed at one down port, so that
+       the head of one of them waits for the output VC with its flits still
+       stored. Last, a tile reset with a response pending,
        in which partners 0 to 4 end their codes 2 and 1 cycles before,
        with, and 1 and 2 cycles after the tile.
      - none
@@ -554,7 +556,9 @@ heads on every VC were added to ``all_vcs``, stepping A gave 26 of 30 and 17
 of 20 (run ``signoff_respin``) and stepping B 26 of 30 and 18 of 20 (run
 ``signoff_respin_b``). The same runs cover every line and branch of the
 stepping A RTL, and 509 of 512 lines and 163 of 164 branches of the stepping
-B RTL. The survivors and the lines left uncovered are listed under Limits.
+B RTL. With VCs 2 and 3 of the partner 6 reset aimed at one port (run
+``bench_close_mark``) the mutant counts stay the same, and every line and
+branch of both steppings is covered. The survivors are listed under Limits.
 
 Limits
 ------
@@ -615,15 +619,15 @@ leaves (90) was caught in stepping A only by chance in the random load, and
 survived it in stepping B; the routes back to back of ``all_vcs`` catch it in
 both.
 
-In stepping B no run reaches the branch of ``input_unit.sv`` that marks the
-newest stored flit of a packet that a partner reset closes (it sets the tail
-and mark of an entry already in the buffer). Stepping A
-reaches it only by chance, in the partner 6 reset of ``all_vcs``. There two
-packets of input 6 draw the same output VC, and the second head still holds
-three unsent flits when the reset comes. The testbench draws its targets and the
-noise on idle inputs from one random sequence, and the stepping B priority
-changes the grant order from the first loaded phase on, so every later target
-differs and no packet of input 6 is left waiting at that reset.
+Before version 1.0 was tagged, no stepping B run reached the branch of
+``input_unit.sv`` that marks the newest stored flit of a packet that a partner
+reset closes (coverage 99.4%). Stepping A reached it only by chance, because
+two packets of input 6 drew the same output VC. The testbench draws its
+targets and the noise on idle inputs from one random sequence, and the
+stepping B priority changes the grant order from the first loaded phase on,
+so every later target differed. The partner 6 reset of ``all_vcs`` now aims
+VCs 2 and 3 at one down port, and both steppings reach the branch (run
+``bench_close_mark``).
 
 The class order assumes that a round-robin arbiter gives the highest priority
 to the VC after the last one granted, counting up. The specification says

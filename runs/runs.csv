@@ -33,3 +33,4 @@ release_run_a,2026-12-20,release sign-off from a clean checkout (SIGNOFF PASS),6
 release_run_b,2026-12-20,release stepping B sign-off from a clean checkout (SIGNOFF OPEN: frozen tool row),20.7,0,4.7,,0,6955.4,53.7
 release_check_a,2026-12-20,signoff run --release on the release build (SIGNOFF PASS),60.5,0,8.2,,0,6955.4,53.7
 release_check_b,2026-12-20,stepping B signoff run --release on the release build (SIGNOFF FAIL: frozen tool row alone),20.7,0,4.7,,0,6955.4,53.7
+bench_close_mark,2026-12-20,function checks and gate-level runs of both steppings (bench coverage mutants gatesim),,,,,,,

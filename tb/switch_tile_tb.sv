@@ -2189,9 +2189,15 @@ module switch_tile_tb;
     tile_packet inbound[$];
     int unsigned closes;
     int expected;
+    int target[6];
+
+    // Turn VC 2 down to the port of VC 3, so that one of the two heads waits for the output VC and still holds its
+    // flits when the partner resets
+    foreach (target[v]) target[v] = any_target(6, v);
+    target[2] = target[3];
     for (int v = 0; v < 6; v++) begin
       tile_packet packet;
-      packet = aimed_packet(6, v, any_target(6, v), 5);
+      packet = aimed_packet(6, v, target[v], 5);
       packet.gap = 5 + 2 * v;
       send(packet);
       inbound.push_back(packet);

@@ -110,6 +110,13 @@ Open at 1.0:
 * Power, IR drop and the paths through the macros rest on the macro's
   typical-only view, so they are estimates.
 
+Since 1.0, the partner 6 reset of the `all_vcs` run aims two VCs at one
+down port, so that stepping B reaches those three lines too. Both steppings now
+cover every line and branch, with the same mutant counts (run
+`bench_close_mark`, [runs/bench_close_mark.rst](runs/bench_close_mark.rst)).
+The figures above are still those of the release, and no whole sign-off has
+run on the changed testbench.
+
 ## Using the repository
 
 You need the installed `signoff` command (the project's sign-off), the OpenROAD
