@@ -78,5 +78,13 @@ build.
 
 The survivors are the same (17, 23, 93 and 101 in stepping A, and 17, 23
 and 101 in stepping B). The change came after the tag ``v1.0``, so the
-release's figures are the ones before it. No whole sign-off has run on the
-changed testbench.
+release's figures are the ones before it.
+
+Whole runs on the changed testbench (commit ``f68f6cb``) and the build of the
+release run followed, one after the other with 8 threads. ``signoff run
+--release`` on stepping A (run ``close_mark_release_a``, 66 minutes) ended
+with ``SIGNOFF PASS switch_tile: 29 passed``, the record included. The whole
+stepping B run (run ``close_mark_signoff_b``, 36 minutes) ended with
+``SIGNOFF OPEN switch_tile-b (not signed off): 29 passed; open: frozen``, the
+listed ``tool:`` row alone. Both gave the coverage and mutant counts above,
+and every other figure equals the release run's.

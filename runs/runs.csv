@@ -34,3 +34,5 @@ release_run_b,2026-12-20,release stepping B sign-off from a clean checkout (SIGN
 release_check_a,2026-12-20,signoff run --release on the release build (SIGNOFF PASS),60.5,0,8.2,,0,6955.4,53.7
 release_check_b,2026-12-20,stepping B signoff run --release on the release build (SIGNOFF FAIL: frozen tool row alone),20.7,0,4.7,,0,6955.4,53.7
 bench_close_mark,2026-12-20,function checks and gate-level runs of both steppings (bench coverage mutants gatesim),,,,,,,
+close_mark_release_a,2026-12-20,signoff run --release with the close-mark testbench (SIGNOFF PASS),60.5,0,8.2,,0,6955.4,53.7
+close_mark_signoff_b,2026-12-20,stepping B whole sign-off with the close-mark testbench (SIGNOFF OPEN: frozen tool row),20.7,0,4.7,,0,6955.4,53.7

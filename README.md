@@ -114,8 +114,11 @@ Since 1.0, the partner 6 reset of the `all_vcs` run aims two VCs at one
 down port, so that stepping B reaches those three lines too. Both steppings now
 cover every line and branch, with the same mutant counts (run
 `bench_close_mark`, [runs/bench_close_mark.rst](runs/bench_close_mark.rst)).
-The figures above are still those of the release, and no whole sign-off has
-run on the changed testbench.
+With the changed testbench (commit `f68f6cb`) and the build of the release
+run, `signoff run --release` passed again for stepping A (run
+`close_mark_release_a`), and the whole stepping B run ended with `SIGNOFF OPEN
+switch_tile-b: 29 passed; open: frozen` (run `close_mark_signoff_b`). Every
+other figure equals the release's.
 
 ## Using the repository
 
