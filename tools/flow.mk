@@ -116,9 +116,10 @@ CI_TOOLS = gatesyn laypnr eqcheck
 ci_tools_command = for tool in $(CI_TOOLS); do \
 	command -v $$tool > /dev/null || { echo "ci: $$tool is not installed" >&2; exit 1; }; done
 
-# Metal-only change of a routed database: a script run by laypnr on the base, with its inputs in the environment
+# Metal-only change of a routed database: a script run by laypnr on the base, with its inputs in the environment.
+# The fifth argument names the stepping's script, stepping_b by default.
 eco_command = BASE_ODB=$(1) ECO_TAPS=$(2) ECO_ODB=$(3) ECO_REPORTS=$(4) FLOW_DIR=$(CURDIR)/flow \
-	$(LAYPNR_EXE) -no_init -threads $(THREADS) -exit eco/stepping_b.tcl > $(4)/eco.log 2>&1 || (tail -30 $(4)/eco.log; exit 1)
+	$(LAYPNR_EXE) -no_init -threads $(THREADS) -exit eco/$(or $(5),stepping_b).tcl > $(4)/eco.log 2>&1 || (tail -30 $(4)/eco.log; exit 1)
 
 # Hand-off views of a routed stepping, each Liberty corner in a laypnr session of its own
 VIEW_CORNERS ?= slow fast
