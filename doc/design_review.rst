@@ -229,6 +229,75 @@ held, and the integration notes now fix the tile's alignment to the bumps.
      - Sign-off ``ir`` at the stated alignment, and one run at a 25 um
        offset that shows the change (Runs, Static IR drop).
 
+Stepping C review
+-----------------
+
+The plan of stepping C ("Switch tile implementation plan", section Stepping
+C) was reviewed against the requirements before its specification was fixed.
+The review worked the form of the bit, its gate count on the stepping B
+netlist and the path of the write that sets it. The three faults below set
+the bit's meaning, its place and the way its timing is stated, and a fourth
+row fixes the runs that steppings A and B are compared with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R19
+     - With the bit meaning "class priority on" and resetting to 1, firmware
+       written for stepping B, which writes 0 to unlisted bits (for example
+       ``MGMT_ID`` = 0x00000123), turns stepping C back to round-robin, and a
+       read of ``MGMT_ID`` after reset gives 0x80000FFF against stepping B's
+       0x00000FFF.
+     - high
+     - The bit means round-robin between classes. Its reset value 0 keeps
+       stepping B's rule, and every register reads as in stepping B after
+       reset.
+     - Bench run ``class_rule`` with ``+stepping=c``: a stepping B write
+       sequence keeps stepping B's class order, and the read-back after
+       reset equals stepping B's.
+   * - R20
+     - A register of its own needs a write strobe and a 16-bit address
+       compare rebuilt from flop outputs, because the frozen netlist keeps
+       few agent nets. That is at least 24 gates, and with hold, read-back
+       and the 0xE0 status of an unmapped address over 30, found only after
+       the specification is fixed.
+     - high
+     - An unused bit of ``MGMT_ID``, a read-write register, written through
+       that register's own write strobe. The gates were counted on the
+       stepping B netlist before the specification was fixed: 10 gates and
+       one flop.
+     - ``make stepping-c-trial`` on the routed stepping B database, then
+       ``make check-eco-counts`` on the changed layout.
+   * - R21
+     - The write travels on a request-class VC, which the rule holds back
+       while a response-class VC of its input is ready. With inputs 5, 6 and
+       7 loading output 2 and input 6 sending responses on VC 3 without a
+       gap, a write on input 6 is never taken, so the cycle from which the
+       write takes effect has no bound and a mid-traffic test can hang.
+     - high
+     - The specification states that the write waits behind ready
+       response-class VCs of its own input and counts the effect from the
+       agent's execution (E + 1). The integration notes tell software to
+       write the bit before traffic or through an input without
+       response-class load.
+     - Bench run ``class_rule``: the write sent through a quiet input in
+       mid-traffic, and a case that shows the write held back and then
+       taken.
+   * - R22
+     - The testbench changed after release 1.0 (stepping B coverage went
+       from 99.4% to 100%), so the 1.0 runs are not the figures that
+       steppings A and B must repeat.
+     - low
+     - Steppings A and B are compared with the runs on the current
+       testbench, ``close_mark_release_a`` and ``close_mark_signoff_b``.
+     - Clean ``make signoff`` of all three steppings.
+
 Status
 ------
 

@@ -215,6 +215,22 @@ although the landings lie inside the pins and neither stepping has an M1
 wire. The mask comparison between the steppings (``make check-lower-layers``)
 stands in for that row and finds every GDS layer through M1 equal.
 
+Stepping C is a metal-only change of stepping B, made for the case that the
+customer does not approve stepping B's class priority. Its function is
+stepping B's until software sets ``MGMT_ID`` bit 31 (``CLASS_RR``), which
+turns the input stage back to round-robin between the classes. The bit resets
+to 0, so firmware written for stepping B runs unchanged and keeps the class
+priority.
+
+Write the bit before traffic starts, or through an input that carries no
+response-class load. The write is a request-class packet, and while the bit is
+0 it waits at its input behind every ready response-class VC of that input,
+with no bound on an input that carries responses without a gap. The new rule
+applies from 1 cycle after the agent executes the write, and every flit that
+leaves after the write's response was allocated under it. Write the same value
+to every tile of the chip, because the rule of one tile does not change the
+order in which its neighbours send.
+
 Hand-off views
 --------------
 

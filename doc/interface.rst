@@ -230,6 +230,12 @@ VC 3 of an input is ready, VCs 0 and 1 of that input are not offered to its
 arbiter, so a ready response goes ahead of a waiting request. Round-robin
 still decides among the VCs that are offered.
 
+In stepping C the rule is chosen in band by ``MGMT_ID`` bit 31 (``CLASS_RR``,
+round-robin between classes). With the bit at 0, its reset value, the input
+stage gives the response class priority as in stepping B. With the bit at 1
+every ready VC is offered, as in stepping A. Section Class rule bit gives the
+cycle from which a write of the bit takes effect.
+
 The grant takes the credit, frees the buffer entry and sends its credit on
 ``credit_out_N`` in the next cycle. It also claims the output VC for a head and
 releases it for a tail. The next cycle can grant a flit on the same VC (back to
@@ -351,7 +357,7 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes.
      - ``MGMT_ID``
      - read-write
      - 0x00000FFF
-     - [11:0] the tile's own fabric port ID for management
+     - [11:0] the tile's own fabric port ID for management, [31] ``CLASS_RR`` (stepping C, reads 0 in steppings A and B)
    * - 0x0010 + p
      - ``DOWN_RANGE_p`` (p = 0 to 7)
      - read-write
@@ -376,7 +382,7 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes.
      - ``ERROR_FLAGS``
      - write 1 to clear
      - 0
-     - [7:0] credit error at output p, [15:8] input error at port p, [16] down-phase miss (stepping B, reads 0 in stepping A)
+     - [7:0] credit error at output p, [15:8] input error at port p, [16] down-phase miss (steppings B and C, reads 0 in stepping A)
 
 A credit error is a credit that would lift a counter above 5, or a credit with
 a VC field of 6 to 14. The credit is ignored. An input error is a flit that
@@ -384,7 +390,7 @@ arrives for a VC whose five entries are all in use, or a flit with a VC field
 of 6 or more. The flit is discarded and no credit is returned for it. Both
 flags are sticky.
 
-In stepping B, the down-phase miss flag is set when a head flit with an odd VC
+In steppings B and C, the down-phase miss flag is set when a head flit with an odd VC
 field leaves the input register with a DPID that is not ``MGMT_ID`` and lies
 outside every enabled down range. On VC 1, 3 or 5 such a packet is dropped and
 counted in ``DROP_COUNT``. The flag looks at the head before the input error
@@ -393,6 +399,39 @@ field of 7 to 15) sets it too, as well as its input error flag. A management
 request addressed to the tile never sets the flag. It is set in the cycle after
 the head leaves the input register and is sticky like the other flags. A write
 with bit 16 set clears it.
+
+Class rule bit
+--------------
+
+``CLASS_RR`` exists in stepping C only. It resets to 0, which keeps the class
+priority of stepping B, so every register of stepping C reads as in stepping B
+after reset, and firmware written for stepping B, which writes 0 to unlisted
+bits (for example ``MGMT_ID`` = 0x00000123), keeps that rule. A write of
+``MGMT_ID`` sets the bit from write data bit 31 and the ID from bits [11:0].
+A read of ``MGMT_ID`` returns the bit in bit 31. In steppings A and B that bit
+reads 0 and ignores writes.
+
+The agent executes each request in one cycle, called E here. E comes 2 cycles
+after the request's credit appears on ``credit_out_N``. A write of ``MGMT_ID``
+changes the bit at the end of E, and every input-stage choice from cycle E + 1
+on uses the new value. A choice made in E itself, while the write lands, uses
+the old value. The choices from E + 1 on return their credits on
+``credit_out`` from E + 2 and send their flits on ``flit_out`` from E + 4. The
+write's response leaves no earlier than E + 4, so every flit on ``flit_out``
+after the cycle of the response was chosen under the new value.
+
+The write is a request on VC 0 or 1 of the input it arrives on, and the rule
+in force applies to it like any other request-class flit. While the bit is 0
+and VC 2 or VC 3 of that input is ready, the write waits in its buffer, for as
+long as that input's response-class VCs stay ready. The time from a write's
+arrival to E therefore has no bound on an input that carries response-class
+traffic without a gap. It is counted from E, never from the arrival. A write
+that arrives while the bit is 1 meets round-robin instead.
+
+The bit is kept through a link reset. A write whose response is discarded
+because its port saw the link-reset code still takes effect, as every write
+does. A reset of the tile clears the bit with the other registers, and a
+write can arrive in the first cycle after reset like any management request.
 
 Link reset
 ----------
@@ -467,7 +506,13 @@ Requests that meet
      - one wins by round-robin, the other waits. The order between inputs is free
    * - a request-class and a response-class VC of one input are ready
      - stepping A: round-robin between them. Stepping B: the response-class VC
-       wins
+       wins. Stepping C: as stepping B with ``CLASS_RR`` at 0, as stepping A
+       with it at 1
+   * - a write of ``CLASS_RR`` and a choice at the input stage in one cycle (E)
+     - the choice uses the old value, and every later choice the new one
+   * - a write of ``CLASS_RR`` while a response-class VC of its own input is
+       ready (stepping C, bit at 0)
+     - the write waits until no response-class VC of that input is ready
    * - two heads want one output VC
      - one wins with the output, the other waits until the tail of the winner's packet is granted. The order is free
    * - flits of one input VC
@@ -483,8 +528,8 @@ Requests that meet
    * - status read and counter update in one cycle
      - the read may return the value before or after that update
    * - flag clear and new error in one cycle
-     - the flag stays set, the down-phase miss flag of stepping B included
-   * - ``ERROR_FLAGS`` read and a down-phase miss in one cycle (stepping B)
+     - the flag stays set, the down-phase miss flag of steppings B and C included
+   * - ``ERROR_FLAGS`` read and a down-phase miss in one cycle (steppings B and C)
      - the read may return bit 16 before or after the miss sets it. A read
        whose request arrives after the head's cycle in the input register
        returns it set

@@ -692,6 +692,75 @@ estimated wires. ``make check-eco-counts`` counts the gates and the flop of
 each change from the change's spare map, checks that every wired spare is
 listed, and compares every cell of stepping B with stepping A.
 
+Stepping C
+----------
+
+Stepping C lets software choose the input-stage rule of stepping B change 1
+in band, so that one mask set serves whichever rule the customer approves. It
+is a metal-only change of the routed stepping B database, signed off as
+``switch_tile-c`` with the same limits, and steppings A and B stay as they
+are. Change 3 adds ``CLASS_RR``, bit 31 of ``MGMT_ID`` ("Switch tile
+interface", section Class rule bit). The bit means round-robin between
+classes and resets to 0, so stepping B's rule and every register's reset
+value are kept (Switch tile design review, R19).
+
+The bit lives in an unused bit of an existing read-write register and is
+written through that register's own write strobe, ``write_enable &
+select_mgmt_id``, the two terms of the ``MGMT_ID`` clock gate's enable
+without its reset term. A register of its own would need an address compare,
+a write strobe, read-back and the error status of an unmapped address,
+rebuilt from flop outputs, which do not fit in 30 gates (R20). The spare flop
+runs on an ungated ``core_clk`` leaf, so it holds its value through a
+feedback term.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Logic
+     - Spare cells
+   * - Bit register
+     - ``next = reset_n & (write & write_data[31] | ~write & bit)``
+     - the spare flop nearest the middle of change 1's offer gates, a NAND2,
+       two inverters and an AO22 beside the ``MGMT_ID`` clock gate, and an
+       inverter and an AO22 beside the flop
+   * - Class rule
+     - ``offer[v] = ready[v] & open | ready[v] & bit`` for v = 0 and 1 at
+       each input
+     - none: the second AND term of each change 1 AO22x2, whose B inputs are
+       tied low in stepping B, takes ``ready[v]`` and the bit
+   * - Bit to the allocators
+     - the true bit from the flop's inverted output
+     - two fast inverters, each at the middle of the offer gates of four
+       inputs
+   * - Read-back
+     - ``response[31] = data | is_read & select_mgmt_id & bit``
+     - two AO22 beside the response register of bit 31
+
+The bit enters the allocation loop on the second AND term of gates that are
+already there, so the loop gains no gate. Only the input pin load of the
+AO22x2 B input is added to each ready net. The flop sits among the offer
+gates, so the bit reaches them about 250 ps after the clock edge, well before
+the ready signals, which come through the credit counters. The write strobe,
+the write data and the read path have a whole cycle from the agent's
+registers. The reset arrives late from its port, so the flop's reset term is
+taken from the reset tree net with a pin nearest the flop, where the added
+load lengthens the tree least. Change 3 takes one spare flop and 10 gates
+against the limit of one flop and 30 gates, counted on the stepping B
+netlist (``make stepping-c-trial``) before the specification was fixed.
+
+The write travels on a request-class VC, which the rule it changes holds back
+while a response-class VC of its input is ready (R21). The specification
+counts the effect from the agent's execution of the request, and the
+integration notes tell software to write the bit before traffic starts or
+through an input without response-class load.
+
+``eco/stepping_c.patch`` changes the stepping B RTL, and the build applies it
+to a copy of the patched stepping B sources. ``eco/stepping_c.tcl`` makes
+change 3 on the routed stepping B database. ``make check-eco-counts`` counts
+change 3 with the others, and ``make check-lower-layers`` compares every mask
+through M1 of steppings B and C with stepping A.
+
 RTL freeze
 ----------
 

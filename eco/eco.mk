@@ -47,7 +47,9 @@ $(STEPPING_B_SIGNATURES): $(FLOW_RESULTS)/6_final.v eco/stepping_b_roles.txt scr
 stepping-b-signatures: $(STEPPING_B_SIGNATURES)
 
 # Change the routed database with spare cells and route the changed nets
-$(STEPPING_B_RESULTS)/6_1_fill.odb: $(STEPPING_B_TAPS) $(wildcard eco/*.tcl) flow/global_route.tcl $(FLOW_RESULTS)/6_final.odb
+STEPPING_B_SCRIPTS = eco/stepping_b.tcl eco/change1_priority.tcl eco/change2_flag.tcl eco/spare_cells.tcl eco/route_changes.tcl
+
+$(STEPPING_B_RESULTS)/6_1_fill.odb: $(STEPPING_B_TAPS) $(STEPPING_B_SCRIPTS) flow/global_route.tcl $(FLOW_RESULTS)/6_final.odb
 	mkdir -p $(STEPPING_B_RESULTS) $(STEPPING_B_REPORTS) $(FLOW_WORK)/logs/asap7/switch_tile/stepping_b
 	$(call eco_command,$(FLOW_RESULTS)/6_final.odb,$(abspath $(STEPPING_B_TAPS)),$@,$(STEPPING_B_REPORTS))
 	cp $(FLOW_RESULTS)/6_final.sdc $(STEPPING_B_RESULTS)/6_1_fill.sdc
@@ -110,4 +112,57 @@ TRIAL_STAGE ?= 5_1_grt
 stepping-b-trial:
 	ECO_TAPS=$(abspath $(STEPPING_B_TAPS)) TRIAL_STAGE=$(TRIAL_STAGE) \
 	  $(call flow_command,run RUN_SCRIPT=$(CURDIR)/eco/trial.tcl RUN_LOG_NAME_STEM=$(TRIAL_STAGE)_stepping_b_trial) \
+	  | grep -E '^(trial|change|spare:|Startpoint|Endpoint|.*slack|.*[0-9] +-?[0-9.]+ +\(?VIOLATED)'
+
+# Stepping C: change 3 on the routed stepping B database
+STEPPING_C_DIR = build/stepping_c
+STEPPING_C_RTL = $(addprefix $(STEPPING_C_DIR)/,$(RTL_FILES))
+STEPPING_C_RESULTS = $(FLOW_WORK)/results/asap7/switch_tile/stepping_c
+STEPPING_C_REPORTS = $(FLOW_WORK)/reports/asap7/switch_tile/stepping_c
+STEPPING_C_TAPS = eco/stepping_c_taps.txt
+STEPPING_C_SCRIPTS = eco/stepping_c.tcl eco/change3_class_rule.tcl eco/spares_in_use.tcl eco/spare_cells.tcl eco/route_changes.tcl
+
+.PHONY: stepping-c-rtl stepping-c-synth stepping-c-bench stepping-c-trial stepping-c-eco stepping-c-final stepping-c-report \
+	signoff-c views-c
+
+# Apply the stepping C patch to a copy of the stepping B sources
+$(STEPPING_C_DIR)/rtl.stamp: $(STEPPING_B_DIR)/rtl.stamp eco/stepping_c.patch
+	rm -rf $(STEPPING_C_DIR)/rtl
+	mkdir -p $(STEPPING_C_DIR)
+	cp -r $(STEPPING_B_DIR)/rtl $(STEPPING_C_DIR)/rtl
+	patch -p1 -s -d $(STEPPING_C_DIR) < eco/stepping_c.patch
+	touch $@
+
+stepping-c-rtl: $(STEPPING_C_DIR)/rtl.stamp
+
+stepping-c-synth: $(STEPPING_C_DIR)/rtl.stamp
+	$(MAKE) --no-print-directory $(STEPPING_C_DIR)/synth/switch_tile.v SYNTH_DIR=$(STEPPING_C_DIR)/synth RTL_FILES="$(STEPPING_C_RTL)"
+
+stepping-c-bench: $(STEPPING_C_DIR)/rtl.stamp $(MACRO_VIEW)
+	signoff run signoff/switch_tile_c.toml --only design,bench --out build/signoff_c_bench
+
+# Change 3 on the routed stepping B database
+$(STEPPING_C_RESULTS)/6_1_fill.odb: $(STEPPING_C_TAPS) $(STEPPING_C_SCRIPTS) flow/global_route.tcl $(STEPPING_B_RESULTS)/6_final.odb
+	mkdir -p $(STEPPING_C_RESULTS) $(STEPPING_C_REPORTS) $(FLOW_WORK)/logs/asap7/switch_tile/stepping_c
+	ECO_BASE_MAP=$(STEPPING_B_MAP) \
+	  $(call eco_command,$(STEPPING_B_RESULTS)/6_final.odb,$(abspath $(STEPPING_C_TAPS)),$@,$(STEPPING_C_REPORTS),stepping_c)
+	cp $(STEPPING_B_RESULTS)/6_final.sdc $(STEPPING_C_RESULTS)/6_1_fill.sdc
+	cp $(STEPPING_B_RESULTS)/5_route.sdc $(STEPPING_C_RESULTS)/5_route.sdc
+
+stepping-c-eco: $(STEPPING_C_RESULTS)/6_1_fill.odb
+
+stepping-c-final: stepping-c-eco
+	$(MAKE) --no-print-directory stepping-b-report FLOW_VARIANT=stepping_c
+
+# Whole sign-off of stepping C
+signoff-c: stepping-c-final stepping-c-synth $(MACRO_VIEW)
+	signoff run signoff/switch_tile_c.toml -j $(THREADS) --out build/signoff_c
+
+views-c: stepping-c-final $(MACRO_VIEW)
+	$(MAKE) --no-print-directory write-views FLOW_VARIANT=stepping_c
+
+# Trial of change 3 on the routed stepping B database, timed with estimated wires
+stepping-c-trial:
+	TRIAL_ODB=$(STEPPING_B_RESULTS)/6_final.odb ECO_TAPS=$(abspath $(STEPPING_C_TAPS)) \
+	  $(call flow_command,run RUN_SCRIPT=$(CURDIR)/eco/trial_c.tcl RUN_LOG_NAME_STEM=stepping_c_trial) \
 	  | grep -E '^(trial|change|spare:|Startpoint|Endpoint|.*slack|.*[0-9] +-?[0-9.]+ +\(?VIOLATED)'
