@@ -47,13 +47,14 @@ eq: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(EARLY_DIR)
 
-# Whole sign-off of both steppings, one at a time, and the own checks on the routed designs.
+# Whole sign-off of the three steppings, one at a time, and the own checks on the routed designs.
 # Every step runs even when an earlier one fails, so that one call shows all that is open.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-full || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
+	$(MAKE) --no-print-directory signoff-c || status=1; \
 	$(MAKE) --no-print-directory check-lower-layers || status=1; \
 	$(MAKE) --no-print-directory check-eco-counts || status=1; \
 	exit $$status
@@ -71,7 +72,7 @@ CI_DIR ?= build/ci
 CI_SETTINGS = SYNTH_DIR=$(CI_DIR)/synth FLOW_WORK=$(CURDIR)/$(CI_DIR)/flow \
 	EQ_DIR=$(CI_DIR)/eq EARLY_DIR=$(CI_DIR)/signoff_early
 CI_PLACED_STEPS = ci-placed-checks ci-eq ci-early ci-floorplan
-CI_STEPS = ci-bench ci-bench-b ci-place $(CI_PLACED_STEPS)
+CI_STEPS = ci-bench ci-bench-b ci-bench-c ci-place $(CI_PLACED_STEPS)
 
 .PHONY: ci $(CI_STEPS)
 
@@ -104,6 +105,11 @@ ci-bench-b: | build
 	$(MAKE) --no-print-directory stepping-b-rtl $(MACRO_VIEW)
 	signoff run signoff/switch_tile_b.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/signoff_bench_b
 
+# Stepping C's testbench runs on its patched RTL
+ci-bench-c: | build
+	$(MAKE) --no-print-directory stepping-c-rtl $(MACRO_VIEW)
+	signoff run signoff/switch_tile_c.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/signoff_bench_c
+
 ci-place: | build
 	$(MAKE) --no-print-directory place $(CI_SETTINGS)
 
@@ -114,5 +120,5 @@ ci-placed-checks ci-eq ci-early: | build
 ci-floorplan: | build
 	$(MAKE) --no-print-directory -o place check-floorplan $(CI_SETTINGS)
 
-# Stepping B
+# Steppings B and C
 include eco/eco.mk

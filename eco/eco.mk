@@ -1,4 +1,4 @@
-# Stepping B: patched RTL, ECO on the routed stepping A database, and its sign-off
+# Steppings B and C: patched RTL, metal-only changes on the routed databases, and their sign-off
 
 STEPPING_B_DIR = build/stepping_b
 STEPPING_B_RTL = $(addprefix $(STEPPING_B_DIR)/,$(RTL_FILES))
@@ -68,12 +68,16 @@ stepping-b-report:
 signoff-b: stepping-b-final stepping-b-synth $(MACRO_VIEW)
 	signoff run signoff/switch_tile_b.toml -j $(THREADS) --out build/signoff_b
 
-# Every mask through M1 equal in both steppings, and a copy with one more M1 shape refused
+# Every mask through M1 of steppings B and C equal to stepping A's, and a copy with one more M1 shape refused
 STEPPING_A_GDS = $(FLOW_RESULTS)/6_final.gds
 STEPPING_B_GDS = $(STEPPING_B_RESULTS)/6_final.gds
+STEPPING_C_GDS = $(FLOW_WORK)/results/asap7/switch_tile/stepping_c/6_final.gds
 
 check-lower-layers:
-	$(PYTHON_EXE) scripts/check_lower_layers.py --base $(STEPPING_A_GDS) --changed $(STEPPING_B_GDS)
+	@status=0; \
+	for changed in $(STEPPING_B_GDS) $(STEPPING_C_GDS); do \
+	  $(PYTHON_EXE) scripts/check_lower_layers.py --base $(STEPPING_A_GDS) --changed $$changed || status=1; \
+	done; exit $$status
 
 check-lower-layers-bad:
 	mkdir -p $(STEPPING_B_DIR)/bad
@@ -82,13 +86,18 @@ check-lower-layers-bad:
 	  echo "check-lower-layers passed a bad input"; exit 1; \
 	else echo "check-lower-layers rejected its bad input"; fi
 
-# Gates and flops of each change, from the change's spare map and the DEF, every base cell in its place,
-# and a map with 31 gates and a moved spare refused
+# Gates and flops of each change, from the stepping's spare map and the DEF, every cell in its place in the
+# stepping it starts from, and maps with 31 gates and a moved spare refused
 STEPPING_B_MAP = $(STEPPING_B_REPORTS)/spare_map.txt
 STEPPING_B_DEF = $(STEPPING_B_RESULTS)/6_final.def
+STEPPING_C_MAP = $(FLOW_WORK)/reports/asap7/switch_tile/stepping_c/spare_map.txt
+STEPPING_C_DEF = $(FLOW_WORK)/results/asap7/switch_tile/stepping_c/6_final.def
 
 check-eco-counts:
-	python3 scripts/check_eco_counts.py --map $(STEPPING_B_MAP) --def $(STEPPING_B_DEF) --base $(FLOW_RESULTS)/6_final.def
+	@status=0; \
+	python3 scripts/check_eco_counts.py --map $(STEPPING_B_MAP) --def $(STEPPING_B_DEF) --base $(FLOW_RESULTS)/6_final.def || status=1; \
+	python3 scripts/check_eco_counts.py --map $(STEPPING_C_MAP) --def $(STEPPING_C_DEF) --base $(STEPPING_B_DEF) || status=1; \
+	exit $$status
 
 check-eco-counts-bad:
 	mkdir -p $(STEPPING_B_DIR)/bad
@@ -96,6 +105,10 @@ check-eco-counts-bad:
 	@if python3 scripts/check_eco_counts.py --map $(STEPPING_B_DIR)/bad/spare_map.txt --def $(STEPPING_B_DEF); then \
 	  echo "check-eco-counts passed a map with 31 gates"; exit 1; \
 	else echo "check-eco-counts rejected a map with 31 gates"; fi
+	python3 tests/bad_inputs.py change $(STEPPING_C_MAP) $(STEPPING_B_DIR)/bad/spare_map_c.txt --change 3
+	@if python3 scripts/check_eco_counts.py --map $(STEPPING_B_DIR)/bad/spare_map_c.txt --def $(STEPPING_C_DEF); then \
+	  echo "check-eco-counts passed a map with 31 change 3 gates"; exit 1; \
+	else echo "check-eco-counts rejected a map with 31 change 3 gates"; fi
 	python3 tests/bad_inputs.py moved $(STEPPING_B_DEF) $(STEPPING_B_DIR)/bad/moved_spare.def
 	@if python3 scripts/check_eco_counts.py --map $(STEPPING_B_MAP) --def $(STEPPING_B_DIR)/bad/moved_spare.def \
 	  --base $(FLOW_RESULTS)/6_final.def; then \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Gate and flop count of each stepping B change against its spare cell map and DEF, and its cells against the base."""
+"""Gate and flop count of each metal-only change against its spare cell map and DEF, and its cells against the base."""
 
 import argparse
 import re
@@ -8,14 +8,14 @@ import sys
 from check_floorplan import read_def
 from check_spares import ROLES, SPARE
 
-LIMITS = {"1": (30, 0), "2": (30, 1)}
+LIMITS = {"1": (30, 0), "2": (30, 1), "3": (30, 1)}
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--map", required=True, help="spare_map.txt of the change")
-    parser.add_argument("--def", dest="def_file", required=True, help="DEF of stepping B")
-    parser.add_argument("--base", help="DEF of stepping A, to which every cell must stand as it was")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the changed stepping")
+    parser.add_argument("--base", help="DEF of the stepping it starts from, to which every cell must stand as it was")
     arguments = parser.parse_args()
 
     # Count the map's gates and flops by change

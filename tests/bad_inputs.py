@@ -116,13 +116,14 @@ def extra_m1(gds, output):
     print(f"added an M1 rectangle at ({x * layout.dbu:.3f}, {y * layout.dbu:.3f}) um to a copy of {gds}")
 
 
-def crowded_change(map_file, output):
-    # List as many more change 1 gates as it takes to pass the limit of 30
+def crowded_change(map_file, output, change):
+    # List as many more gates of one change as it takes to pass the limit of 30
     lines = open(map_file).read().splitlines()
-    count = sum(1 for line in lines if line.endswith("change 1") and "_flop " not in line)
-    added = [f"spare_{9000 + index}_nand  NAND2x1_ASAP7_75t_SL  eco_b_added_{index}  change 1" for index in range(31 - count)]
+    count = sum(1 for line in lines if line.endswith(f"change {change}") and "_flop " not in line)
+    added = [f"spare_{9000 + index}_nand  NAND2x1_ASAP7_75t_SL  eco_added_{index}  change {change}"
+             for index in range(31 - count)]
     open(output, "w").write("\n".join(lines + added) + "\n")
-    print(f"added {len(added)} change 1 gates to the {count} of {map_file}")
+    print(f"added {len(added)} change {change} gates to the {count} of {map_file}")
 
 
 def moved_cell(def_file, output):
@@ -167,6 +168,7 @@ def main():
     change = commands.add_parser("change")
     change.add_argument("map_file")
     change.add_argument("output")
+    change.add_argument("--change", default="1")
     arguments = parser.parse_args()
 
     if arguments.command == "chain":
@@ -178,7 +180,7 @@ def main():
     elif arguments.command == "moved":
         moved_cell(arguments.def_file, arguments.output)
     elif arguments.command == "change":
-        crowded_change(arguments.map_file, arguments.output)
+        crowded_change(arguments.map_file, arguments.output, arguments.change)
     elif arguments.command == "m1":
         extra_m1(arguments.gds, arguments.output)
     elif arguments.command == "rows":
