@@ -298,6 +298,93 @@ row fixes the runs that steppings A and B are compared with.
        testbench, ``close_mark_release_a`` and ``close_mark_signoff_b``.
      - Clean ``make signoff`` of all three steppings.
 
+Once the specification and plan of stepping C were written, a reviewer given
+only the requirements and those documents worked cases through them: sends
+back to back on one VC across a write of the bit, a write during a link reset,
+the bit against a status read, and resets in mid-traffic. The faults found
+follow. Back-to-back sends, the cycle E against the pipeline, the status
+reads, the tile's own reset, the gate count, scan and the reset values held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R23
+     - A write granted while the tile sees its port's link-reset code sends
+       no credit, so its E, which the specification gives from that credit,
+       can't be seen, and a check of the new rule has no start.
+     - medium
+     - The specification states that E can't be seen in that case and that a
+       later read of ``MGMT_ID`` through another port shows the bit, with the
+       new rule in force from that read's E + 1. Link reset now states which
+       grants send no credit.
+     - Bench run ``link_reset`` with ``+stepping=c``: a write of the bit
+       granted during a partner's code, then a read through another port.
+   * - R24
+     - The window in which the agent's response is discarded had no cycle
+       bounds. A response granted in the cycle the code is first seen, and
+       one formed after the code has ended, could each be read as sent or as
+       discarded, so ``DROP_COUNT`` can't be predicted.
+     - medium
+     - The response is discarded if the tile sees the code of its port in any
+       cycle from the request's grant to the cycle before the response's
+       grant ("Switch tile interface", Config agent).
+     - Bench run ``link_reset``: the code starting before and after the
+       request's grant and around the response's grant.
+   * - R25
+     - A write to a far tile crosses nearer tiles on a request-class VC.
+       Where a nearer tile still has the bit at 0 and the write arrives on an
+       input with response-class load, it waits without bound, and software
+       can't choose another input because the route tables fix the path.
+     - medium
+     - The integration notes tell software to write the bit in every tile
+       before traffic starts, nearest tiles first, and state that a write
+       back to 0 in a running fabric has no bound.
+     - Integration notes. The tile-level hold-back is the bench case of R21.
+       No chip-level run was made.
+   * - R26
+     - "A write that arrives while the bit is 1 meets round-robin" fails when
+       another write sets the bit to 0 while the first still waits.
+     - low
+     - A waiting write meets the rule in force in each cycle.
+     - Bench run ``mgmt`` with ``+stepping=c``: a second write waiting while
+       the bit goes to 0.
+   * - R27
+     - Firmware for stepping B may write 1 to the unlisted bit 31 (for
+       example ``MGMT_ID`` = 0xFFFFFFFF), which stepping B ignores and
+       stepping C takes as round-robin.
+     - low
+     - The specification and the integration notes require unlisted bits to
+       be written as 0.
+     - Bench run ``mgmt``: 0xFFFFFFFF written and read back, 0x00000FFF in
+       stepping B and 0x80000FFF in stepping C.
+   * - R28
+     - The plan wrote the read-back as ``response[31]``, which is the top bit
+       of the response status, not read data bit 31 (payload bit 79).
+     - low
+     - The plan names ``response_data[31]``, read data bit 31.
+     - Bench run ``mgmt``: 0x80000123 written and read back in payload
+       [79:48] with status 0x81.
+   * - R29
+     - The integration notes gave no views, timing, spare-cell map or
+       sign-off state for stepping C.
+     - low
+     - The integration notes give stepping C's views (``make views-c``), its
+       figures and its sign-off state.
+     - Whole sign-off of stepping C and ``make views-c``.
+
+The reviewer also named two cases that the documents left open and that
+stepping C does not change: whether the agent executes a poisoned request, and
+whether a head-only packet to ``MGMT_ID`` that a link reset closes is routed
+before or after it is marked as a tail. The specification now gives both, as
+the RTL of every stepping behaves: the poison bit is ignored, and the head is
+routed, and its packet dropped, before any tail is added (bench run ``mgmt``).
+
 Status
 ------
 

@@ -222,14 +222,22 @@ turns the input stage back to round-robin between the classes. The bit resets
 to 0, so firmware written for stepping B runs unchanged and keeps the class
 priority.
 
-Write the bit before traffic starts, or through an input that carries no
-response-class load. The write is a request-class packet, and while the bit is
-0 it waits at its input behind every ready response-class VC of that input,
-with no bound on an input that carries responses without a gap. The new rule
-applies from 1 cycle after the agent executes the write, and every flit that
-leaves after the write's response was allocated under it. Write the same value
-to every tile of the chip, because the rule of one tile does not change the
-order in which its neighbours send.
+Write the bit in every tile before traffic starts, the tiles nearest the
+requester first. The write is a request-class packet, and at every tile that
+it crosses with the bit at 0 it waits behind each ready response-class VC of
+the input it arrives on, with no bound on an input that carries responses
+without a gap. Software can't choose that input, because the route tables fix
+the path. Written in this order, each later write crosses only tiles that
+already run round-robin, where its wait is bounded. A write to set the bit
+back to 0 in a running fabric has no such bound. The new rule applies from 1
+cycle after the agent executes the write, and every flit that leaves after
+the write's response was allocated under it. Write the same value to every
+tile of the chip, because the rule of one tile does not change the order in
+which its neighbours send.
+
+Firmware must write every bit that a register does not list as 0 (for example
+``MGMT_ID`` = 0x00000123, not 0xFFFFF123). Stepping B ignores such bits, but
+stepping C takes ``MGMT_ID`` bit 31 as ``CLASS_RR``.
 
 Hand-off views
 --------------

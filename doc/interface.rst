@@ -314,7 +314,10 @@ free and to hold a credit, and it then competes for the output like any input.
    * - [79:48]
      - write data
 
-Other payload bits are ignored.
+Other payload bits are ignored. The agent executes a request whatever its
+poison bit. A head flit without tail on VC 0 or 1 whose DPID equals
+``MGMT_ID`` is not a request. Its packet is dropped when the head is routed,
+and a tail added later by a link reset leaves it dropped.
 
 .. list-table:: Response payload
    :header-rows: 1
@@ -336,14 +339,20 @@ Other payload bits are ignored.
 
 The response has poison and QoS set to 0. An unknown opcode, an address that is
 not in the register map, and a write to a read-only register give status 0xE0
-and change nothing. If the response's port sees the link-reset code before the
-response is sent, the response is discarded and counted in ``DROP_COUNT``, and
-the agent becomes free.
+and change nothing. The response is discarded and counted in ``DROP_COUNT``,
+and the agent becomes free, if the tile sees the link-reset code of the
+response's port in any cycle from the one in which the request is granted to
+the one before the response is granted. The tile sees the code one cycle after
+it is on ``credit_in_N`` (section Link reset). A response granted in the first
+cycle in which the tile sees the code is still sent, and the partner ignores
+it. A discarded response changes nothing else, so a write is done all the same.
 
 Registers
 ---------
 
-Registers are 32 bits wide. Bits not listed read 0 and ignore writes.
+Registers are 32 bits wide. Bits not listed read 0 and ignore writes. Software
+must write them as 0, because a later stepping can give them a meaning, as
+stepping C does with ``MGMT_ID`` bit 31.
 
 .. list-table::
    :header-rows: 1
@@ -420,17 +429,26 @@ the old value. The choices from E + 1 on return their credits on
 write's response leaves no earlier than E + 4, so every flit on ``flit_out``
 after the cycle of the response was chosen under the new value.
 
+E can be seen only through the request's credit. A request granted while the
+tile sees the link-reset code of its own port sends no credit, so its E can't
+be seen at the ports, although the write still takes effect. A later read of
+``MGMT_ID`` through another port shows the bit, and every choice from that
+read's own E + 1 on uses it.
+
 The write is a request on VC 0 or 1 of the input it arrives on, and the rule
 in force applies to it like any other request-class flit. While the bit is 0
 and VC 2 or VC 3 of that input is ready, the write waits in its buffer, for as
 long as that input's response-class VCs stay ready. The time from a write's
 arrival to E therefore has no bound on an input that carries response-class
-traffic without a gap. It is counted from E, never from the arrival. A write
-that arrives while the bit is 1 meets round-robin instead.
+traffic without a gap. It is counted from E, never from the arrival. A
+waiting write meets the rule in force in each cycle, whenever it arrived. It
+meets round-robin while the bit is 1, and if another write sets the bit to 0
+while it waits, it waits from then on behind the ready response-class VCs of
+its input.
 
 The bit is kept through a link reset. A write whose response is discarded
-because its port saw the link-reset code still takes effect, as every write
-does. A reset of the tile clears the bit with the other registers, and a
+because the tile saw the link-reset code of its port still takes effect, as
+every write does. A reset of the tile clears the bit with the other registers, and a
 write can arrive in the first cycle after reset like any management request.
 
 Link reset
@@ -457,8 +475,10 @@ tile then does the following:
   poison set. That flit is either the last flit received, marked as tail and
   poisoned, or an added flit with tail and poison set and payload, head and
   QoS 0.
-- It sends no credit on ``credit_out_N``. Entries freed meanwhile are returned
-  by the rule below.
+- It sends no credit on ``credit_out_N``. A grant in a cycle in which the tile
+  sees the code, from the cycle after the code first appears on
+  ``credit_in_N`` to the cycle in which it ends there, sends no credit, and
+  its entry is returned by the rule below.
 
 The code lasts at least 8 cycles. When it ends, the partner's buffers are empty,
 and the tile acts by when the partner left reset compared with its own reset:

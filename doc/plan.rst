@@ -734,8 +734,9 @@ feedback term.
      - two fast inverters, each at the middle of the offer gates of four
        inputs
    * - Read-back
-     - ``response[31] = data | is_read & select_mgmt_id & bit``
-     - two AO22 beside the response register of bit 31
+     - ``response_data[31] = data | is_read & select_mgmt_id & bit``, read
+       data bit 31 (response payload bit 79)
+     - two AO22 beside the response data register of bit 31
 
 The bit enters the allocation loop on the second AND term of gates that are
 already there, so the loop gains no gate. Only the input pin load of the
