@@ -36,3 +36,9 @@ release_check_b,2026-12-20,stepping B signoff run --release on the release build
 bench_close_mark,2026-12-20,function checks and gate-level runs of both steppings (bench coverage mutants gatesim),,,,,,,
 close_mark_release_a,2026-12-20,signoff run --release with the close-mark testbench (SIGNOFF PASS),60.5,0,8.2,,0,6955.4,53.7
 close_mark_signoff_b,2026-12-20,stepping B whole sign-off with the close-mark testbench (SIGNOFF OPEN: frozen tool row),20.7,0,4.7,,0,6955.4,53.7
+stepping_c_trial_gate,2026-12-20,stepping C trial on routed stepping B (flop beside the MGMT_ID clock gate),-11.9,-473.6,,,,,
+stepping_c_trial_enable,2026-12-20,stepping C trial (flop among the offer gates; strobe from the clock gate's enable),-24.8,-25.3,,,,,
+stepping_c_trial_port_reset,2026-12-20,stepping C trial (strobe without reset; reset from the port buffer's net),-6.4,-14.4,,,,,
+stepping_c_trial,2026-12-20,stepping C trial (reset from the tree net nearest the flop),11.0,0,,,,,
+signoff_c_timing,2026-12-20,stepping C routed: signoff --only slack electrical,16.8,0,5.3,,,,
+signoff_c_logic,2026-12-20,stepping C routed: signoff --only size equiv rtl structure frozen (frozen M1 tool row),,,,,,,
