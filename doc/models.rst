@@ -59,6 +59,9 @@ Run it alone with::
 
     python3 model/switch_model.py --explore
 
+``make model-cycle`` runs it twice, with round-robin between the classes and
+with the response class first (``--class-rule priority``).
+
 The figures below come from that command (12 seeds of 12,000 cycles after
 1,000 cycles of warm-up for the bench, 8 seeds of 6,000 cycles for each
 variant). The interval is 95 % over seeds. The whole run takes about 35 s.
@@ -136,6 +139,18 @@ A source that needs 5 cycles from a credit to its next flit, like the tile
 itself, gives 4.361 +/- 0.014 with one packet per input and 5.110 +/- 0.026
 with one per VC. A partner that returns credits after 1 cycle instead of 3
 gives 4.719 +/- 0.018.
+
+Class rule
+~~~~~~~~~~
+
+Stepping B, and stepping C with ``CLASS_RR`` at 0, offer no request-class VC
+of an input while one of its response-class VCs is ready. Run with
+``--class-rule priority`` (same seeds and lengths), the model gives 4.433 +/-
+0.019 flits per cycle with one packet per input and 5.110 +/- 0.028 with one
+per input VC, against 4.614 +/- 0.014 and 5.143 +/- 0.015 with round-robin
+between the classes. The bench measures 5.06 in stepping A and 5.11 in
+stepping B, so both rules meet the goal with the bench's source. The cause of
+the larger loss with one packet per input was not studied.
 
 What the cycle model leaves out: the config agent, link reset, the error flags
 and the status counters. The config agent's slot in each output arbiter is

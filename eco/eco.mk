@@ -164,6 +164,10 @@ $(STEPPING_C_RESULTS)/6_1_fill.odb: $(STEPPING_C_TAPS) $(STEPPING_C_SCRIPTS) flo
 
 stepping-c-eco: $(STEPPING_C_RESULTS)/6_1_fill.odb
 
+# Stepping B's final database, for a stepping C build that starts without it
+$(STEPPING_B_RESULTS)/6_final.odb: $(STEPPING_B_RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory stepping-b-report FLOW_VARIANT=stepping_b
+
 stepping-c-final: stepping-c-eco
 	$(MAKE) --no-print-directory stepping-b-report FLOW_VARIANT=stepping_c
 

@@ -21,6 +21,7 @@ model: model-cycle model-murphi
 
 model-cycle: | $(MODEL_BUILD)
 	$(PYTHON) $(MODEL_DIR)/switch_model.py --explore | tee $(MODEL_BUILD)/switch_model.log
+	$(PYTHON) $(MODEL_DIR)/switch_model.py --explore --class-rule priority | tee $(MODEL_BUILD)/switch_model_priority.log
 
 model-murphi: $(addprefix $(MODEL_BUILD)/link_,$(addsuffix .pass,$(LINK_RUNS))) \
               $(MODEL_BUILD)/allocation_loop.pass

@@ -94,8 +94,10 @@ def round_robin(requests, pointer, size):
 
 
 class Tile:
-    def __init__(self, tables, input_pointer="used", iterations=1, allocator="separable"):
+    def __init__(self, tables, input_pointer="used", iterations=1, allocator="separable",
+                 class_rule="round_robin"):
         self.tables = tables
+        self.class_rule = class_rule
         self.input_pointer = input_pointer
         self.iterations = iterations
         self.allocator = allocator
@@ -163,6 +165,13 @@ class Tile:
         """One allocation cycle on registered state; return the grants."""
         requests = [[self.ready(port, vc) for vc in range(NUM_VC)]
                     for port in range(PORTS)]
+
+        # mask the request class behind a ready response-class VC (class priority)
+        if self.class_rule == "priority":
+            for port in range(PORTS):
+                if requests[port][2] is not None or requests[port][3] is not None:
+                    requests[port][0] = None
+                    requests[port][1] = None
         if self.allocator == "maximum":
             grants = self.maximum(requests)
         else:
@@ -439,11 +448,12 @@ def bench_tables():
 
 
 def run(seed, cycles, warmup, turnaround=3, credit_delay=1, per_vc=False,
-        input_pointer="used", iterations=1, allocator="separable", sources=None):
+        input_pointer="used", iterations=1, allocator="separable", sources=None,
+        class_rule="round_robin"):
     """Run the bench and return flits per cycle and the latency samples."""
     rng = random.Random(seed)
     tables = bench_tables()
-    tile = Tile(tables, input_pointer, iterations, allocator)
+    tile = Tile(tables, input_pointer, iterations, allocator, class_rule)
     if sources is None:
         sources = {port: None for port in range(PORTS)}
     drivers = {port: Source(port, random.Random(rng.random()), credit_delay, per_vc, fixed)
@@ -572,6 +582,9 @@ def main():
     parser.add_argument("--cycles", type=int, default=12000)
     parser.add_argument("--warmup", type=int, default=1000)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--class-rule", choices=("round_robin", "priority"), default="round_robin",
+                        help="input stage between the classes: round-robin (stepping A, and stepping C with "
+                             "CLASS_RR at 1) or response-class priority (stepping B, and stepping C with it at 0)")
     parser.add_argument("--explore", action="store_true",
                         help="also run the bench variants and allocator options")
     args = parser.parse_args()
@@ -592,7 +605,8 @@ def main():
 
     # workload
     seeds = range(1, args.seeds + 1)
-    base = {"cycles": args.cycles, "warmup": args.warmup}
+    base = {"cycles": args.cycles, "warmup": args.warmup, "class_rule": args.class_rule}
+    print(f"model: class rule {args.class_rule}", flush=True)
     with multiprocessing.Pool(jobs) as pool:
         mean, half, problems = sweep("bench", seeds, base, pool)
         failed |= bool(problems)
@@ -612,7 +626,7 @@ def main():
                 ("partner turnaround 1", {"turnaround": 1}),
             )
             # run each variant at half length to keep the whole run short
-            shorter = {"cycles": args.cycles // 2, "warmup": args.warmup}
+            shorter = {"cycles": args.cycles // 2, "warmup": args.warmup, "class_rule": args.class_rule}
             for label, change in variants:
                 _, _, problems = sweep(label, range(1, 9), {**shorter, **change}, pool)
                 failed |= bool(problems)
