@@ -5,7 +5,7 @@ The switch tile (``switch_tile``) is one of eight identical tiles of the CXL 3
 fabric switch. It is a flat ASAP7 block clocked by ``core_clk`` at 900 MHz.
 The outline was frozen with the RTL: a die of 109.512 um east to west by
 174.960 um south to north (19,160 um2) around a core of 104.33 by 170.64 um,
-the same in both steppings and given in the LEF of each build. Every flit and
+the same in every stepping and given in the LEF of each build. Every flit and
 credit pin is on the west edge, where the hardened port strip abuts. Clock,
 reset and scan pins are on the south edge, and the north and east edges have
 no pins. The behaviour at the ports is specified in "Switch tile interface",
@@ -189,7 +189,7 @@ supply on VSS or 1.71% on VDD therefore breaks the 3% limit.
 Steppings
 ---------
 
-Both steppings are delivered. Stepping B is a metal-only change of stepping A:
+Three steppings are delivered. Stepping B is a metal-only change of stepping A:
 its cells, their places, the pins, the outline and every mask through M1 are
 those of stepping A, so you can swap one for the other above M1 alone. Its
 function differs in two places, which "Switch tile interface" gives: a ready
@@ -239,12 +239,23 @@ Firmware must write every bit that a register does not list as 0 (for example
 ``MGMT_ID`` = 0x00000123, not 0xFFFFF123). Stepping B ignores such bits, but
 stepping C takes ``MGMT_ID`` bit 31 as ``CLASS_RR``.
 
+Stepping C keeps stepping B's cells, places, pins, outline, clock tree and
+every mask through M1, and so stepping A's. Change 3 uses one spare flop and
+10 spare gates, and wires the second AND term of the 16 gates of change 1.
+The bit adds no gate to the allocation loop, but its wires run beside the
+loop's spare gates, and setup at SS is met with +16.8 ps against stepping B's
++20.7 ps. Hold at FF is met with +5.3 ps. Like stepping B, stepping C passes
+every check of its whole sign-off but the frozen check's M1 row, which counts
+the VIA12 landings of 53 rerouted nets, and ``make check-lower-layers`` finds
+every GDS layer through M1 of stepping C equal to stepping A's.
+
 Hand-off views
 --------------
 
 The Makefile builds these views from the routed database of each stepping:
-``make views`` writes stepping A's to ``build/views/base`` and ``make
-views-b`` stepping B's to ``build/views/stepping_b``. Each view rests on the
+``make views`` writes stepping A's to ``build/views/base``, ``make views-b``
+stepping B's to ``build/views/stepping_b`` and ``make views-c`` stepping C's
+to ``build/views/stepping_c``. Each view rests on the
 macro's typical-only model and the 1.2 mW a macro of the specification (see
 SRAM model).
 
@@ -272,8 +283,8 @@ SRAM model).
        metal-only change starts
    * - Spare cell map
      - every spare cell with its cell type, place and orientation, and in
-       stepping B the net that each used spare drives, or for the flag's flop
-       the register it holds (``spare_cells.csv``)
+       steppings B and C the net that each used spare drives, or for a used
+       spare flop the register it holds (``spare_cells.csv``)
 
 Each Liberty view is written alone so that no arc takes another corner's
 delays. The views are written from constraints without driving cells, so the

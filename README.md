@@ -88,16 +88,16 @@ core of 104.33 x 170.64 um and a die of 109.512 x 174.960 um (19,160 um2).
 
 ## Release 1.0
 
-The tag `v1.0` marks the first release of both steppings. It holds the
+Release 1.0 is commit `0347df1`, the first release of steppings A and B. It holds the
 stepping A RTL and testbench, the constraints of the `func` and `shift` modes,
 the scripts that build the layout to GDS and the views, and the sign-off
 configurations. Stepping B is held as a patch of the RTL
 ([eco/stepping_b.patch](eco/stepping_b.patch)), the testbench's `+stepping=b`
 runs, and the two change scripts that
 `make stepping-b-final` runs on the routed stepping A database. No view is
-committed, so you build them from the tag with `make views views-b`. The
-tagged commit differs from commit `4ddecf8`, on which the release run was made,
-only in documents and run records, so every figure above holds for it.
+committed, so you build them from that commit with `make views views-b`. It
+differs from commit `4ddecf8`, on which the release run was made, only in
+documents and run records, so the release run's figures hold for it.
 
 Open at 1.0:
 
@@ -129,23 +129,24 @@ says which tool runs each step. Every build result goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off function checks of both steppings, the flow through placement, placed checks, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command that CI runs: sign-off function checks of the three steppings, the flow through placement, placed checks, equivalence, early sign-off and the floorplan check |
 | `make bench` | the testbench runs under the sign-off command |
 | `make model` | the cycle model and the Murphi models (outside CI) |
 | `make place`, `make cts`, `make route`, `make gds` | the layout stages; a stage is redone when the content of its inputs changes |
 | `make checks` | the project's own checks: scan shift, four-state simulation, SLVT share, spare cells, outline |
-| `make signoff` | rebuilds both steppings to GDS and runs both whole sign-offs, the project's own checks and the mask comparison |
-| `make views`, `make views-b` | the hand-off views of each stepping: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF, SDC per mode, the routed database and the spare cell map, under `build/views/` |
-| `make stepping-b-final`, `make signoff-b` | the stepping B change on the routed stepping A database, and its whole sign-off |
-| `make stepping-b-trial` | both changes made on a placed or globally routed stepping A database and timed with estimated wires |
-| `make check-eco-counts` | the gates and flop of each change, and every cell of stepping B against stepping A |
-| `make check-lower-layers` | every GDS layer through M1 compared between the steppings |
+| `make signoff` | rebuilds the three steppings to GDS and runs their whole sign-offs, the project's own checks, the change count and the mask comparison |
+| `make views`, `make views-b`, `make views-c` | the hand-off views of each stepping: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF, SDC per mode, the routed database and the spare cell map, under `build/views/` |
+| `make stepping-b-final`, `make signoff-b` | the stepping B changes on the routed stepping A database, and its whole sign-off |
+| `make stepping-c-final`, `make signoff-c` | the stepping C change on the routed stepping B database, and its whole sign-off |
+| `make stepping-b-trial`, `make stepping-c-trial` | the changes made on a placed or globally routed stepping A database, or change 3 on the routed stepping B database, and timed with estimated wires |
+| `make check-eco-counts` | the gates and flop of each change, every cell of stepping B against stepping A and of stepping C against stepping B |
+| `make check-lower-layers` | every GDS layer through M1 of steppings B and C compared with stepping A |
 | `make floorplan-figure` | the floorplan picture above |
 
-The stepping B targets, `make views-b`, `make check-eco-counts` and `make
-check-lower-layers` start from the routed stepping A layout and stop with "No
-rule to make target" until it exists, so run `make gds` first (`make signoff`
-does this itself). `make stepping-b-trial` reads the global route by default
+The stepping B and C targets, `make views-b`, `make views-c`, `make
+check-eco-counts` and `make check-lower-layers` start from the routed stepping
+A layout and stop with "No rule to make target" until it exists, so run `make
+gds` first (`make signoff` does this itself). `make stepping-b-trial` reads the global route by default
 (`make grt`), or the placed database with `TRIAL_STAGE=3_5_place_dp`.
 
 ## Documents
