@@ -171,9 +171,12 @@ $(STEPPING_B_RESULTS)/6_final.odb: $(STEPPING_B_RESULTS)/6_1_fill.odb
 stepping-c-final: stepping-c-eco
 	$(MAKE) --no-print-directory stepping-b-report FLOW_VARIANT=stepping_c
 
-# Whole sign-off of stepping C
+# Whole sign-off of stepping C. SIGNOFF_C_OPTIONS=--record writes its figures to runs/signoff.csv
+# in place of comparing them, for a first run.
+SIGNOFF_C_OPTIONS ?=
+
 signoff-c: stepping-c-final stepping-c-synth $(MACRO_VIEW)
-	signoff run signoff/switch_tile_c.toml -j $(THREADS) --out build/signoff_c
+	signoff run signoff/switch_tile_c.toml -j $(THREADS) $(SIGNOFF_C_OPTIONS) --out build/signoff_c
 
 views-c: stepping-c-final $(MACRO_VIEW)
 	$(MAKE) --no-print-directory write-views FLOW_VARIANT=stepping_c
