@@ -99,6 +99,9 @@ module switch_tile_tb;
   bit watching[8];
   int watched_vcs[int][$];
   int unsigned watched_cycles[int][$];
+  int watched_credit_vcs[int][$];
+  int unsigned watched_credit_cycles[int][$];
+  tile_packet timed[int];
 
   // Generate the clock at the period signoff passes
   initial begin
@@ -144,6 +147,7 @@ module switch_tile_tb;
       $display("[%0d] tile reset starts", cycle);
       scoreboard.tile_reset();
       model.reset();
+      timed.delete();
     end
     if (!code_now && tile_code) $display("[%0d] tile link-reset code ends", cycle);
 
@@ -156,6 +160,7 @@ module switch_tile_tb;
         $display("[%0d] partner %0d enters reset", cycle, p);
         scoreboard.partner_reset_input(p, partner[p].current);
         cut_at[p] = cycle + 6;
+        for (int v = 0; v < 6; v++) timed.delete(p * 6 + v);
       end
       if (cut_at[p] == cycle) scoreboard.partner_reset_output(p);
       partner[p].update(cycle, code_now);
@@ -171,6 +176,7 @@ module switch_tile_tb;
         tile_model::error($sformatf("credit_out_%0d carries VC %0d outside reset", p, credit[4:1]));
       end else if (cycle > 1) begin
         partner[p].take_credit(cycle, credit);
+        note_credit(p, credit);
       end
 
       flit = flit_out[p];
@@ -236,6 +242,7 @@ module switch_tile_tb;
       if (partner[p].next_flit(cycle, flit, packet, index, forced)) begin
         flit_in[p] = flit;
         if (!forced) scoreboard.sent(p, packet, index, flit);
+        if (!forced) time_request(p, packet, index);
         model.error_flags |= partner[p].take_flag();
         if (rst_n) model.arrive_head(flit);
       end else begin
@@ -246,6 +253,29 @@ module switch_tile_tb;
         end
         flit_in[p][134] = 1'b0;
       end
+    end
+  endfunction
+
+  // Time a request that is alone on its VC, so that the next credit of that VC is its own
+  function automatic void time_request(int port, tile_packet packet, int index);
+    int v;
+    bit alone;
+    if (packet.kind != tile_packet::AGENT || index != 0) return;
+    v = packet.vc;
+    alone = partner[port].link_down(cycle) ? partner[port].early_used[v] == 1 : partner[port].credits[v] == 4;
+    if (alone) timed[port * 6 + v] = packet;
+  endfunction
+
+  function automatic void note_credit(int port, logic [4:0] credit);
+    int key;
+    key = port * 6 + int'(credit[4:1]);
+    if (timed.exists(key) && cycle >= timed[key].sent_cycle[0] + 3) begin
+      timed[key].credit_cycle = cycle;
+      timed.delete(key);
+    end
+    if (watching[port]) begin
+      watched_credit_vcs[port].push_back(int'(credit[4:1]));
+      watched_credit_cycles[port].push_back(cycle);
     end
   endfunction
 
@@ -1031,6 +1061,7 @@ module switch_tile_tb;
       expect_status(READ, UP_ENTRY + 16'(p), 0, 8'h81);
     end
     check_status("reset values");
+    if (model.stepping_c) class_rule_register();
 
     // Write ones and patterns to the read-write registers
     for (int p = 0; p < 8; p++) begin
@@ -1476,6 +1507,10 @@ module switch_tile_tb;
 
     configure_standard();
     drain("configuration");
+    if (model.stepping_c) begin
+      write_mgmt_id(1, 32'h8000_0fff, "CLASS_RR set before the tile reset");
+      class_check();
+    end
 
     // Fill VC 1 at partner 2 and keep it full across the reset
     partner[2].hold[1] = 1;
@@ -1531,6 +1566,10 @@ module switch_tile_tb;
     partner[2].release_vc(cycle, 1);
     partner[4].release_vc(cycle, 1);
     drain("after reset");
+    if (model.stepping_c) begin
+      expect_mgmt_id(32'h0000_0fff, "tile reset in mid-traffic, CLASS_RR cleared");
+      class_check();
+    end
 
     // Traffic after reset
     feeding = 1;
@@ -1597,6 +1636,7 @@ module switch_tile_tb;
              model.drop_count);
     if (scoreboard.closes_seen != 1) tile_model::error("the packet cut by the partner reset was not closed");
     check_status("partner reset while the tile runs");
+    if (model.stepping_c) class_rule_link_resets();
 
     // Partner code ending before, with and after the tile's own
     feed_standard(6);
@@ -1693,6 +1733,7 @@ module switch_tile_tb;
     feeding = 0;
     drain("first_cycle");
     check_status("first_cycle");
+    if (model.stepping_c) class_rule_first_cycle();
   endtask
 
   // Input port of a flit seen on an output, 8 for a response or an added tail
@@ -1870,37 +1911,54 @@ module switch_tile_tb;
     drain("fairness");
   endtask
 
-  // Grant order of one input whose VCs each hold five flits, with one credit a cycle for each from the release on
-  function automatic void predict_order(int vcs[$], int last_grant, output int order[$]);
+  // Grant order of one input whose VCs each hold five flits, with one credit a cycle for each from the release on,
+  // and the cycle of each choice from first_grant on. A request for the agent on agent_vc (-1 for none) needs no
+  // credit and can be chosen from cycle agent_ready.
+  function automatic void predict_order(int vcs[$], int last_grant, int unsigned first_grant, int agent_vc,
+                                        int unsigned agent_ready, output int order[$],
+                                        output int unsigned choices[$], output bit sure);
     int left[6];
     int credits[6];
     int pointer;
+    int remaining;
     order.delete();
+    choices.delete();
     foreach (left[v]) begin
       left[v] = 0;
       credits[v] = 0;
     end
     foreach (vcs[n]) left[vcs[n]] = 5;
+    remaining = 5 * vcs.size();
+    if (agent_vc >= 0) begin
+      left[agent_vc] = 1;
+      remaining++;
+    end
     pointer = last_grant;
-    for (int t = 0; t < 5 * vcs.size(); t++) begin
+    sure = 1;
+    for (int t = 0; remaining > 0 && t < 5 * vcs.size() + 20; t++) begin
       bit ready[6];
+      bit known;
       foreach (ready[v]) begin
         if (t < 5 && left[v] > 0) credits[v]++;
         ready[v] = left[v] > 0 && credits[v] > 0;
       end
+      if (agent_vc >= 0) ready[agent_vc] = left[agent_vc] > 0 && first_grant + t >= agent_ready;
 
-      // Stepping B offers no request VC while a response VC is ready
-      if (model.stepping_b && (ready[2] || ready[3])) begin
+      // Stepping B, and stepping C with CLASS_RR at 0, offer no request VC while a response VC is ready
+      if (model.response_first(first_grant + t, known) && (ready[2] || ready[3])) begin
         ready[0] = 0;
         ready[1] = 0;
       end
+      if (!known) sure = 0;
       for (int step = 1; step <= 6; step++) begin
         int v;
         v = (pointer + step) % 6;
         if (!ready[v]) continue;
         order.push_back(v);
+        choices.push_back(first_grant + t);
         left[v]--;
         credits[v]--;
+        remaining--;
         pointer = v;
         break;
       end
@@ -1920,9 +1978,16 @@ module switch_tile_tb;
   int lane_target[$];
   int warm_vc[int];
   int warm_target[int];
+  int release_delay[int];
+  int unsigned release_cycle[int];
 
-  // Add an input to the next class-order round
-  function automatic void order_lane(int port, int vcs[$], int targets[$], int last_vc, int last_target);
+  // A MGMT_ID write sent into the round, offset cycles after the first release
+  tile_packet rule_write;
+  int rule_write_offset;
+
+  // Add an input to the next class-order round, its outputs released delay cycles after the first
+  function automatic void order_lane(int port, int vcs[$], int targets[$], int last_vc, int last_target,
+                                     int delay = 0);
     foreach (vcs[n]) begin
       lane_port.push_back(port);
       lane_vc.push_back(vcs[n]);
@@ -1930,15 +1995,35 @@ module switch_tile_tb;
     end
     warm_vc[port] = last_vc;
     warm_target[port] = last_target;
+    release_delay[port] = delay;
   endfunction
+
+  // Run the round that order_lane set up. The round runs in a process of its own and the caller waits for it,
+  // because each call of a task is expanded where it stands and the compiled bench grows with every call.
+  bit order_asked = 1'b0;
+
+  task automatic class_order();
+    order_asked = 1;
+    wait (!order_asked);
+  endtask
+
+  initial begin
+    forever begin
+      wait (order_asked);
+      order_round();
+      order_asked = 0;
+    end
+  end
 
   // Classes meeting at several inputs at once. Each waiting VC holds five flits for an output of its own, and the
   // outputs get their credits back in the same cycles. No two VCs of a round may share an output, because a partner
   // returns one credit a cycle and an input that loses an output to another input leaves its order.
-  task automatic class_order();
+  task automatic order_round();
     int ports[$];
     int out_vc[$];
     int longest;
+    int latest;
+    int write_port;
     tile_packet warm[$];
     bit full;
 
@@ -1998,20 +2083,39 @@ module switch_tile_tb;
     wait_cycles(5);
     if (!full) tile_model::error("bench: the input VCs did not fill for the class order");
 
-    // Release every output in the same cycle
+    // Release every output in the same cycle, or each input's after its own delay
     longest = 0;
+    latest = 0;
     foreach (ports[n]) begin
       int count;
       watched_vcs[ports[n]] = {};
       watched_cycles[ports[n]] = {};
+      watched_credit_vcs[ports[n]] = {};
+      watched_credit_cycles[ports[n]] = {};
       watching[ports[n]] = 1;
       count = 0;
       foreach (lane_port[k]) if (lane_port[k] == ports[n]) count++;
       if (count > longest) longest = count;
+      if (release_delay[ports[n]] > latest) latest = release_delay[ports[n]];
     end
-    foreach (lane_port[n]) partner[lane_target[n]].release_vc(cycle, out_vc[n]);
+    if (rule_write != null) begin
+      rule_write.start = cycle + rule_write_offset;
+      send(rule_write);
+    end
+    write_port = (rule_write != null) ? rule_write.port : -1;
+    for (int delay = 0; delay <= latest; delay++) begin
+      foreach (ports[n]) if (release_delay[ports[n]] == delay) release_cycle[ports[n]] = cycle;
+      foreach (lane_port[n]) if (release_delay[lane_port[n]] == delay) partner[lane_target[n]].release_vc(cycle, out_vc[n]);
+      if (delay < latest) wait_cycles(1);
+    end
     wait_cycles(20 + 5 * longest);
     foreach (ports[n]) watching[ports[n]] = 0;
+    if (rule_write != null) begin
+      await(rule_write);
+      if (rule_write.sent_cycle.size() == 0 || rule_write.sent_cycle[0] != rule_write.start) begin
+        tile_model::error("bench: the MGMT_ID write of the class order did not enter in its cycle");
+      end
+    end
 
     // Compare each input with the allocation rules
     foreach (ports[n]) begin
@@ -2020,22 +2124,79 @@ module switch_tile_tb;
       int expected[$];
       int seen[$];
       int unsigned seen_cycles[$];
+      int all_credits[$];
+      int unsigned all_credit_cycles[$];
+      int credit_vcs[$];
+      int unsigned credit_cycles[$];
+      int unsigned first_grant;
+      int agent;
+      int choice_vcs[$];
+      int unsigned choices[$];
+      int unsigned expected_cycles[$];
+      bit sure;
       port = ports[n];
       foreach (lane_port[k]) if (lane_port[k] == port) vcs.push_back(lane_vc[k]);
       seen = watched_vcs[port];
       seen_cycles = watched_cycles[port];
-      predict_order(vcs, warm_vc[port], expected);
-      $display("[%0d] all_vcs: input %0d VCs%s released together after a grant on VC %0d, stepping %s, order%s", cycle,
-               port, vc_list(vcs), warm_vc[port], stepping.toupper(), vc_list(seen));
+
+      // The first credit reaches the outputs in the cycle after the release, and its choice follows 2 cycles later.
+      // A write on this input is chosen like its flits but leaves no flit.
+      first_grant = release_cycle[port] + 3;
+      agent = (port == write_port) ? rule_write.vc : -1;
+      predict_order(vcs, warm_vc[port], first_grant, agent, (agent >= 0) ? rule_write.start + 2 : 0, choice_vcs,
+                    choices, sure);
+      foreach (choice_vcs[k]) begin
+        if (choice_vcs[k] == agent) continue;
+        expected.push_back(choice_vcs[k]);
+        expected_cycles.push_back(choices[k] + 3);
+      end
+      $display("[%0d] %s: input %0d VCs%s released %s after a grant on VC %0d, stepping %s, order%s", cycle, test_name,
+               port, vc_list(vcs), (release_delay[port] > 0) ? $sformatf("%0d cycles late", release_delay[port]) :
+               "together", warm_vc[port], stepping.toupper(), vc_list(seen));
+      if (model.stepping_c) class_rule_note(port, vcs.size(), first_grant);
+      if (!sure) begin
+        tile_model::error($sformatf("bench: CLASS_RR changed at an unknown cycle while input %0d was in its class order",
+                                    port));
+      end
       if (seen != expected) begin
         tile_model::error($sformatf("input %0d granted its VCs in the order%s, expected%s", port, vc_list(seen),
                                     vc_list(expected)));
       end
       foreach (seen_cycles[k]) begin
-        if (k > 0 && seen_cycles[k] != seen_cycles[k - 1] + 1) begin
+        if (agent < 0 && k > 0 && seen_cycles[k] != seen_cycles[k - 1] + 1) begin
           tile_model::error($sformatf("input %0d: flit %0d of the class order left %0d cycles after the one before, 1 expected",
                                       port, k + 1, seen_cycles[k] - seen_cycles[k - 1]));
           break;
+        end
+      end
+
+      // Each flit leaves 3 cycles after its choice
+      foreach (seen_cycles[k]) begin
+        if (k < expected_cycles.size() && seen_cycles[k] != expected_cycles[k]) begin
+          tile_model::error($sformatf("input %0d: flit %0d of the class order left in cycle %0d, expected %0d (choice in cycle %0d)",
+                                      port, k + 1, seen_cycles[k], expected_cycles[k], expected_cycles[k] - 3));
+          break;
+        end
+      end
+
+      // Each choice returns its credit in the next cycle
+      all_credits = watched_credit_vcs[port];
+      all_credit_cycles = watched_credit_cycles[port];
+      foreach (all_credits[k]) begin
+        if (all_credits[k] != agent && !(all_credits[k] inside {vcs})) continue;
+        credit_vcs.push_back(all_credits[k]);
+        credit_cycles.push_back(all_credit_cycles[k]);
+      end
+      if (credit_vcs != choice_vcs) begin
+        tile_model::error($sformatf("input %0d returned credits on credit_out_%0d for VCs%s, expected%s", port, port,
+                                    vc_list(credit_vcs), vc_list(choice_vcs)));
+      end else begin
+        foreach (credit_cycles[k]) begin
+          if (credit_cycles[k] != choices[k] + 1) begin
+            tile_model::error($sformatf("input %0d: credit %0d of the class order (VC %0d) in cycle %0d, expected %0d",
+                                        port, k + 1, credit_vcs[k], credit_cycles[k], choices[k] + 1));
+            break;
+          end
         end
       end
     end
@@ -2045,8 +2206,30 @@ module switch_tile_tb;
     lane_target.delete();
     warm_vc.delete();
     warm_target.delete();
+    release_delay.delete();
+    rule_write = null;
+    rule_write_offset = 0;
     drain("class order");
   endtask
+
+  // Print the value of CLASS_RR over the choices of one input, and the choice from which a new value holds
+  function automatic void class_rule_note(int port, int lanes, int unsigned first_grant);
+    bit sure;
+    bit first;
+    string text;
+    first = model.class_rr_at(first_grant, sure);
+    text = $sformatf("CLASS_RR %0d", first);
+    for (int t = 1; t < 5 * lanes; t++) begin
+      bit value;
+      value = model.class_rr_at(first_grant + t, sure);
+      if (value != first) begin
+        text = $sformatf("CLASS_RR %0d for choices 1 to %0d (cycles %0d to %0d), %0d from choice %0d (cycle %0d, E + 1)",
+                         first, t, first_grant, first_grant + t - 1, value, t + 1, first_grant + t);
+        break;
+      end
+    end
+    $display("[%0d] %s: input %0d, outputs released in cycle %0d, %s", cycle, test_name, port, release_cycle[port], text);
+  endfunction
 
   // Heads stored behind a waiting flit on every VC of input 0. In each batch a head for port 4 waits for a credit on
   // each VC and four heads queue behind it in the buffer. On VCs 0, 2 and 4 they go up to port 7 in the first two
@@ -2250,9 +2433,7 @@ module switch_tile_tb;
   // last. Every input waits on VC 1 and on VC 0 in turn, once behind VC 2 alone and once behind VC 3 alone.
   task automatic class_orders();
     // Request VC first after a response or snoop grant
-    order_lane(0, '{0, 2}, '{3, 6}, 2, 7);
-    order_lane(6, '{1, 3, 5}, '{1, 2, 4}, 5, 0);
-    class_order();
+    class_check();
 
     // VC 1 first
     order_lane(0, '{1, 3}, '{3, 4}, 0, 7);
@@ -2279,8 +2460,289 @@ module switch_tile_tb;
     class_order();
   endtask
 
+  // One class-order round at inputs 0 and 6
+  task automatic class_check();
+    order_lane(0, '{0, 2}, '{3, 6}, 2, 7);
+    order_lane(6, '{1, 3, 5}, '{1, 2, 4}, 5, 0);
+    class_order();
+  endtask
+
+  // Write MGMT_ID through one port
+  task automatic write_mgmt_id(int port, logic [31:0] data, string what);
+    tile_packet packet;
+    packet = post(port, request_vc[port], WRITE, MGMT_ID, data);
+    await(packet);
+    $display("[%0d] %s: %s, MGMT_ID written with %08h through port %0d, executed in cycle %0d", cycle, test_name, what,
+             data, port, packet.executed());
+  endtask
+
+  task automatic expect_mgmt_id(logic [31:0] expected, string what);
+    logic [31:0] value;
+    read_register(MGMT_ID, value);
+    $display("[%0d] %s: %s, MGMT_ID reads %08h", cycle, test_name, what, value);
+    if (value !== expected) begin
+      tile_model::error($sformatf("MGMT_ID reads %08h after %s, expected %08h", value, what, expected));
+    end
+  endtask
+
+  // Check when a MGMT_ID write sent into a class-order round took effect
+  function automatic void rule_landed(tile_packet packet, int port, string what);
+    int choice;
+    if (packet.executed() == 0) begin
+      tile_model::error($sformatf("bench: no credit seen for the MGMT_ID write %s", what));
+      return;
+    end
+    choice = int'(packet.executed() + 1) - int'(release_cycle[port] + 3) + 1;
+    $display("[%0d] %s: write %s entered in cycle %0d, credit in cycle %0d, E = %0d, response in cycle %0d, new rule from choice %0d of input %0d",
+             cycle, test_name, what, packet.sent_cycle[0], packet.credit_cycle, packet.executed(),
+             packet.response_cycle, choice, port);
+    if (choice < 2 || choice > 9) begin
+      tile_model::error($sformatf("bench: the write %s took effect outside the class order of input %0d", what, port));
+    end
+    if (packet.response_cycle < packet.executed() + 4) begin
+      tile_model::error($sformatf("response to the write %s left in cycle %0d, before E + 4 = %0d", what,
+                                  packet.response_cycle, packet.executed() + 4));
+    end
+  endfunction
+
+  // CLASS_RR switched in mid-traffic through an input without response-class load. The write enters in the cycle
+  // after the release, so the agent executes it while the other inputs are in the middle of their class order.
+  task automatic rule_switch_quiet();
+    tile_packet write;
+
+    // 0 to 1 through port 7
+    $display("[%0d] all_vcs: CLASS_RR 0 to 1 through port 7 while inputs 0, 1 and 2 run their class order", cycle);
+    order_lane(0, '{1, 3}, '{3, 4}, 0, 7);
+    order_lane(1, '{0, 2}, '{5, 6}, 0, 6);
+    order_lane(2, '{1, 3}, '{1, 0}, 0, 7);
+    write = request_packet(7, 1, WRITE, MGMT_ID, {1'b1, 19'b0, model.mgmt_id});
+    rule_write = write;
+    rule_write_offset = 1;
+    class_order();
+    rule_landed(write, 0, "through port 7");
+
+    // 1 to 0 through port 2
+    $display("[%0d] all_vcs: CLASS_RR 1 to 0 through port 2 while inputs 3, 5 and 6 run their class order", cycle);
+    order_lane(3, '{1, 2}, '{0, 7}, 0, 6);
+    order_lane(5, '{0, 3}, '{1, 4}, 0, 6);
+    order_lane(6, '{0, 2}, '{3, 5}, 0, 7);
+    write = request_packet(2, 0, WRITE, MGMT_ID, {1'b0, 19'b0, model.mgmt_id});
+    rule_write = write;
+    rule_write_offset = 1;
+    class_order();
+    rule_landed(write, 3, "through port 2");
+  endtask
+
+  // First and last response-class credit of an input in the last class-order round
+  function automatic void response_credits(int port, output int unsigned first, output int unsigned last);
+    int credit_vcs[$];
+    int unsigned credit_cycles[$];
+    credit_vcs = watched_credit_vcs[port];
+    credit_cycles = watched_credit_cycles[port];
+    first = 0;
+    last = 0;
+    foreach (credit_vcs[k]) begin
+      if (credit_vcs[k] != 2 && credit_vcs[k] != 3) continue;
+      if (first == 0) first = credit_cycles[k];
+      last = credit_cycles[k];
+    end
+  endfunction
+
+  // A write on input 4 enters as VCs 2 and 3 of input 4 become ready, and must wait until neither is. Inputs 1 and
+  // 2 are released 10 cycles later, so the write takes effect in the middle of their class order.
+  task automatic rule_write_held();
+    tile_packet write;
+    int unsigned first_response;
+    int unsigned last_response;
+
+    $display("[%0d] all_vcs: CLASS_RR 0 to 1 through input 4 while its VCs 2 and 3 are ready", cycle);
+    order_lane(4, '{2, 3}, '{6, 0}, 0, 7);
+    order_lane(1, '{1, 3}, '{3, 5}, 0, 6, 10);
+    order_lane(2, '{0, 2}, '{1, 7}, 0, 7, 10);
+    write = request_packet(4, 0, WRITE, MGMT_ID, {1'b1, 19'b0, model.mgmt_id});
+    rule_write = write;
+    rule_write_offset = 1;
+    class_order();
+
+    response_credits(4, first_response, last_response);
+    $display("[%0d] all_vcs: input 4 response-class credits in cycles %0d to %0d, write entered in cycle %0d, its credit in cycle %0d",
+             cycle, first_response, last_response, write.sent_cycle[0], write.credit_cycle);
+    if (first_response == 0 || write.sent_cycle[0] + 3 > first_response) begin
+      tile_model::error("bench: the write on input 4 did not wait in its buffer while the response class was ready");
+    end
+    if (write.credit_cycle == 0) begin
+      tile_model::error("bench: no credit seen for the write on input 4");
+    end else if (write.credit_cycle <= last_response) begin
+      tile_model::error($sformatf("write on input 4 taken while VC 2 or 3 of input 4 was ready: its credit in cycle %0d, the last response-class credit in cycle %0d",
+                                  write.credit_cycle, last_response));
+    end else if (write.credit_cycle != last_response + 1) begin
+      tile_model::error($sformatf("write on input 4: credit in cycle %0d, expected %0d, the cycle after the last response-class credit",
+                                  write.credit_cycle, last_response + 1));
+    end
+    rule_landed(write, 1, "held on input 4");
+  endtask
+
+  // With CLASS_RR at 1 a write on input 4 meets round-robin and is taken between the flits of VCs 2 and 3. It
+  // clears the bit, which inputs 1 and 2 see in the middle of their class order.
+  task automatic rule_write_round_robin();
+    tile_packet write;
+    int unsigned first_response;
+    int unsigned last_response;
+
+    $display("[%0d] all_vcs: CLASS_RR 1 to 0 through input 4 while its VCs 2 and 3 are ready", cycle);
+    order_lane(4, '{2, 3}, '{6, 0}, 0, 7);
+    order_lane(1, '{1, 3}, '{3, 5}, 0, 6, 2);
+    order_lane(2, '{0, 2}, '{1, 7}, 0, 7, 2);
+    write = request_packet(4, 0, WRITE, MGMT_ID, {1'b0, 19'b0, model.mgmt_id});
+    rule_write = write;
+    rule_write_offset = 1;
+    class_order();
+
+    response_credits(4, first_response, last_response);
+    $display("[%0d] all_vcs: input 4 response-class credits in cycles %0d to %0d, write entered in cycle %0d, its credit in cycle %0d",
+             cycle, first_response, last_response, write.sent_cycle[0], write.credit_cycle);
+    if (write.credit_cycle <= first_response || write.credit_cycle >= last_response) begin
+      tile_model::error($sformatf("write on input 4 with CLASS_RR at 1: credit in cycle %0d, expected between the response-class credits in cycles %0d and %0d",
+                                  write.credit_cycle, first_response, last_response));
+    end
+    rule_landed(write, 1, "on input 4 with CLASS_RR at 1");
+  endtask
+
+  // CLASS_RR at every input with both values, switched in mid-traffic, and a write held back by the class rule
+  task automatic class_rule_cases();
+    // Stepping B firmware writes 0 to the unlisted bits and keeps the response class first
+    write_mgmt_id(0, 32'h0000_0123, "stepping B firmware");
+    expect_mgmt_id(32'h0000_0123, "stepping B firmware");
+    configure_standard();
+    drain("stepping B firmware");
+    $display("[%0d] all_vcs: class order at every input with CLASS_RR 0", cycle);
+    class_orders();
+
+    rule_switch_quiet();
+    rule_write_held();
+    expect_mgmt_id(32'h8000_0123, "write held on input 4");
+    rule_write_round_robin();
+    expect_mgmt_id(32'h0000_0123, "write on input 4 with CLASS_RR at 1");
+    write_mgmt_id(0, 32'h0000_0fff, "reset value restored");
+  endtask
+
+  // CLASS_RR kept through partner 3's reset in mid-packet, and set by a write whose response partner 5's reset
+  // discards
+  task automatic class_rule_link_resets();
+    tile_packet inbound;
+    tile_packet outbound;
+    tile_packet write;
+    int unsigned drops;
+
+    write_mgmt_id(1, 32'h8000_0fff, "CLASS_RR set before partner 3 resets");
+    inbound = aimed_packet(3, 0, 1, 5);
+    inbound.gap = 10;
+    send(inbound);
+    outbound = aimed_packet(7, 1, 3, 5);
+    outbound.gap = 10;
+    send(outbound);
+    wait_cycles(34);
+    half_sent(inbound, outbound, "partner 3 reset with CLASS_RR at 1");
+    partner_reset(3, cycle + 1, cycle + 12);
+    wait_cycles(30);
+    drain("partner 3 reset with CLASS_RR at 1");
+    expect_mgmt_id(32'h8000_0fff, "partner 3 reset in mid-packet, CLASS_RR kept");
+    class_check();
+
+    // Set the bit with a write whose response waits for VC 3 of port 5
+    write_mgmt_id(1, 32'h0000_0fff, "CLASS_RR cleared");
+    partner[5].hold[3] = 1;
+    for (int n = 0; n < 5; n++) send(aimed_packet(6, 3, 5, 1));
+    for (int n = 0; n < 100 && partner[5].held[3] < 5; n++) wait_cycles(1);
+    write = post(5, 0, WRITE, MGMT_ID, 32'h8000_0fff);
+    wait_cycles(20);
+    if (write.answered) tile_model::error("response on port 5 went out although VC 3 had no credit");
+    if (write.executed() == 0) tile_model::error("bench: the write on port 5 was not taken before its partner reset");
+    drops = model.drop_count;
+    partner_reset(5, cycle + 1, cycle + 10);
+    wait_cycles(30);
+    if (write.answered) tile_model::error("discarded response appeared on port 5");
+    drain("write response discarded");
+    $display("[%0d] link_reset: write of CLASS_RR executed in cycle %0d, its response discarded by the partner 5 reset",
+             cycle, write.executed());
+    expect_drops(drops, 1, "the discarded write response");
+    expect_mgmt_id(32'h8000_0fff, "discarded write response, the write took effect");
+    class_check();
+    check_status("CLASS_RR across link resets");
+  endtask
+
+  // A write of CLASS_RR and a read of MGMT_ID in the first cycle after a tile reset, from the bit at 0. The agent
+  // takes them in either order, so the read must match the order that their credits show.
+  task automatic class_rule_first_cycle();
+    int unsigned high;
+    tile_packet write;
+    tile_packet read;
+    tile_packet behind;
+    logic [31:0] expected;
+
+    reset_tile(10, high);
+    for (int p = 0; p < 8; p++) partner_reset(p, cycle + 2, high);
+    write = request_packet(2, 0, WRITE, MGMT_ID, 32'h8000_0fff);
+    behind = request_packet(2, 0, READ, MGMT_ID, 0);
+    read = request_packet(3, 0, READ, MGMT_ID, 0);
+    write.early = 1;
+    write.start = high;
+    behind.early = 1;
+    behind.start = high;
+    read.early = 1;
+    read.start = high;
+    send(write);
+    send(behind);
+    send(read);
+    $display("[%0d] first_cycle: tile reset, CLASS_RR write on port 2 and MGMT_ID read on port 3 in cycle %0d", cycle,
+             high);
+    await(write);
+    await(read);
+    await(behind);
+
+    expected = (read.executed() > write.executed()) ? 32'h8000_0fff : 32'h0000_0fff;
+    $display("[%0d] first_cycle: write executed in cycle %0d, read in cycle %0d and read %08h, read behind the write %08h",
+             cycle, write.executed(), read.executed(), read.response[79:48], behind.response[79:48]);
+    if (write.sent_cycle[0] != high || read.sent_cycle[0] != high) begin
+      tile_model::error("bench: the first-cycle requests were not sent in the first cycle");
+    end
+    if (write.executed() == 0 || read.executed() == 0) begin
+      tile_model::error("bench: no credit seen for a first-cycle request");
+    end else if (write.credit_cycle != high + 3 && read.credit_cycle != high + 3) begin
+      tile_model::error($sformatf("first-cycle requests returned credits in cycles %0d and %0d, one in cycle %0d expected",
+                                  write.credit_cycle, read.credit_cycle, high + 3));
+    end
+    if (read.response[79:48] !== expected) begin
+      tile_model::error($sformatf("MGMT_ID read in the first cycle gave %08h, expected %08h from the order of execution",
+                                  read.response[79:48], expected));
+    end
+    if (behind.response[79:48] !== 32'h8000_0fff) begin
+      tile_model::error($sformatf("MGMT_ID read behind the first-cycle write gave %08h, expected 80000fff",
+                                  behind.response[79:48]));
+    end
+    configure_standard();
+    drain("configuration");
+    class_check();
+    check_status("CLASS_RR in the first cycle");
+  endtask
+
+  // CLASS_RR in bit 31 of MGMT_ID, bits 30 to 12 reading 0
+  task automatic class_rule_register();
+    logic [31:0] written[6] = '{32'h8000_0fff, 32'hffff_ffff, 32'h7fff_ffff, 32'h0000_0123, 32'h8000_0123,
+                                32'h0000_0fff};
+    logic [31:0] expected[6] = '{32'h8000_0fff, 32'h8000_0fff, 32'h0000_0fff, 32'h0000_0123, 32'h8000_0123,
+                                 32'h0000_0fff};
+    expect_mgmt_id(32'h0000_0fff, "reset, stepping B's value");
+    foreach (written[n]) begin
+      expect_status(WRITE, MGMT_ID, written[n], 8'h82);
+      expect_mgmt_id(expected[n], $sformatf("write of %08h", written[n]));
+    end
+  endtask
+
   task automatic run_all_vcs();
+    if (model.stepping_c) expect_mgmt_id(32'h0000_0fff, "reset, stepping B's value");
     tap_patterns();
+    if (model.stepping_c) expect_mgmt_id(32'h8000_0fff, "all-ones writes, CLASS_RR 1");
     check_status("request tap");
     configure_standard();
     drain("configuration");
@@ -2291,7 +2753,9 @@ module switch_tile_tb;
     fairness(7);
     fairness(0);
     fairness(3);
+    if (model.stepping_c) $display("[%0d] all_vcs: class order at every input with CLASS_RR 1", cycle);
     class_orders();
+    if (model.stepping_c) class_rule_cases();
     stored_heads();
     reset_with_entries_used();
     head_waits_across_link_reset();
@@ -2703,7 +3167,8 @@ module switch_tile_tb;
     if (!$value$plusargs("stepping=%s", stepping)) stepping = "a";
     stepping = stepping.tolower();
     model = new(seed);
-    model.stepping_b = stepping == "b";
+    model.stepping_b = stepping == "b" || stepping == "c";
+    model.stepping_c = stepping == "c";
     scoreboard = new(model);
     for (int p = 0; p < 8; p++) begin
       partner[p] = new(p);
@@ -2719,8 +3184,9 @@ module switch_tile_tb;
     end
     $display("switch_tile_tb: test %s, stepping %s, seed %0d, clock period %0.3f ns", test_name, stepping.toupper(),
              seed, period_ns);
-    if (stepping != "a" && stepping != "b") tile_model::error($sformatf("unknown stepping %s, a or b expected",
-                                                                       stepping));
+    if (stepping != "a" && stepping != "b" && stepping != "c") begin
+      tile_model::error($sformatf("unknown stepping %s, a, b or c expected", stepping));
+    end
     started = 1;
 
     // Leave the power-up reset together with every partner

@@ -12,7 +12,15 @@ class tile_model;
   int unsigned drop_count;
   logic [31:0] error_flags;
   bit loose_counters;
+  // Stepping B's changes, which stepping C keeps
   bit stepping_b;
+  bit stepping_c;
+
+  // CLASS_RR and the first input-stage choice that uses each value
+  bit class_rr;
+  int unsigned rule_from[$];
+  int unsigned rule_earliest[$];
+  bit rule_value[$];
 
   int unsigned state;
 
@@ -21,6 +29,8 @@ class tile_model;
     if (state == 0) state = 1;
     loose_counters = 0;
     stepping_b = 0;
+    stepping_c = 0;
+    class_rr = 0;
     reset();
   endfunction
 
@@ -36,6 +46,10 @@ class tile_model;
     foreach (flit_count[p]) flit_count[p] = 0;
     drop_count = 0;
     error_flags = 0;
+    if (class_rr) begin
+      class_rr = 0;
+      note_rule(now, now);
+    end
   endfunction
 
   // Draw pseudo-random numbers
@@ -87,7 +101,7 @@ class tile_model;
     return -1;
   endfunction
 
-  // Bit 16 of ERROR_FLAGS exists in stepping B only
+  // Bit 16 of ERROR_FLAGS exists in steppings B and C
   function logic [31:0] flag_mask();
     return stepping_b ? 32'h0001_ffff : 32'h0000_ffff;
   endfunction
@@ -158,7 +172,7 @@ class tile_model;
   endfunction
 
   function logic [31:0] read_value(logic [15:0] address);
-    if (address == 16'h0000) return {20'b0, mgmt_id};
+    if (address == 16'h0000) return {stepping_c && class_rr, 19'b0, mgmt_id};
     if (address >= 16'h0010 && address <= 16'h0017) return down_range[address[2:0]];
     if (address >= 16'h0020 && address <= 16'h0027) return up_entry[address[2:0]];
     if (address >= 16'h0030 && address <= 16'h0037) return flit_count[address[2:0]];
@@ -179,6 +193,7 @@ class tile_model;
     end else if (opcode == 8'h02) begin
       if (address == 16'h0000) begin
         mgmt_id = data[11:0];
+        if (stepping_c) class_rr = data[31];
         status = 8'h82;
       end else if (address >= 16'h0010 && address <= 16'h0017) begin
         down_range[address[2:0]] = data & 32'h8fff0fff;
@@ -223,11 +238,44 @@ class tile_model;
     return tile_packet::make_flit(payload, 1'b1, 1'b1, response_vc, 1'b0, 2'b00);
   endfunction
 
-  // Apply a request that the tile has answered
-  function void apply(logic [137:0] request);
+  // Apply a request that the tile has answered, or whose response a link reset discarded. Without a known execution
+  // cycle E the new class rule is only certain from 3 cycles before the response, because it leaves after E + 3.
+  function void apply(logic [137:0] request, int unsigned executed = 0, int unsigned arrived = 0);
     logic [7:0] status;
     logic [31:0] value;
+    bit previous;
+    previous = class_rr;
     execute(request[31:24], request[47:32], request[79:48], status, value);
+    if (class_rr == previous) return;
+    if (executed > 0) note_rule(executed + 1, executed + 1);
+    else note_rule(now - 3, arrived + 6);
+  endfunction
+
+  // Record a change of CLASS_RR, certain from one cycle and possible from an earlier one
+  function void note_rule(int unsigned from, int unsigned earliest);
+    rule_from.push_back(from);
+    rule_earliest.push_back(earliest);
+    rule_value.push_back(class_rr);
+  endfunction
+
+  // Value of CLASS_RR for an input-stage choice in one cycle
+  function bit class_rr_at(int unsigned choice, output bit sure);
+    bit value;
+    value = 0;
+    sure = 1;
+    foreach (rule_from[k]) begin
+      if (rule_from[k] <= choice) value = rule_value[k];
+      else if (rule_earliest[k] <= choice) sure = 0;
+    end
+    return value;
+  endfunction
+
+  // Response class ahead of the request class: stepping B, and stepping C with CLASS_RR at 0
+  function bit response_first(int unsigned choice, output bit sure);
+    sure = 1;
+    if (!stepping_b) return 0;
+    if (!stepping_c) return 1;
+    return !class_rr_at(choice, sure);
   endfunction
 
 endclass

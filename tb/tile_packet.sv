@@ -29,6 +29,7 @@ class tile_packet;
   bit answered;
   logic [137:0] response;
   int unsigned response_cycle;
+  int unsigned credit_cycle;
 
   function new(int port, int vc);
     this.port = port;
@@ -45,6 +46,7 @@ class tile_packet;
     closing = 0;
     need_added = 0;
     answered = 0;
+    credit_cycle = 0;
   endfunction
 
   static function logic [137:0] make_flit(logic [127:0] payload, bit head, bit tail, int vc, bit poison,
@@ -54,6 +56,11 @@ class tile_packet;
 
   function bit done_sending();
     return sent == flits.size();
+  endfunction
+
+  // The agent executes a request 2 cycles after its credit, 0 while that credit is unseen
+  function int unsigned executed();
+    return (credit_cycle > 0) ? credit_cycle + 2 : 0;
   endfunction
 
 endclass

@@ -200,7 +200,7 @@ class tile_scoreboard;
     request = requests[port][chosen];
     requests[port].delete(chosen);
     expected = model.predict(request.flits[0], flit[79:48]);
-    model.apply(request.flits[0]);
+    model.apply(request.flits[0], request.executed(), request.sent_cycle[0]);
     if (flit != expected) begin
       model.error($sformatf("flit_out_%0d: response to packet %0d (request on VC %0d)\n  expected %s\n  seen     %s",
                             port, request.id, request.vc, describe(expected), describe(flit)));
@@ -250,8 +250,12 @@ class tile_scoreboard;
       end
       open[port][w] = null;
     end
+
+    // A request whose response is discarded has still been executed
     while (requests[port].size() > 0) begin
-      void'(requests[port].pop_front());
+      tile_packet request;
+      request = requests[port].pop_front();
+      model.apply(request.flits[0], request.executed(), request.sent_cycle[0]);
       model.drop_count++;
     end
   endfunction
