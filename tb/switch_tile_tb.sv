@@ -2510,7 +2510,7 @@ module switch_tile_tb;
   task automatic rule_switch_quiet();
     tile_packet write;
 
-    // 0 to 1 through port 7
+    // Switch the bit from 0 to 1 through port 7
     $display("[%0d] all_vcs: CLASS_RR 0 to 1 through port 7 while inputs 0, 1 and 2 run their class order", cycle);
     order_lane(0, '{1, 3}, '{3, 4}, 0, 7);
     order_lane(1, '{0, 2}, '{5, 6}, 0, 6);
@@ -2521,7 +2521,7 @@ module switch_tile_tb;
     class_order();
     rule_landed(write, 0, "through port 7");
 
-    // 1 to 0 through port 2
+    // Switch it back through port 2
     $display("[%0d] all_vcs: CLASS_RR 1 to 0 through port 2 while inputs 3, 5 and 6 run their class order", cycle);
     order_lane(3, '{1, 2}, '{0, 7}, 0, 6);
     order_lane(5, '{0, 3}, '{1, 4}, 0, 6);
@@ -2564,6 +2564,7 @@ module switch_tile_tb;
     rule_write_offset = 1;
     class_order();
 
+    // Compare the write's credit with those of VCs 2 and 3
     response_credits(4, first_response, last_response);
     $display("[%0d] all_vcs: input 4 response-class credits in cycles %0d to %0d, write entered in cycle %0d, its credit in cycle %0d",
              cycle, first_response, last_response, write.sent_cycle[0], write.credit_cycle);
@@ -2598,6 +2599,7 @@ module switch_tile_tb;
     rule_write_offset = 1;
     class_order();
 
+    // Compare the write's credit with those of VCs 2 and 3
     response_credits(4, first_response, last_response);
     $display("[%0d] all_vcs: input 4 response-class credits in cycles %0d to %0d, write entered in cycle %0d, its credit in cycle %0d",
              cycle, first_response, last_response, write.sent_cycle[0], write.credit_cycle);
@@ -2610,7 +2612,7 @@ module switch_tile_tb;
 
   // CLASS_RR at every input with both values, switched in mid-traffic, and a write held back by the class rule
   task automatic class_rule_cases();
-    // Stepping B firmware writes 0 to the unlisted bits and keeps the response class first
+    // Write MGMT_ID as stepping B firmware does, with 0 in the unlisted bits
     write_mgmt_id(0, 32'h0000_0123, "stepping B firmware");
     expect_mgmt_id(32'h0000_0123, "stepping B firmware");
     configure_standard();
@@ -2634,6 +2636,7 @@ module switch_tile_tb;
     tile_packet write;
     int unsigned drops;
 
+    // Reset partner 3 in mid-packet with the bit at 1
     write_mgmt_id(1, 32'h8000_0fff, "CLASS_RR set before partner 3 resets");
     inbound = aimed_packet(3, 0, 1, 5);
     inbound.gap = 10;
@@ -2680,6 +2683,7 @@ module switch_tile_tb;
     tile_packet behind;
     logic [31:0] expected;
 
+    // Send a write and a read in the first cycle, and a read behind the write
     reset_tile(10, high);
     for (int p = 0; p < 8; p++) partner_reset(p, cycle + 2, high);
     write = request_packet(2, 0, WRITE, MGMT_ID, 32'h8000_0fff);
@@ -2700,6 +2704,7 @@ module switch_tile_tb;
     await(read);
     await(behind);
 
+    // Match the read to the order of execution
     expected = (read.executed() > write.executed()) ? 32'h8000_0fff : 32'h0000_0fff;
     $display("[%0d] first_cycle: write executed in cycle %0d, read in cycle %0d and read %08h, read behind the write %08h",
              cycle, write.executed(), read.executed(), read.response[79:48], behind.response[79:48]);
@@ -2720,6 +2725,8 @@ module switch_tile_tb;
       tile_model::error($sformatf("MGMT_ID read behind the first-cycle write gave %08h, expected 80000fff",
                                   behind.response[79:48]));
     end
+
+    // Check the rule that the write set
     configure_standard();
     drain("configuration");
     class_check();

@@ -270,7 +270,7 @@ class tile_model;
     return value;
   endfunction
 
-  // Response class ahead of the request class: stepping B, and stepping C with CLASS_RR at 0
+  // Response class first in stepping B, and in stepping C with CLASS_RR at 0
   function bit response_first(int unsigned choice, output bit sure);
     sure = 1;
     if (!stepping_b) return 0;
