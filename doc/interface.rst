@@ -215,15 +215,18 @@ Allocation
 ----------
 
 VC allocation and switch allocation happen in one cycle. Both are separable,
-input first, with round-robin arbiters. In the input stage, each input picks one
-of its VCs that is ready. A VC is ready when its oldest flit is in the buffer
-and either the packet holds an output VC with a credit, or the flit is a head
-whose output VC is free and has a credit. A packet that is being dropped is
-ready too, and needs no output. In the output stage, each output picks one of
-the inputs that chose it, and the config agent's response takes part as a ninth
-requester. Because each output VC belongs to one output port, two heads that
-want one output VC also want one output, so the output stage decides between
-them. A round-robin pointer moves only when its grant is used.
+input first, with round-robin arbiters. In the input stage, each input picks
+one of its VCs that is ready. A VC is ready when its oldest flit is in the
+buffer and either the packet holds an output VC with a credit, or the flit is a
+head whose output VC is free and has a credit. A packet that is being dropped
+is ready too, and needs no output. A management request for the agent is ready
+while the agent is free, and needs no output either. Of the inputs that chose
+such a request, the agent takes one by round-robin. In the output stage, each
+output picks one of the inputs that chose it, and the config agent's response
+takes part as a ninth requester. Because each output VC belongs to one output
+port, two heads that want one output VC also want one output, so the output
+stage decides between them. A round-robin pointer moves only when its grant is
+used.
 
 In stepping B the input stage gives the response class priority. While VC 2 or
 VC 3 of an input is ready, VCs 0 and 1 of that input are not offered to its
