@@ -258,9 +258,9 @@ row fixes the runs that steppings A and B are compared with.
      - The bit means round-robin between classes. Its reset value 0 keeps
        stepping B's rule, and every register reads as in stepping B after
        reset.
-     - Bench run ``class_rule`` with ``+stepping=c``: a stepping B write
-       sequence keeps stepping B's class order, and the read-back after
-       reset equals stepping B's.
+     - Bench runs ``mgmt`` and ``all_vcs`` with ``+stepping=c``: ``MGMT_ID``
+       reads 0x00000FFF after reset, and a write of 0x00000123 keeps
+       stepping B's class order at every input.
    * - R20
      - A register of its own needs a write strobe and a 16-bit address
        compare rebuilt from flop outputs, because the frozen netlist keeps
@@ -286,9 +286,9 @@ row fixes the runs that steppings A and B are compared with.
        agent's execution (E + 1). The integration notes tell software to
        write the bit before traffic or through an input without
        response-class load.
-     - Bench run ``class_rule``: the write sent through a quiet input in
-       mid-traffic, and a case that shows the write held back and then
-       taken.
+     - Bench run ``all_vcs`` with ``+stepping=c``: the bit switched through
+       quiet ports 7 and 2 in mid-traffic, and a write on input 4 held until
+       the cycle after its input's last response-class credit.
    * - R22
      - The testbench changed after release 1.0 (stepping B coverage went
        from 99.4% to 100%), so the 1.0 runs are not the figures that

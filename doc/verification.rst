@@ -12,12 +12,13 @@ taking its VCs with a credit in turn. A scoreboard with its own register model p
 the route of every packet and checks every output in every cycle. The tile is
 configured only through management packets, as a fabric manager would do it.
 
-The same testbench checks both steppings of the tile. Stepping B changes two
-things. The input stage gives the response class priority over the request
-class, and bit 16 of ``ERROR_FLAGS`` records a down-phase head that no enabled
-down range takes. You tell the testbench which stepping it faces with the
-``+stepping`` plusarg, and the register model and the class-order checks
-follow it.
+The same testbench checks the three steppings of the tile. Stepping B changes
+two things. The input stage gives the response class priority over the
+request class, and bit 16 of ``ERROR_FLAGS`` records a down-phase head that no
+enabled down range takes. Stepping C keeps both and adds ``CLASS_RR``, bit 31
+of ``MGMT_ID``, which turns the class priority off while it is 1. You tell the
+testbench which stepping it faces with the ``+stepping`` plusarg, and the
+register model and the class-order checks follow it.
 
 Testbench parts
 ---------------
@@ -30,9 +31,10 @@ Testbench parts
    * - ``tb/tile_packet.sv``
      - packet record: flits, pacing, route outcome, management response
    * - ``tb/tile_model.sv``
-     - register model (``MGMT_ID``, route tables, counters, flags with the
-       down-phase miss flag of stepping B), route compute, expected
-       management responses, pseudo-random source
+     - register model (``MGMT_ID`` with ``CLASS_RR`` of stepping C, route
+       tables, counters, flags with the down-phase miss flag of steppings B
+       and C), the class rule in force for each input-stage choice, route
+       compute, expected management responses, pseudo-random source
    * - ``tb/link_partner.sv``
      - link partner: sending side with its credit counters, receiving side
        with its 5-entry buffer per VC, link-reset code in both directions,
@@ -49,8 +51,13 @@ the simulation models of the buffer macro and the clock gate.
 Running the testbench
 ---------------------
 
-Build the testbench with Verilator as sign-off does, and run it once for each
-test::
+The quickest way to build and run all twelve runs is the sign-off command's
+bench step (``make bench``, or ``signoff run signoff/switch_tile_c.toml
+--only design,bench`` for stepping C), which takes about 2.5 minutes. It
+builds with Verilator, splitting the C++ and compiling it with ``-O1``. A
+plain build as below is simpler, but the compiler needs about half an hour
+for the one large file that it makes. Build the testbench and run it once for
+each test::
 
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module switch_tile_tb \
         -Mdir build/tb/obj sim/fakeregfile_32x46.v sim/ICGx1_ASAP7_75t_R.v rtl/*.sv \
@@ -64,6 +71,10 @@ Build with ``build/stepping_b/rtl/*.sv`` in place of ``rtl/*.sv`` and with
 ``-Mdir build/tb_b/obj``, and add ``+stepping=b`` to every run::
 
     build/tb_b/obj/Vswitch_tile_tb +test=mgmt +stepping=b +period_ns=1.111
+
+For stepping C, run ``make stepping-c-rtl``, which applies
+``eco/stepping_c.patch`` to a copy of the stepping B sources in
+``build/stepping_c/rtl``, build with those, and add ``+stepping=c``.
 
 The same file list runs in the team's four-state simulator, which gives the
 same output line for line. The plusargs are:
@@ -85,8 +96,8 @@ same output line for line. The plusargs are:
      - seed of the pseudo-random source
    * - ``+stepping=S``
      - ``a``
-     - stepping of the RTL under test, ``a`` or ``b`` (any other value fails
-       the run)
+     - stepping of the RTL under test, ``a``, ``b`` or ``c`` (any other value
+       fails the run)
 
 A run prints a line for each step, an ``ERROR`` line with the cycle, the port
 and the expected and seen values for each failed check, ``FIGURE`` lines, and
@@ -356,6 +367,78 @@ With r for the response VC of the input, the orders are:
    * - 4 and 5
      - r 0 r 0 r 0 r 0 r 0
      - r r r r r 0 0 0 0 0
+
+Class rule of stepping C
+------------------------
+
+With ``+stepping=c`` the model keeps ``CLASS_RR`` and, for each change of it,
+the first input-stage choice that uses the new value. That choice is E + 1,
+where E, the agent's execution cycle, is 2 cycles after the request's own
+credit on ``credit_out_N``. The testbench times a management request when it
+is alone on its VC, so that the next credit of that VC is its own. Where E
+can't be seen, the new value is taken as certain only from 3 cycles before
+the response, and a class-order check in that window fails as a bench error
+instead of guessing. Each class-order round also checks the cycle of every
+flit (3 cycles after its choice) and the VC order and cycles of the credits on
+``credit_out_N`` (1 cycle after the choice).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What it checks
+   * - reset value and read-back
+     - ``mgmt``
+     - ``MGMT_ID`` reads 0x00000FFF after reset, then each of 0x80000FFF,
+       0xFFFFFFFF, 0x7FFFFFFF, 0x00000123, 0x80000123 and 0x00000FFF is
+       written and read back with bits 30 to 12 at 0
+   * - both settings at every input
+     - ``all_vcs``
+     - the five class-order rounds with the bit at 1, after all-ones writes
+       that read back as 0x80000FFF, and again at 0 after a write of
+       0x00000123 as stepping B firmware makes it (R19)
+   * - switched in mid-traffic through a quiet input
+     - ``all_vcs``
+     - the bit goes from 0 to 1 through port 7 while inputs 0, 1 and 2 run
+       their class order, and back through port 2 while inputs 3, 5 and 6
+       do. Each input's choices before E + 1 follow the old rule and those
+       from E + 1 the new one, and the response leaves at E + 4
+   * - write held behind the response class
+     - ``all_vcs``
+     - a write on input 4 arrives as its VCs 2 and 3 become ready. Its credit
+       must come exactly one cycle after the last response-class credit of
+       that input, and inputs 1 and 2 must change rule at E + 1 (R21). With
+       the bit at 1 the same write takes its round-robin turn between the
+       credits of VCs 2 and 3
+   * - first cycle after reset
+     - ``first_cycle``
+     - after a tile reset, a write of the bit on port 2 and a read of
+       ``MGMT_ID`` on port 3 arrive in the first cycle. The read returns the
+       value that the order of their credits gives, a read behind the write
+       returns 0x80000FFF, and the next class-order round is round-robin
+   * - tile reset
+     - ``reset``
+     - with the bit at 1 and the order round-robin, a tile reset in
+       mid-traffic leaves ``MGMT_ID`` at 0x00000FFF and stepping B's order
+   * - partner resets
+     - ``link_reset``
+     - a partner reset in mid-packet leaves the bit at 1. A write whose
+       response waits for a credit on port 5 is discarded by that partner's
+       reset, adds 1 to ``DROP_COUNT``, and still sets the bit
+
+Every stepping C check was seen to fail on a bad input. Run against stepping
+B's RTL, which ignores bit 31, ``mgmt``, ``reset``, ``link_reset``,
+``first_cycle`` and ``all_vcs`` fail, for example::
+
+    ERROR cycle 1475: MGMT_ID reads 00000fff after all-ones writes, CLASS_RR 1, expected 80000fff
+    ERROR cycle 4316: input 0 granted its VCs in the order 2 2 2 2 2 0 0 0 0 0, expected 0 2 0 2 0 2 0 2 0 2
+
+With a copy of the model that takes the new value one cycle early (from E) or
+one cycle late (from E + 2), ``all_vcs`` fails at the switch in mid-traffic,
+for example ``input 0 granted its VCs in the order 3 3 3 3 1 3 1 1 1 1,
+expected 3 3 3 1 3 1 3 1 1 1``. The checks of steppings A and B print the same
+output as before line for line in the four-state simulator.
 
 Checks made in every cycle
 --------------------------
