@@ -345,10 +345,11 @@ not in the register map, and a write to a read-only register give status 0xE0
 and change nothing. The response is discarded and counted in ``DROP_COUNT``,
 and the agent becomes free, if the tile sees the link-reset code of the
 response's port in any cycle from the one in which the request is granted to
-the one before the response is granted. The tile sees the code one cycle after
-it is on ``credit_in_N`` (section Link reset). A response granted in the first
-cycle in which the tile sees the code is still sent, and the partner ignores
-it. A discarded response changes nothing else, so a write is done all the same.
+the one in which the response is granted. The tile sees the code one cycle
+after it is on ``credit_in_N`` (section Link reset), and it never grants a
+response in a cycle in which it sees the code. A response granted in the cycle
+before the tile first sees the code is sent, and the partner ignores it. A
+discarded response changes nothing else, so a write is done all the same.
 
 Registers
 ---------
