@@ -1178,7 +1178,61 @@ module switch_tile_tb;
     drain("counted traffic");
     down_phase_miss();
     near_misses();
+    mgmt_id_bits();
+    poisoned_requests();
     check_status("mgmt");
+  endtask
+
+  // Bit 31 of MGMT_ID, which only stepping C keeps, and bits 30 to 12, which no stepping keeps
+  task automatic mgmt_id_bits();
+    logic [31:0] value;
+    logic [7:0] status;
+
+    expect_status(WRITE, MGMT_ID, 32'hffff_ffff, 8'h82);
+    expect_mgmt_id(model.stepping_c ? 32'h8000_0fff : 32'h0000_0fff,
+                   $sformatf("write of ffffffff in stepping %s", stepping.toupper()));
+    expect_status(WRITE, MGMT_ID, 32'h0000_0fff, 8'h82);
+    expect_mgmt_id(32'h0000_0fff, "reset value restored");
+    if (!model.stepping_c) return;
+
+    // Read the bit back with a new ID. The scoreboard compares the whole response with the model as well.
+    expect_status(WRITE, MGMT_ID, 32'h8000_0123, 8'h82);
+    access(READ, MGMT_ID, 0, value, status);
+    $display("[%0d] mgmt: MGMT_ID read after a write of 80000123, status %02h, read data %08h", cycle, status, value);
+    if (status !== 8'h81 || value !== 32'h8000_0123) begin
+      tile_model::error($sformatf("MGMT_ID read after a write of 80000123 gave status %02h and data %08h, expected 81 and 80000123",
+                                  status, value));
+    end
+    expect_status(WRITE, MGMT_ID, 32'h0000_0fff, 8'h82);
+    expect_mgmt_id(32'h0000_0fff, "reset value restored after 80000123");
+  endtask
+
+  // A write and a read with the poison bit set, on disabled range 7
+  task automatic poisoned_requests();
+    tile_packet write;
+    tile_packet read;
+
+    write = request_packet(3, 0, WRITE, DOWN_RANGE + 16'd7, 32'h0abc_0123);
+    write.flits[0][135] = 1'b1;
+    send(write);
+    await(write);
+    read = request_packet(6, 1, READ, DOWN_RANGE + 16'd7, 0);
+    read.flits[0][135] = 1'b1;
+    send(read);
+    await(read);
+    $display("[%0d] mgmt: poisoned write of DOWN_RANGE_7 gave status %02h, poisoned read gave status %02h and data %08h",
+             cycle, write.response[31:24], read.response[31:24], read.response[79:48]);
+    if (write.response[31:24] !== 8'h82) begin
+      tile_model::error($sformatf("poisoned write gave status %02h, expected 82", write.response[31:24]));
+    end
+    if (read.response[31:24] !== 8'h81 || read.response[79:48] !== 32'h0abc_0123) begin
+      tile_model::error($sformatf("poisoned read of DOWN_RANGE_7 gave status %02h and data %08h, expected 81 and 0abc0123",
+                                  read.response[31:24], read.response[79:48]));
+    end
+    if (write.response[135] !== 1'b0 || read.response[135] !== 1'b0) begin
+      tile_model::error("response to a poisoned request has poison set");
+    end
+    expect_status(WRITE, DOWN_RANGE + 16'd7, 0, 8'h82);
   endtask
 
   // Read the down-phase miss flag, which stepping A never sets
@@ -1663,6 +1717,164 @@ module switch_tile_tb;
 
     // Reset edges: staggered codes, drains across a release, minimum lengths
     run_reset_edges();
+
+    open_management_packets();
+    response_at_code_edge();
+    if (model.stepping_c) class_rule_unseen_write();
+    check_status("link_reset cases");
+  endtask
+
+  // A head to MGMT_ID on VC 0 without its tail
+  function automatic tile_packet open_request(int port);
+    tile_packet packet;
+    packet = request_packet(port, 0, READ, MGMT_ID, 0);
+    packet.flits[0][129] = 1'b0;
+    packet.flits.push_back(tile_packet::make_flit({32'(scoreboard.new_tag()), 96'h0}, 1'b0, 1'b1, 0, 1'b0, 2'b00));
+    expect_kind(packet, tile_packet::DROPPED, "head without tail to MGMT_ID");
+    return packet;
+  endfunction
+
+  // Heads to MGMT_ID without a tail are dropped, whether the tail comes late or a partner reset adds it
+  task automatic open_management_packets();
+    tile_packet packet;
+    int unsigned drops;
+    int unsigned responses;
+
+    // Send the tail 20 cycles after the head
+    drops = model.drop_count;
+    responses = scoreboard.responses_seen;
+    packet = open_request(2);
+    packet.gap = 20;
+    send(packet);
+    drain("head to MGMT_ID with a late tail");
+    $display("[%0d] link_reset: head to MGMT_ID on port 2 VC 0 in cycle %0d, tail in cycle %0d, %0d responses",
+             cycle, packet.sent_cycle[0], packet.sent_cycle[$], scoreboard.responses_seen - responses);
+    if (scoreboard.responses_seen != responses) tile_model::error("the agent answered a head to MGMT_ID without tail");
+    expect_drops(drops, 1, "a head to MGMT_ID with a late tail");
+
+    // Reset partner 2 before it sends the tail
+    drops = model.drop_count;
+    responses = scoreboard.responses_seen;
+    packet = open_request(2);
+    packet.gap = 60;
+    send(packet);
+    for (int n = 0; n < 50 && packet.sent == 0; n++) wait_cycles(1);
+    partner_reset(2, cycle + 3, cycle + 12);
+    wait_cycles(30);
+    drain("head to MGMT_ID closed by a partner reset");
+    $display("[%0d] link_reset: head to MGMT_ID on port 2 VC 0 in cycle %0d, partner 2 reset from cycle %0d, %0d of 2 flits sent, %0d responses",
+             cycle, packet.sent_cycle[0], partner[2].code_from, packet.sent, scoreboard.responses_seen - responses);
+    if (packet.sent != 1) tile_model::error("bench: partner 2 sent the tail before its reset");
+    if (scoreboard.responses_seen != responses) begin
+      tile_model::error("the agent answered a head to MGMT_ID closed by a partner reset");
+    end
+    expect_drops(drops, 1, "a head to MGMT_ID closed by a partner reset");
+  endtask
+
+  // Move partner 5's code around the cycle in which the agent's response would be granted. The grant cycle is
+  // taken from a probe, with a flit leaving 3 cycles after its grant.
+  task automatic response_at_code_edge();
+    tile_packet probe;
+    int unsigned latency;
+
+    probe = request_packet(5, 0, READ, UP_ENTRY + 16'd2, 0);
+    probe.start = cycle + 2;
+    send(probe);
+    await(probe);
+    latency = probe.response_cycle - probe.sent_cycle[0];
+    drain("response probe on port 5");
+    for (int early = 0; early < 3; early++) begin
+      tile_packet request;
+      int unsigned drops;
+      int unsigned grant;
+      int unsigned first;
+      bit sent;
+
+      // Start the code in the grant cycle or one or two cycles before it. The tile sees it one cycle
+      // later and never grants a response in a cycle in which it sees the code.
+      drops = model.drop_count;
+      request = request_packet(5, 0, READ, UP_ENTRY + 16'd2, 0);
+      request.start = cycle + 4;
+      send(request);
+      grant = request.start + latency - 3;
+      first = grant - early;
+      sent = early == 0;
+      partner_reset(5, first, first + 9);
+      wait_for_cycle(grant + 20);
+      $display("[%0d] link_reset: response grant due in cycle %0d, partner 5 code from cycle %0d, tile sees it from %0d, response %s",
+               cycle, grant, first, first + 1,
+               request.answered ? $sformatf("in cycle %0d", request.response_cycle) : "discarded");
+      if (request.sent_cycle.size() == 0 || request.sent_cycle[0] != request.start) begin
+        tile_model::error("bench: the request on port 5 did not enter in its cycle");
+      end
+      if (sent && !request.answered) begin
+        tile_model::error($sformatf("response due in cycle %0d, before the tile sees partner 5's code, was not sent", grant));
+      end else if (sent && request.response_cycle != grant + 3) begin
+        tile_model::error($sformatf("response on port 5 in cycle %0d, expected %0d", request.response_cycle, grant + 3));
+      end
+      if (!sent && request.answered) begin
+        tile_model::error($sformatf("response on port 5 in cycle %0d although the tile saw partner 5's code from cycle %0d, by its grant",
+                                    request.response_cycle, first + 1));
+      end
+      drain("response at the code edge");
+      expect_drops(drops, sent ? 0 : 1, sent ? "a response granted before the code is seen" :
+                   "a response due when the code is seen");
+    end
+  endtask
+
+  // A write of CLASS_RR granted while the tile sees partner 5's code sends no credit, and a read through port 1
+  // shows the bit
+  task automatic class_rule_unseen_write();
+    tile_packet write;
+    tile_packet read;
+    int unsigned drops;
+    int unsigned first;
+    int unsigned last;
+    int credit_vcs[$];
+    int unsigned credit_cycles[$];
+
+    expect_mgmt_id(32'h0000_0fff, "before a write unseen at the ports");
+    drops = model.drop_count;
+    write = request_packet(5, 0, WRITE, MGMT_ID, 32'h8000_0fff);
+    write.start = cycle + 4;
+    send(write);
+    first = write.start + 1;
+    last = first + 9;
+    partner_reset(5, first, last);
+    watched_credit_vcs[5] = {};
+    watched_credit_cycles[5] = {};
+    watching[5] = 1;
+    wait_for_cycle(last + 2);
+    watching[5] = 0;
+
+    // Look at credits up to the second cycle after the code, before the free-entry credits may start
+    $display("[%0d] link_reset: CLASS_RR write on port 5 entered in cycle %0d, partner 5 code in cycles %0d to %0d, %0d credits on credit_out_5 up to cycle %0d",
+             cycle, write.sent_cycle[0], first, last, watched_credit_cycles[5].size(), last + 2);
+    if (write.sent_cycle.size() == 0 || write.sent_cycle[0] != write.start) begin
+      tile_model::error("bench: the write on port 5 did not enter in its cycle");
+    end
+    credit_vcs = watched_credit_vcs[5];
+    credit_cycles = watched_credit_cycles[5];
+    foreach (credit_cycles[k]) begin
+      if (credit_cycles[k] <= first) continue;
+      tile_model::error($sformatf("credit for VC %0d on credit_out_5 in cycle %0d, while the tile saw partner 5's code or within 2 cycles of its end",
+                                  credit_vcs[k], credit_cycles[k]));
+    end
+    drain("write unseen at the ports");
+    if (write.answered) tile_model::error("response to the write granted during partner 5's code appeared on port 5");
+    expect_drops(drops, 1, "the write granted while the tile saw partner 5's code");
+
+    // Read the bit through port 1, then check the rule
+    read = post(1, 0, READ, MGMT_ID, 0);
+    await(read);
+    $display("[%0d] link_reset: MGMT_ID read through port 1 gives %08h, E = %0d", cycle, read.response[79:48],
+             read.executed());
+    if (read.response[79:48] !== 32'h8000_0fff) begin
+      tile_model::error($sformatf("MGMT_ID reads %08h through port 1 after the write unseen at the ports, expected 80000fff",
+                                  read.response[79:48]));
+    end
+    class_check();
+    write_mgmt_id(1, 32'h0000_0fff, "CLASS_RR cleared after the write unseen at the ports");
   endtask
 
   // Accesses in the first cycle after reset
@@ -1985,6 +2197,10 @@ module switch_tile_tb;
   tile_packet rule_write;
   int rule_write_offset;
 
+  // A write on another input that enters ahead of rule_write and keeps the agent busy
+  tile_packet lead_write;
+  int lead_write_offset;
+
   // Add an input to the next class-order round, its outputs released delay cycles after the first
   function automatic void order_lane(int port, int vcs[$], int targets[$], int last_vc, int last_target,
                                      int delay = 0);
@@ -2098,6 +2314,10 @@ module switch_tile_tb;
       if (count > longest) longest = count;
       if (release_delay[ports[n]] > latest) latest = release_delay[ports[n]];
     end
+    if (lead_write != null) begin
+      lead_write.start = cycle + lead_write_offset;
+      send(lead_write);
+    end
     if (rule_write != null) begin
       rule_write.start = cycle + rule_write_offset;
       send(rule_write);
@@ -2133,6 +2353,7 @@ module switch_tile_tb;
       int choice_vcs[$];
       int unsigned choices[$];
       int unsigned expected_cycles[$];
+      int unsigned agent_ready;
       bit sure;
       port = ports[n];
       foreach (lane_port[k]) if (lane_port[k] == port) vcs.push_back(lane_vc[k]);
@@ -2143,8 +2364,14 @@ module switch_tile_tb;
       // A write on this input is chosen like its flits but leaves no flit.
       first_grant = release_cycle[port] + 3;
       agent = (port == write_port) ? rule_write.vc : -1;
-      predict_order(vcs, warm_vc[port], first_grant, agent, (agent >= 0) ? rule_write.start + 2 : 0, choice_vcs,
-                    choices, sure);
+      agent_ready = (agent >= 0) ? rule_write.start + 2 : 0;
+
+      // The agent serves the lead write until its response is granted, at E + 1 at the earliest, so the write
+      // behind it cannot be chosen before then
+      if (agent >= 0 && lead_write != null && lead_write.executed() + 1 > agent_ready) begin
+        agent_ready = lead_write.executed() + 1;
+      end
+      predict_order(vcs, warm_vc[port], first_grant, agent, agent_ready, choice_vcs, choices, sure);
       foreach (choice_vcs[k]) begin
         if (choice_vcs[k] == agent) continue;
         expected.push_back(choice_vcs[k]);
@@ -2209,6 +2436,8 @@ module switch_tile_tb;
     release_delay.delete();
     rule_write = null;
     rule_write_offset = 0;
+    lead_write = null;
+    lead_write_offset = 0;
     drain("class order");
   endtask
 
@@ -2610,6 +2839,57 @@ module switch_tile_tb;
     rule_landed(write, 1, "on input 4 with CLASS_RR at 1");
   endtask
 
+  // With CLASS_RR at 1, a write that sets it again enters input 4 while the agent serves a write through quiet port
+  // 7 that clears it. The write on input 4 then meets the rule of 0 and must wait until VCs 2 and 3 of input 4 are
+  // no longer ready. Inputs 1 and 2 are released 10 cycles late and see the bit return to 1 in their class order.
+  task automatic rule_cleared_while_waiting();
+    tile_packet clear;
+    tile_packet write;
+    int unsigned first_response;
+    int unsigned last_response;
+
+    write_mgmt_id(0, 32'h8000_0123, "CLASS_RR set before the write that waits");
+    $display("[%0d] all_vcs: CLASS_RR 1 to 0 through port 7 while a write of 1 waits on input 4 behind VCs 2 and 3",
+             cycle);
+    order_lane(4, '{2, 3}, '{6, 0}, 0, 7);
+    order_lane(1, '{1, 3}, '{2, 3}, 0, 6, 10);
+    order_lane(2, '{0, 2}, '{1, 5}, 0, 7, 10);
+    clear = request_packet(7, 1, WRITE, MGMT_ID, 32'h0000_0123);
+    write = request_packet(4, 0, WRITE, MGMT_ID, 32'h8000_0123);
+    lead_write = clear;
+    lead_write_offset = 1;
+    rule_write = write;
+    rule_write_offset = 2;
+    class_order();
+    await(clear);
+
+    // Check that the write on input 4 waited under both values
+    response_credits(4, first_response, last_response);
+    $display("[%0d] all_vcs: clearing write entered port 7 in cycle %0d, E = %0d; write on input 4 entered in cycle %0d, its credit in cycle %0d, E = %0d",
+             cycle, clear.sent_cycle[0], clear.executed(), write.sent_cycle[0], write.credit_cycle, write.executed());
+    $display("[%0d] all_vcs: input 4 response-class credits in cycles %0d to %0d", cycle, first_response,
+             last_response);
+    if (clear.sent_cycle.size() == 0 || clear.sent_cycle[0] != clear.start || clear.executed() == 0) begin
+      tile_model::error("bench: the clearing write on port 7 did not enter in its cycle or returned no credit");
+    end else if (write.sent_cycle[0] + 2 > clear.executed()) begin
+      tile_model::error("bench: the write on input 4 was not in its buffer while CLASS_RR was 1");
+    end
+    if (first_response == 0 || first_response > clear.executed() + 1) begin
+      tile_model::error("bench: VCs 2 and 3 of input 4 were not ready when CLASS_RR went to 0");
+    end
+    if (write.credit_cycle == 0) begin
+      tile_model::error("bench: no credit seen for the write on input 4");
+    end else if (write.credit_cycle <= last_response) begin
+      tile_model::error($sformatf("write on input 4 taken while VC 2 or 3 of input 4 was ready after CLASS_RR went to 0 in cycle %0d: its credit in cycle %0d, the last response-class credit in cycle %0d",
+                                  clear.executed() + 1, write.credit_cycle, last_response));
+    end else if (write.credit_cycle != last_response + 1) begin
+      tile_model::error($sformatf("write on input 4: credit in cycle %0d, expected %0d, the cycle after the last response-class credit",
+                                  write.credit_cycle, last_response + 1));
+    end
+    rule_landed(write, 1, "held on input 4 after the bit was cleared");
+    expect_mgmt_id(32'h8000_0123, "write held on input 4 after the bit was cleared");
+  endtask
+
   // CLASS_RR at every input with both values, switched in mid-traffic, and a write held back by the class rule
   task automatic class_rule_cases();
     // Write MGMT_ID as stepping B firmware does, with 0 in the unlisted bits
@@ -2625,6 +2905,7 @@ module switch_tile_tb;
     expect_mgmt_id(32'h8000_0123, "write held on input 4");
     rule_write_round_robin();
     expect_mgmt_id(32'h0000_0123, "write on input 4 with CLASS_RR at 1");
+    rule_cleared_while_waiting();
     write_mgmt_id(0, 32'h0000_0fff, "reset value restored");
   endtask
 
