@@ -332,10 +332,14 @@ reads, the tile's own reset, the gate count, scan and the reset values held.
        discarded, so ``DROP_COUNT`` can't be predicted.
      - medium
      - The response is discarded if the tile sees the code of its port in any
-       cycle from the request's grant to the cycle before the response's
-       grant ("Switch tile interface", Config agent).
-     - Bench run ``link_reset``: the code starting before and after the
-       request's grant and around the response's grant.
+       cycle from the request's grant to the response's grant, and the tile
+       never grants a response in a cycle in which it sees the code ("Switch
+       tile interface", Config agent). The reviewer's wording, that a
+       response granted in the first such cycle is still sent, was written
+       first and failed its bench case in every stepping.
+     - Bench run ``link_reset``: the code starting in the response's grant
+       cycle and one and two cycles before it, and a write granted during
+       the code (R23).
    * - R25
      - A write to a far tile crosses nearer tiles on a request-class VC.
        Where a nearer tile still has the bit at 0 and the write arrives on an
@@ -352,8 +356,8 @@ reads, the tile's own reset, the gate count, scan and the reset values held.
        another write sets the bit to 0 while the first still waits.
      - low
      - A waiting write meets the rule in force in each cycle.
-     - Bench run ``mgmt`` with ``+stepping=c``: a second write waiting while
-       the bit goes to 0.
+     - Bench run ``all_vcs`` with ``+stepping=c``: a second write waiting
+       while the bit goes to 0, then held behind the response class.
    * - R27
      - Firmware for stepping B may write 1 to the unlisted bit 31 (for
        example ``MGMT_ID`` = 0xFFFFFFFF), which stepping B ignores and
@@ -383,7 +387,8 @@ stepping C does not change: whether the agent executes a poisoned request, and
 whether a head-only packet to ``MGMT_ID`` that a link reset closes is routed
 before or after it is marked as a tail. The specification now gives both, as
 the RTL of every stepping behaves: the poison bit is ignored, and the head is
-routed, and its packet dropped, before any tail is added (bench run ``mgmt``).
+routed, and its packet dropped, before any tail is added (bench runs ``mgmt``
+and ``link_reset``).
 
 Status
 ------

@@ -426,6 +426,48 @@ flit (3 cycles after its choice) and the VC order and cycles of the credits on
      - a partner reset in mid-packet leaves the bit at 1. A write whose
        response waits for a credit on port 5 is discarded by that partner's
        reset, adds 1 to ``DROP_COUNT``, and still sets the bit
+   * - write granted during its port's code
+     - ``link_reset``
+     - a write of the bit enters port 5 one cycle before partner 5's code
+       starts. No credit appears for it, ``DROP_COUNT`` rises by 1, a read
+       through port 1 returns 0x80000FFF, and the class order after that
+       read's E + 1 is round-robin (R23)
+   * - write waiting while the bit goes to 0
+     - ``all_vcs``
+     - with the bit at 1, a write on input 4 waits for the agent while
+       another write through port 7 clears the bit. The waiting write is then
+       held until the cycle after input 4's last response-class credit, and
+       inputs 1 and 2 change rule at its E + 1 (R26)
+
+Steppings A and B run these cases of the review too, with their own
+expectations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What it checks
+   * - unlisted bits written as 1
+     - ``mgmt``
+     - ``MGMT_ID`` written with 0xFFFFFFFF reads 0x00000FFF in steppings A
+       and B and 0x80000FFF in stepping C. In stepping C, 0x80000123 reads
+       back in payload [79:48] with status 0x81 (R27, R28)
+   * - poisoned requests
+     - ``mgmt``
+     - a poisoned write and read of ``DOWN_RANGE_7`` are executed, with
+       status 0x82 and 0x81 and responses without poison
+   * - head without tail to ``MGMT_ID``
+     - ``link_reset``
+     - a head on VC 0 to ``MGMT_ID`` gets no response and adds exactly 1 to
+       ``DROP_COUNT``, whether its tail comes 20 cycles later or a partner
+       reset closes the packet
+   * - response at the code's edge
+     - ``link_reset``
+     - partner 5's code starts in the cycle of the response's grant, or one
+       or two cycles before it. The response is sent and not counted when
+       the tile first sees the code after the grant, and discarded and
+       counted otherwise (R24)
 
 Every stepping C check was seen to fail on a bad input. Run against stepping
 B's RTL, which ignores bit 31, ``mgmt``, ``reset``, ``link_reset``,
@@ -437,8 +479,16 @@ B's RTL, which ignores bit 31, ``mgmt``, ``reset``, ``link_reset``,
 With a copy of the model that takes the new value one cycle early (from E) or
 one cycle late (from E + 2), ``all_vcs`` fails at the switch in mid-traffic,
 for example ``input 0 granted its VCs in the order 3 3 3 3 1 3 1 1 1 1,
-expected 3 3 3 1 3 1 3 1 1 1``. The checks of steppings A and B print the same
-output as before line for line in the four-state simulator.
+expected 3 3 3 1 3 1 3 1 1 1``. Each of the review's cases was seen to fail on
+a bad input as well: run against the wrong stepping's RTL, with a copy of the
+model that takes a poisoned request or a head without tail for something
+else, or with the partner's code moved by one cycle.
+
+The first wording of the discard window said that a response granted in the
+first cycle in which the tile sees the code is still sent. Its case failed in
+every stepping, because the tile never grants a response in that cycle. The
+specification was corrected to the design, which every released stepping
+shares, and the case now checks the corrected rule.
 
 Checks made in every cycle
 --------------------------
