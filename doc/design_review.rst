@@ -453,6 +453,39 @@ Status
    * - R18
      - closed
      - integration notes fix the alignment; sign-off ``ir`` reads 1.73% and 2.40% there (run ``signoff_main``), and 2.05% and 1.72% with the bumps 25 um north (run ``ir_offset``)
+   * - R19
+     - closed
+     - bench runs ``mgmt`` and ``all_vcs`` pass with ``+stepping=c`` (runs ``release_11_c`` and ``review_cases``)
+   * - R20
+     - closed
+     - change 3 takes 10 gates and one flop (``make stepping-c-trial``, then ``make check-eco-counts`` in run ``release_11``)
+   * - R21
+     - closed
+     - bench run ``all_vcs`` passes with ``+stepping=c`` (runs ``release_11_c`` and ``review_cases``)
+   * - R22
+     - closed
+     - steppings A and B repeat the figures of ``close_mark_release_a`` and ``close_mark_signoff_b`` in the clean ``make signoff`` of run ``release_11``, the record check included
+   * - R23
+     - closed
+     - bench run ``link_reset`` passes with ``+stepping=c`` (run ``review_cases``)
+   * - R24
+     - closed
+     - bench run ``link_reset`` passes in every stepping after the specification was corrected to the design (run ``review_cases``)
+   * - R25
+     - open at chip level
+     - integration notes give the order of the writes; no chip-level run was made
+   * - R26
+     - closed
+     - bench run ``all_vcs`` passes with ``+stepping=c`` (run ``review_cases``)
+   * - R27
+     - closed
+     - bench run ``mgmt`` passes in every stepping (run ``review_cases``)
+   * - R28
+     - closed
+     - bench run ``mgmt`` passes with ``+stepping=c`` (run ``review_cases``)
+   * - R29
+     - closed
+     - integration notes give stepping C's views, figures and sign-off state; ``make views-c`` builds the views
 
 The respin reserve of stepping A changed no logic and no rule of either
 stepping. It adds a setup margin in the layout flow only, keeps the tapped

@@ -557,16 +557,20 @@ Results
 -------
 
 All twelve runs were built with Verilator 5.046 and run against the stepping
-A RTL without ``+stepping`` and against the stepping B RTL with
-``+stepping=b``. Every run passes in both steppings with seeds 1 to 7. With
-seed 1 the four-state simulator gives the same output line for line, except
-in ``routing``, whose cycle numbers part from the drain after the cases
-inside ranges 6 and 7 on (1,745 cycles in all in stepping A and 1,736 in
-stepping B); both simulators pass it. The
-twelve runs of one stepping take about 1.5 s in Verilator and 5 s in the
-four-state simulator, of which ``link_reset`` and ``all_vcs`` take most.
-Sign-off's bench step passes all 15 of its items for both steppings
-(``signoff/switch_tile.toml`` and ``signoff/switch_tile_b.toml``).
+A RTL without ``+stepping``, against the stepping B RTL with ``+stepping=b``
+and against the stepping C RTL with ``+stepping=c``. On the testbench of
+release 1.0 every run passed in steppings A and B with seeds 1 to 7. The
+stepping C cases passed with seeds 1 to 7 in the four-state simulator before
+the review's cases were added, and those cases were run with seed 1 only.
+With seed 1 the four-state simulator gives the same output line for line,
+except in ``routing``, whose cycle numbers part from the drain after the cases
+inside ranges 6 and 7 on; both simulators pass it. The twelve runs of one
+stepping take about 1.5 s in Verilator and 5 s in the four-state simulator, of
+which ``link_reset`` and ``all_vcs`` take most. Sign-off's bench step passes
+all 15 of its items for each stepping (``signoff/switch_tile.toml``,
+``signoff/switch_tile_b.toml`` and ``signoff/switch_tile_c.toml``).
+
+The cycle counts below are those of sign-off's bench step (run ``review_cases``).
 
 .. list-table::
    :header-rows: 1
@@ -574,54 +578,67 @@ Sign-off's bench step passes all 15 of its items for both steppings
    * - Run
      - Cycles, stepping A
      - Cycles, stepping B
+     - Cycles, stepping C
      - Figure
    * - ``workload``
      - 2,640
      - 2,643
-     - 5.06 flits per cycle in stepping A, 5.11 in stepping B
+     - 2,643
+     - 5.06 flits per cycle in stepping A, 5.11 in steppings B and C
    * - ``latency``
+     - 1,037
      - 1,037
      - 1,037
      - 5 cycles, credit 3 cycles, credit to flit 5 cycles
    * - ``one_vc``
      - 3,924
      - 3,924
+     - 3,924
      - 0.625 flit per cycle
    * - ``two_vc``
+     - 1,820
      - 1,820
      - 1,820
      - 1.000 flit per cycle
    * - ``routing``
      - 1,729
      - 1,768
+     - 1,768
      -
    * - ``drop``
      - 358
      - 358
+     - 358
      -
    * - ``mgmt``
-     - 3,295
-     - 3,300
+     - 3,365
+     - 3,370
+     - 3,533
      -
    * - ``credit``
+     - 1,027
      - 1,027
      - 1,027
      -
    * - ``reset``
      - 832
      - 844
+     - 1,013
      -
    * - ``link_reset``
-     - 5,681
-     - 5,669
+     - 6,065
+     - 6,053
+     - 6,687
      - free-entry credits from 2 cycles after the code ends, one in every cycle
    * - ``first_cycle``
      - 631
      - 662
+     - 1,037
      -
    * - ``all_vcs``
-     - 6,649
-     - 6,637
+     - 6,629
+     - 6,630
+     - 7,635
      - at most 6 other flits between two of one input, with 7 contending
 
 Every stepping B check but one was seen to fail (see Limits). The stepping A
@@ -691,7 +708,14 @@ of 20 (run ``signoff_respin``) and stepping B 26 of 30 and 18 of 20 (run
 stepping A RTL, and 509 of 512 lines and 163 of 164 branches of the stepping
 B RTL. With VCs 2 and 3 of the partner 6 reset aimed at one port (run
 ``bench_close_mark``) the mutant counts stay the same, and every line and
-branch of both steppings is covered. The survivors are listed under Limits.
+branch of both steppings is covered. With the stepping C cases and the
+review's cases (run ``review_cases``), every line and branch of each stepping
+is covered (517 lines and 167 branches in stepping C), and the mutant check
+catches 28 of 30 and 18 of 20 in stepping A, 28 of 30 and 19 of 20 in
+stepping B and 28 of 30 and 18 of 20 in stepping C. Stepping C's survivors
+are stepping A's four, and none of the 50 mutants drawn lies in change 3's
+logic, so the failing runs on the wrong stepping's RTL above are the evidence
+for it. The survivors are listed under Limits.
 
 Limits
 ------
@@ -747,12 +771,12 @@ Four mutants survive in stepping A. Bit 22 of ``FLIT_COUNT_7`` (23) needs
 
 In stepping B, 17, 23 and 101 survive for the same reasons. Sign-off sets
 93 aside there by rule, without proof, and draws another control mutant in
-its place. The route of a head written to input 6 VC 2 as the flit before it
+its place. In stepping C the same four survive, for the same reasons. The route of a head written to input 6 VC 2 as the flit before it
 leaves (90) was caught in stepping A only by chance in the random load, and
 survived it in stepping B; the routes back to back of ``all_vcs`` catch it in
 both.
 
-Before version 1.0 was tagged, no stepping B run reached the branch of
+Before release 1.0, no stepping B run reached the branch of
 ``input_unit.sv`` that marks the newest stored flit of a packet that a partner
 reset closes (coverage 99.4%). Stepping A reached it only by chance, because
 two packets of input 6 drew the same output VC. The testbench draws its

@@ -77,7 +77,7 @@ build.
      - 24 of 24
 
 The survivors are the same (17, 23, 93 and 101 in stepping A, and 17, 23
-and 101 in stepping B). The change came after the tag ``v1.0``, so the
+and 101 in stepping B). The change came after release 1.0 (commit ``0347df1``), so the
 release's figures are the ones before it.
 
 Whole runs on the changed testbench (commit ``f68f6cb``) and the build of the

@@ -42,3 +42,7 @@ stepping_c_trial_port_reset,2026-12-20,stepping C trial (strobe without reset; r
 stepping_c_trial,2026-12-20,stepping C trial (reset from the tree net nearest the flop),11.0,0,,,,,
 signoff_c_timing,2026-12-20,stepping C routed: signoff --only slack electrical,16.8,0,5.3,,,,
 signoff_c_logic,2026-12-20,stepping C routed: signoff --only size equiv rtl structure frozen (frozen M1 tool row),,,,,,,
+release_11_a,2026-12-21,make signoff from a clean checkout of 3cd7f0f (SIGNOFF PASS),60.5,0,8.2,,0,6955.4,53.7
+release_11_b,2026-12-21,stepping B in the same run (SIGNOFF OPEN: frozen tool row),20.7,0,4.7,,0,6955.4,53.7
+review_cases,2026-12-21,function checks of the three steppings with the review cases (bench coverage mutants),,,,,,,
+gatesim_review,2026-12-21,gate-level bench of the three steppings with the review cases (24 of 24 each),,,,,,,
