@@ -182,7 +182,7 @@ on-die drop from the bumps to the cells. The chip's grid above the tile must
 therefore add no drop between a bump and the tile's M9 strap under it. If it
 does, the chip and the tile must share the 3% budget, and the tile is
 analysed again with its share, because the two drops add. At the signed-off
-alignment the tile reads 1.29% on VDD and 2.39% on VSS in both steppings
+alignment the tile reads 1.29% on VDD and 2.39% on VSS in every stepping
 (estimates, at about 51 mW). A chip grid that adds more than 0.61% of the
 supply on VSS or 1.71% on VDD therefore breaks the 3% limit.
 
@@ -205,7 +205,7 @@ stepping A and +20.7 ps in stepping B, and hold at FF with +8.2 and +4.7 ps.
 Stepping A's layout was placed and repaired with 150 ps more setup
 uncertainty on the allocation loop, so that stepping B's change there still
 meets setup. That reserve is a setting of the layout flow only, and the SDC
-views of both steppings carry the functional constraints without it. The
+views of every stepping carry the functional constraints without it. The
 status table of the README gives each stepping's other figures.
 
 Stepping A is signed off. Stepping B passes every check of its whole

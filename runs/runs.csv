@@ -46,3 +46,4 @@ release_11_a,2026-12-21,make signoff from a clean checkout of 3cd7f0f (SIGNOFF P
 release_11_b,2026-12-21,stepping B in the same run (SIGNOFF OPEN: frozen tool row),20.7,0,4.7,,0,6955.4,53.7
 review_cases,2026-12-21,function checks of the three steppings with the review cases (bench coverage mutants),,,,,,,
 gatesim_review,2026-12-21,gate-level bench of the three steppings with the review cases (24 of 24 each),,,,,,,
+release_11_c,2026-12-21,stepping C in the same run (SIGNOFF OPEN: frozen tool row; record written),16.8,0,5.3,,0,6955.4,53.7

@@ -33,3 +33,20 @@ switch_tile-b,setup_slack_ns,0.020687
 switch_tile-b,synth_cells,38254
 switch_tile-b,timed_endpoints,35706
 switch_tile-b,wire_length_um,505500
+switch_tile-c,bench_cycles,2643
+switch_tile-c,bench_flits_per_cycle,5.11
+switch_tile-c,bench_latency_cycles,5
+switch_tile-c,bench_one_vc_flits_per_cycle,0.625
+switch_tile-c,bench_two_vc_flits_per_cycle,1
+switch_tile-c,cell_area_um2,6955.45
+switch_tile-c,core_area_um2,17802.5
+switch_tile-c,die_area_um2,19160.2
+switch_tile-c,excepted_endpoints,0
+switch_tile-c,exceptions,2
+switch_tile-c,hold_slack_ns,0.005324
+switch_tile-c,period_ns,1.111
+switch_tile-c,power_mw,51.2676
+switch_tile-c,setup_slack_ns,0.016835
+switch_tile-c,synth_cells,38575
+switch_tile-c,timed_endpoints,35708
+switch_tile-c,wire_length_um,505990

@@ -108,5 +108,5 @@ of that cluster now run beside it, and the path is 3.9 ps slower::
 The frozen check finds every cell, pin, the outline and the clock tree as in
 stepping B, and fails its M1 row on the VIA12 landings of the rerouted nets, as
 it does for stepping B. ``make check-lower-layers`` finds every GDS layer
-through M1 of stepping C equal to stepping A's (15 layers, 475,260 merged M1
+through M1 of stepping C equal to stepping A's (14 layers, 475,260 merged M1
 shapes) and stands in for that row, which ``signoff/pending`` lists.
