@@ -16,71 +16,70 @@ credit pin on the west edge where the port strip abuts.
 
 ## Status
 
-**Stepping A is signed off.** The release run, `make signoff` from a clean
-checkout of commit `4ddecf8` with an empty `build/` (108 minutes, runs
-`release_run_a` and `release_run_b`, [runs/release_run.rst](runs/release_run.rst)),
-rebuilt both steppings and ended with `SIGNOFF PASS switch_tile: 29 passed`
-(frozen, antenna, rebuilt, levels and faults not applicable), the record of
+**Stepping A is signed off.** The run for release 1.1, `make signoff` from a
+clean checkout of commit `3cd7f0f` with an empty `build/` (run `release_11`,
+[runs/release_11.rst](runs/release_11.rst)), rebuilt the three steppings and
+ended for stepping A with `SIGNOFF PASS switch_tile: 29 passed` (frozen,
+antenna, rebuilt, levels and faults not applicable), the record of
 [runs/signoff.csv](runs/signoff.csv) included. The project's own checks pass
 on it. Its layout keeps a reserve for the respin: placement and repair work
 with 150 ps more setup uncertainty on the allocation loop than sign-off does,
 the spare gates are SLVT, and the control region holds spares of twice the
 drive ([runs/respin_reserve.rst](runs/respin_reserve.rst)).
 
-**Stepping B is not signed off, with one open item that is a fault of the
-sign-off command.** The same run ended with `SIGNOFF OPEN switch_tile-b: 29
-passed; open: frozen`. The frozen check counts the VIA12 landings of the 165
-rerouted nets on M1 pins as M1 changes, although the landings lie inside the
-pins and neither stepping has an M1 wire. The `tool:` row in
-[signoff/pending](signoff/pending) keeps it open, and `make
-check-lower-layers` stands in: every GDS layer through M1 is the same in both
-steppings, and the check refuses a copy with one more M1 shape. Everything
-else passes: setup and hold in both modes at every corner, equivalence of
-every register with the synthesized patched RTL, the twelve bench runs on the
-routed netlist, and no cell added, removed, resized or moved (`make
-check-eco-counts`).
+**Steppings B and C are not signed off, each with one open item that is a
+fault of the sign-off command.** The same run ended with `SIGNOFF OPEN
+switch_tile-b: 29 passed; open: frozen` and `SIGNOFF OPEN switch_tile-c: 28
+passed; open: frozen` (its record was written in this first whole run, not
+compared). The frozen check counts the VIA12 landings of the rerouted nets on
+M1 pins as M1 changes (165 nets in stepping B, 53 more in stepping C),
+although the landings lie inside the pins and no stepping has an M1 wire. The
+`tool:` rows in [signoff/pending](signoff/pending) keep them open, and `make
+check-lower-layers` stands in: every GDS layer through M1 of steppings B and C
+is the same as stepping A's, and the check refuses a copy with one more M1
+shape. Everything else passes: setup and hold in both modes at every corner,
+equivalence of every register with the synthesized patched RTL of each
+stepping, the twelve bench runs on the routed netlists, and no cell added,
+removed, resized or moved (`make check-eco-counts`).
 
-Every figure below comes from the release run on commit `4ddecf8`. Power, IR
+Stepping C makes the class priority of stepping B switchable in band:
+`MGMT_ID` bit 31 (`CLASS_RR`) resets to 0, which keeps stepping B's rule, and
+a write of 1 turns the input stage back to round-robin between the classes
+([doc/interface.rst](doc/interface.rst), section Class rule bit). It is a
+metal-only change of the routed stepping B database with one spare flop and
+10 spare gates ([runs/stepping_c.rst](runs/stepping_c.rst)).
+
+Every figure below comes from run `release_11` on commit `3cd7f0f`. Power, IR
 and the paths through the macros rest on the macro's typical-only view and
-the specification's 1.2 mW a macro, so they are estimates. The hand-off views
-of both steppings (`make views views-b`) were built from it.
-
-`signoff run --release`, which allows nothing open, was then run on the same
-build for each configuration (runs `release_check_a` and `release_check_b`,
-[runs/release_run.rst](runs/release_run.rst)). Stepping A passed it with
-`SIGNOFF PASS switch_tile: 29 passed`. Stepping B failed it on the listed frozen
-row alone, with `SIGNOFF FAIL switch_tile-b (not signed off): 29 passed;
-failed: frozen`. A release allows no open item, so the `tool:` row counts as
-a failure there. The row was tried again in that run and still finds the same
-165 VIA12 landings.
+the specification's 1.2 mW a macro, so they are estimates.
 
 ## Targets and results
 
-Runs are listed in [runs/runs.csv](runs/runs.csv). The own checks, the change count and the mask comparison ran in the same release run.
+Runs are listed in [runs/runs.csv](runs/runs.csv). The own checks, the change count and the mask comparison ran in the same run.
 
-| Target | Limit | Stepping A (`release_run_a`) | Stepping B (`release_run_b`) |
-|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +60.5 ps (func), met in shift | +20.7 ps (func), met in shift |
-| Hold at SS, TT and FF | slack at least 0 | +8.2 ps (FF) | +4.7 ps (FF) |
-| Throughput, uniform random full load | at least 5 flits per cycle | 5.06 flits per cycle | 5.11 |
-| Port to port, uncontested | at most 7 cycles | 5 cycles | 5 cycles |
-| One VC, two VCs on a port | 0.625 and 1.0 flit per cycle (specification) | 0.625, 1.0 | 0.625, 1.0 |
-| Static IR drop per rail, 1.2 mW a macro | at most 3% | VDD 1.29%, VSS 2.39% | VDD 1.29%, VSS 2.39% |
-| Power, bench workload | (estimate) | 51.2 mW | 51.3 mW |
-| SLVT share | at most 35% of cells | 11.0% (`make checks`) | same cells |
-| Port registers against the mean clock arrival | max of 5% of the period and 30 ps | 53.9 ps at SS (bar 55.6) | 53.6 ps |
-| Clock slew at typical | at most 60 ps | 35.5 ps | 35.5 ps |
-| Spare cells | about 2% of cell area, each type within 20 um | 1.60%, every type within 11.7 um (`make checks`) | 54 of 936 spare cells used |
-| Respin changes | up to 30 gates each, 1 spare flop, spares only, nothing through M1 changed | | 24 and 29 gates, 1 flop (`make check-eco-counts`); 0 cells added, removed, resized or moved; masks through M1 equal (`make check-lower-layers`) |
-| Equivalence | every register | with the synthesized RTL | with the synthesized patched RTL |
-| Starting utilization, aspect | 47%, west edge 1.6 times the depth | 47.2%, 1.64 (`make checks`) | same |
-| Die area (frozen outline) | at most 19,161 um2 | 19,160 um2 | 19,160 um2 |
-| Pins | west edge on M4 and M6 in strip order, clock, reset and scan south | as required | unchanged (frozen) |
-| Signal layers | M1 to M7 | no signal above M7, no M1 wire | same |
-| DRC, LVS | no class beyond a stock block's, clean | pass | pass |
-| Cells | about 48,000 and 24 macros | 50,810 placed cells, 24 macros (38,449 at synthesis) | same cells (38,581 at synthesis of the patched RTL) |
-| Testbench coverage | 90% of lines and branches | 100%, 100% | 99.4%, 99.4% (three lines of a partner-reset branch unreached) |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 |
+| Target | Limit | Stepping A (`release_11_a`) | Stepping B (`release_11_b`) | Stepping C (`release_11_c`) |
+|---|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +60.5 ps (func), met in shift | +20.7 ps (func), met in shift | +16.8 ps (func), met in shift |
+| Hold at SS, TT and FF | slack at least 0 | +8.2 ps (FF) | +4.7 ps (FF) | +5.3 ps (FF) |
+| Throughput, uniform random full load | at least 5 flits per cycle | 5.06 flits per cycle | 5.11 | 5.11 (`CLASS_RR` at 0) |
+| Port to port, uncontested | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles |
+| One VC, two VCs on a port | 0.625 and 1.0 flit per cycle (specification) | 0.625, 1.0 | 0.625, 1.0 | 0.625, 1.0 |
+| Static IR drop per rail, 1.2 mW a macro | at most 3% | VDD 1.29%, VSS 2.39% | VDD 1.29%, VSS 2.39% | VDD 1.29%, VSS 2.39% |
+| Power, bench workload | (estimate) | 51.2 mW | 51.3 mW | 51.3 mW |
+| SLVT share | at most 35% of cells | 11.0% (`make checks`) | same cells | same cells |
+| Port registers against the mean clock arrival | max of 5% of the period and 30 ps | 53.9 ps at SS (bar 55.6) | 53.6 ps | 53.6 ps |
+| Clock slew at typical | at most 60 ps | 35.5 ps | 35.5 ps | 35.5 ps |
+| Spare cells | about 2% of cell area, each type within 20 um | 1.60%, every type within 11.7 um (`make checks`) | 54 of 936 spare cells used | 65 of 936 spare cells used |
+| Respin changes | up to 30 gates each, 1 spare flop, spares only, nothing through M1 changed | | 24 and 29 gates, 1 flop (`make check-eco-counts`); 0 cells added, removed, resized or moved; masks through M1 equal (`make check-lower-layers`) | change 3: 10 gates, 1 flop; 0 cells added, removed, resized or moved against stepping B; masks through M1 equal to stepping A's |
+| Equivalence | every register | with the synthesized RTL | with the synthesized patched RTL | with the synthesized patched RTL |
+| Starting utilization, aspect | 47%, west edge 1.6 times the depth | 47.2%, 1.64 (`make checks`) | same | same |
+| Die area (frozen outline) | at most 19,161 um2 | 19,160 um2 | 19,160 um2 | 19,160 um2 |
+| Pins | west edge on M4 and M6 in strip order, clock, reset and scan south | as required | unchanged (frozen) | unchanged (frozen) |
+| Signal layers | M1 to M7 | no signal above M7, no M1 wire | same | same |
+| DRC, LVS | no class beyond a stock block's, clean | pass | pass | pass |
+| Cells | about 48,000 and 24 macros | 50,810 placed cells, 24 macros (38,449 at synthesis) | same cells (38,581 at synthesis of the patched RTL) | same cells (38,575 at synthesis of the patched RTL) |
+| Testbench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 |
 
 The RTL is frozen with 5,903 um2 of standard cells after the scan swap and
 2,451 um2 of macros, which at 47% utilization and a 1.6 aspect ratio give a
@@ -119,6 +118,36 @@ run, `signoff run --release` passed again for stepping A (run
 `close_mark_release_a`), and the whole stepping B run ended with `SIGNOFF OPEN
 switch_tile-b: 29 passed; open: frozen` (run `close_mark_signoff_b`). Every
 other figure equals the release's.
+
+## Release 1.1
+
+Release 1.1 is commit `565fe1c`. The next commit brings this README up to
+date with it and changes nothing else. The release adds stepping C: the patch
+[eco/stepping_c.patch](eco/stepping_c.patch) on the stepping B RTL, the
+change script that `make stepping-c-final` runs on the routed stepping B
+database, its sign-off configuration
+([signoff/switch_tile_c.toml](signoff/switch_tile_c.toml)), the testbench's
+`+stepping=c` cases and the specification of `CLASS_RR`, with its review
+(R19 to R29 of [doc/design_review.rst](doc/design_review.rst)). Its RTL,
+scripts and layout are those of commit `3cd7f0f`, on which run `release_11`
+rebuilt and signed off the three steppings. After that run, the testbench
+gained the review's directed cases (R23 to R28), which pass with full
+coverage and the same mutant counts in every stepping (run `review_cases`,
+[runs/review_cases.rst](runs/review_cases.rst)) and on the routed netlists
+(run `gatesim_review`), and the specification's discard window of the
+agent's response was corrected to the design. Build the views with `make
+views views-b views-c`.
+
+Open at 1.1:
+
+* Steppings B and C are not signed off by the command. The one open item of
+  each is the frozen check's M1 row, a fault of the check, and `make
+  check-lower-layers` stands in for it.
+* Mutants 17, 23, 93 and 101 survive, as the verification guide lists.
+* Power, IR drop and the paths through the macros rest on the macro's
+  typical-only view, so they are estimates.
+* The order in which software writes `CLASS_RR` across the tiles of a chip
+  (R25) has no chip-level run.
 
 ## Using the repository
 
