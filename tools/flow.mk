@@ -17,12 +17,13 @@ synth_command = gatesyn tools/synth.tcl $(1) $(PLATFORM_DIR) $(THREADS) $(SYNTH_
 # The netlist comes from gatesyn, so the flow's own synthesis targets are marked old (-o).
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
+FLOW_CONFIG ?= flow/config.mk
 NETLIST ?= $(SYNTH_DIR)/switch_tile.v
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/switch_tile/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/switch_tile/$(FLOW_VARIANT)
 
 flow_command = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
 	OPENROAD_EXE=$(LAYPNR_EXE) NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
 	-o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(addprefix -o ,$(FLOW_OLD_FILES)) $(1)
 
@@ -123,7 +124,8 @@ eco_command = BASE_ODB=$(1) ECO_TAPS=$(2) ECO_ODB=$(3) ECO_REPORTS=$(4) FLOW_DIR
 
 # Hand-off views of a routed stepping, each Liberty corner in a laypnr session of its own
 VIEW_CORNERS ?= slow fast
+VIEW_SCRIPT ?= flow/write_views.tcl
 view_command = STAGE_ODB=$(1)/6_final.odb STAGE_SPEF=$(1)/6_final.spef VIEW_OUT=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
 	MACRO_LIB=$(abspath $(MACRO_VIEW)) VIEW_KIND=$(3) VIEW_CORNER=$(4) VIEW_MODE=$(5) \
-	$(LAYPNR_EXE) -no_init -threads $(THREADS) -exit flow/write_views.tcl > $(2)/$(3)_$(4)_$(5).log 2>&1 \
+	$(LAYPNR_EXE) -no_init -threads $(THREADS) -exit $(VIEW_SCRIPT) > $(2)/$(3)_$(4)_$(5).log 2>&1 \
 	|| (tail -20 $(2)/$(3)_$(4)_$(5).log; exit 1)
