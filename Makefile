@@ -3,11 +3,16 @@
 SHELL := bash
 .DEFAULT_GOAL := ci
 
+# GRADE=1ghz builds the 1 GHz speed grade with its own RTL, constraints, settings and results
+GRADE ?=
+ifeq ($(GRADE),1ghz)
+include flow/grade_1ghz/grade.mk
+endif
+
 include flow/Makefile.inc
 -include model/model.mk
 -include scripts/checks.mk
 
-SIGNOFF_CONFIG = signoff/switch_tile.toml
 PLACED_STAGE = 3_5_place_dp
 PLACED_DEF = $(FLOW_RESULTS)/$(PLACED_STAGE).def
 EARLY_DIR ?= build/signoff_early
@@ -122,3 +127,23 @@ ci-floorplan: | build
 
 # Steppings B and C
 include eco/eco.mk
+
+# 1 GHz speed grade: stepping C's RTL with the grade's own patch, laid out anew at 1.000 ns
+GRADE_DIR = build/grade_1ghz
+GRADE_PATCH ?= eco/grade_1ghz.patch
+GRADE_TARGETS = synth floorplan place cts grt route final gds checks signoff-full signoff-timing \
+	check-floorplan placed-checks eq early layout-image layout-figure route-estimate clock-report views
+
+.PHONY: grade-rtl $(addprefix grade-,$(GRADE_TARGETS))
+
+$(GRADE_DIR)/rtl.stamp: build/stepping_c/rtl.stamp $(GRADE_PATCH)
+	rm -rf $(GRADE_DIR)/rtl
+	mkdir -p $(GRADE_DIR)
+	cp -r build/stepping_c/rtl $(GRADE_DIR)/rtl
+	$(if $(GRADE_PATCH),patch -p1 -s -d $(GRADE_DIR) < $(GRADE_PATCH))
+	touch $@
+
+grade-rtl: $(GRADE_DIR)/rtl.stamp
+
+$(addprefix grade-,$(GRADE_TARGETS)): grade-%: grade-rtl $(MACRO_VIEW)
+	$(MAKE) --no-print-directory GRADE=1ghz $*

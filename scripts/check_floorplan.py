@@ -76,8 +76,8 @@ def read_def(path):
             "blockages": blockages, "nets": nets, "layers": layers}
 
 
-def read_outline(flow_dir, platform):
-    output = subprocess.run(["tclsh", os.path.join(flow_dir, "outline.tcl"), platform, "report"],
+def read_outline(script, platform):
+    output = subprocess.run(["tclsh", script, platform, "report"],
                             check=True, capture_output=True, text=True).stdout
     outline = {}
     for line in output.splitlines():
@@ -331,6 +331,7 @@ def main():
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     parser.add_argument("--limits", default="signoff/switch_tile.limits.toml")
+    parser.add_argument("--outline", help="outline script, by default the one beside the configuration")
     parser.add_argument("--skip", action="append", default=[], choices=CHECKS)
     arguments = parser.parse_args()
 
@@ -340,7 +341,8 @@ def main():
         "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeregfile_32x46.lef")])
     print(f"reading {arguments.def_file}")
     design = read_def(arguments.def_file)
-    outline = read_outline(os.path.dirname(arguments.config) or ".", arguments.platform)
+    outline_script = arguments.outline or os.path.join(os.path.dirname(arguments.config) or ".", "outline.tcl")
+    outline = read_outline(outline_script, arguments.platform)
     limits = {}
     if os.path.exists(arguments.limits):
         with open(arguments.limits, "rb") as handle:

@@ -2,10 +2,14 @@
 
 CHECKS_MK := $(lastword $(MAKEFILE_LIST))
 ifndef netlist_sim_command
+ifeq ($(GRADE),1ghz)
+include flow/grade_1ghz/grade.mk
+endif
 include tools/flow.mk
 endif
 
 CHECK_STAGE ?= 3_5_place_dp
+OUTLINE_SCRIPT ?= flow/outline.tcl
 CHECK_WORK ?= build/checks
 CHECK_DEF ?= $(FLOW_RESULTS)/$(CHECK_STAGE).def
 CHECK_NETLIST ?= $(FLOW_RESULTS)/$(CHECK_STAGE).v
@@ -53,7 +57,7 @@ check-spares:
 # stage in CI, because fill and decap cells of a routed stage count there too.
 check-outline:
 	python3 scripts/check_outline.py --def $(CHECK_FLOORPLAN_DEF) --platform $(PLATFORM_DIR)
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --platform $(PLATFORM_DIR) \
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config $(FLOW_CONFIG) --outline $(OUTLINE_SCRIPT) --platform $(PLATFORM_DIR) \
 	  --skip keepouts --skip macros --skip chains --skip layers --skip utilization
 
 # Run each check on a doctored copy, which it must reject

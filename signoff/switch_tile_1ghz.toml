@@ -1,0 +1,45 @@
+include = ["signoff/switch_tile_1ghz.limits.toml", "signoff/bumps.toml"]
+design = "design_1ghz.json"
+
+# The constraint audit traces each of the 2,325 ports alone, about 2 s a port on the routed layout
+patience = 3
+
+[vars]
+synth = "build/grade_1ghz/synth"
+work = "build/flow"
+
+[files]
+synth = "$synth/switch_tile.v"
+def = "$work/results/asap7/switch_tile/grade_1ghz/6_final.def"
+gds = "$work/results/asap7/switch_tile/grade_1ghz/6_final.gds"
+
+# The grade drops into the released tile's slot: the same die, pins, layers and strip order
+[frozen]
+start = "$work/results/asap7/switch_tile/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = """the 1 GHz grade is a new layout that must abut the same hardened port strip as the released tile,
+so its outline and every pin's name, shape, layer, place and order stay as in the routed stepping A layout."""
+
+# The macro view for timing and power is the kit's without its placeholder internal power
+# tables (make macro-views), so each macro draws the 1.334 mW of the limits and its leakage.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["sim/fakeregfile_32x46.v"]
+lib = { typical = "build/macro/fakeregfile_32x46.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_1ghz/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_1ghz/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[power]
+mode = "func"
