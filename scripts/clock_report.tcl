@@ -27,7 +27,7 @@ if {[info exists ::env(STAGE_DEF)]} {
     read_db $::env(STAGE_ODB)
 }
 set ::clock_tree_built 1
-read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
+read_sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : [file join [file dirname [info script]] .. constraints func.sdc]}]
 source $platform/setRC.tcl
 if {[info exists ::env(CLOCK_SPEF)]} {
     read_spef $::env(CLOCK_SPEF)

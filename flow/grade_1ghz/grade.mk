@@ -29,3 +29,7 @@ CTS_INPUTS = flow/grade_1ghz/post_place.mk flow/clock_trunk.tcl flow/clock_skew.
 	constraints/grade_1ghz/func.sdc flow/grade_1ghz/loop_reserve.sdc
 GRT_INPUTS = flow/global_route.tcl
 FINAL_INPUTS = flow/final_rc.tcl
+
+# Clock report: the grade's constraints, and port registers within 5% of the 1.000 ns period of the mean
+export CLOCK_SDC = $(CURDIR)/constraints/grade_1ghz/func.sdc
+export PORT_WINDOW_PS = 50
