@@ -129,3 +129,14 @@ view_command = STAGE_ODB=$(1)/6_final.odb STAGE_SPEF=$(1)/6_final.spef VIEW_OUT=
 	MACRO_LIB=$(abspath $(MACRO_VIEW)) VIEW_KIND=$(3) VIEW_CORNER=$(4) VIEW_MODE=$(5) \
 	$(LAYPNR_EXE) -no_init -threads $(THREADS) -exit $(VIEW_SCRIPT) > $(2)/$(3)_$(4)_$(5).log 2>&1 \
 	|| (tail -20 $(2)/$(3)_$(4)_$(5).log; exit 1)
+
+# Routed setup slack on the registers that a grant loads, with the flow's parasitics
+loop_reserve_command = STAGE_ODB=$(1)/6_final.odb STAGE_SPEF=$(1)/6_final.spef LOOP_SDC=$(abspath $(2)) \
+	LOOP_REGISTERS=$(abspath $(3)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(LAYPNR_EXE) -no_init -threads $(THREADS) -exit scripts/loop_reserve.tcl > $(4) 2>&1; status=$$?; \
+	grep '^\(loop reserve\|  \)' $(4); exit $$status
+
+# Worst path to each endpoint under a slack bar, by class, on a stage database
+path_classes_command = STAGE_ODB=$(FLOW_RESULTS)/$(1).odb CLASS_SDC=$(abspath $(SYNTH_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	CLASS_SLACK_MAX=$(2) $(3) $(LAYPNR_EXE) -no_init -threads $(THREADS) -exit scripts/path_classes.tcl \
+	> $(FLOW_LOGS)/$(1)_path_classes.log 2>&1; status=$$?; grep -v '^\(\[\|read \|generated\)' $(FLOW_LOGS)/$(1)_path_classes.log; exit $$status
