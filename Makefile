@@ -17,7 +17,7 @@ PLACED_STAGE = 3_5_place_dp
 PLACED_DEF = $(FLOW_RESULTS)/$(PLACED_STAGE).def
 EARLY_DIR ?= build/signoff_early
 
-.PHONY: bench eq early placed-checks signoff macro-views
+.PHONY: bench eq early placed-checks signoff signoff-1ghz macro-views
 
 # Buffer macro view without the kit's placeholder internal power
 MACRO_VIEW = build/macro/fakeregfile_32x46.lib
@@ -52,16 +52,30 @@ eq: place
 early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(EARLY_DIR)
 
-# Whole sign-off of the three steppings, one at a time, and the own checks on the routed designs.
-# Every step runs even when an earlier one fails, so that one call shows all that is open.
+# Whole sign-off of the three steppings and the 1 GHz grade, one at a time, and the own checks on the routed
+# designs. The two layouts are built side by side first, on half the threads each. Every step runs even when
+# an earlier one fails, so that one call shows all that is open.
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory -j 2 gds grade-gds THREADS=$$(( $(THREADS) / 2 + 3 )) || status=1; \
 	$(MAKE) --no-print-directory signoff-full || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
 	$(MAKE) --no-print-directory signoff-c || status=1; \
 	$(MAKE) --no-print-directory check-lower-layers || status=1; \
 	$(MAKE) --no-print-directory check-eco-counts || status=1; \
+	$(MAKE) --no-print-directory signoff-1ghz || status=1; \
+	$(MAKE) --no-print-directory check-release-inputs || status=1; \
+	exit $$status
+
+# Whole sign-off of the 1 GHz grade and its own checks on the routed layout
+signoff-1ghz:
+	@status=0; \
+	$(MAKE) --no-print-directory grade-signoff-full || status=1; \
+	$(MAKE) --no-print-directory grade-checks CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory grade-clock-report CLOCK_STAGE=6_final \
+	  CLOCK_SPEF=$(FLOW_WORK)/results/asap7/switch_tile/grade_1ghz/6_final.spef || status=1; \
+	$(MAKE) --no-print-directory grade-loop-reserve || status=1; \
 	exit $$status
 
 # An explicit signoff-full rule in flow/Makefile.inc takes precedence over this pattern.
@@ -134,7 +148,9 @@ GRADE_PATCH ?= eco/grade_1ghz.patch
 GRADE_TARGETS = synth floorplan place cts grt route final gds checks signoff-full signoff-timing \
 	check-floorplan placed-checks eq early layout-image layout-figure route-estimate clock-report views
 
-.PHONY: grade-rtl $(addprefix grade-,$(GRADE_TARGETS))
+GRADE_TARGETS += loop-reserve loop-reserve-bad path-classes
+
+.PHONY: grade-rtl $(addprefix grade-,$(GRADE_TARGETS)) loop-reserve loop-reserve-bad path-classes check-release-inputs
 
 $(GRADE_DIR)/rtl.stamp: build/stepping_c/rtl.stamp $(GRADE_PATCH)
 	rm -rf $(GRADE_DIR)/rtl
@@ -147,3 +163,30 @@ grade-rtl: $(GRADE_DIR)/rtl.stamp
 
 $(addprefix grade-,$(GRADE_TARGETS)): grade-%: grade-rtl $(MACRO_VIEW)
 	$(MAKE) --no-print-directory GRADE=1ghz $*
+
+# Routed setup slack on the registers that a grant loads, against 40 ps, and a copy with slow wires refused
+LOOP_RESERVE_SDC ?= flow/grade_1ghz/loop_reserve.sdc
+
+loop-reserve:
+	$(call loop_reserve_command,$(FLOW_RESULTS),$(SYNTH_SDC),$(LOOP_RESERVE_SDC),$(FLOW_LOGS)/6_final_loop_reserve.log)
+
+loop-reserve-bad:
+	mkdir -p $(GRADE_DIR)/bad
+	cp $(FLOW_RESULTS)/6_final.odb $(GRADE_DIR)/bad/6_final.odb
+	python3 tests/bad_inputs.py wires $(FLOW_RESULTS)/6_final.spef $(GRADE_DIR)/bad/6_final.spef
+	@if ( $(call loop_reserve_command,$(GRADE_DIR)/bad,$(SYNTH_SDC),$(LOOP_RESERVE_SDC),$(GRADE_DIR)/bad/loop_reserve.log) ); then \
+	  echo "loop-reserve passed a layout with slow wires"; exit 1; \
+	else echo "loop-reserve rejected a layout with slow wires"; fi
+
+# Worst path to each endpoint by class: CLASS_STAGE, under CLASS_SLACK_MAX ps
+CLASS_STAGE ?= 6_final
+CLASS_SLACK_MAX ?= 0
+path-classes:
+	$(call path_classes_command,$(CLASS_STAGE),$(CLASS_SLACK_MAX),$(if $(filter 6_final,$(CLASS_STAGE)),CLASS_SPEF=$(FLOW_RESULTS)/6_final.spef) \
+	  $(if $(filter 3_%,$(CLASS_STAGE)),,CLASS_CLOCK_BUILT=1) $(if $(filter 5_1_grt,$(CLASS_STAGE)),CLASS_ESTIMATE=global_routing))
+
+# Build inputs of steppings A, B and C unchanged since release 1.1
+RELEASE_11 = 565fe1c
+
+check-release-inputs:
+	scripts/check_release_inputs.sh $(RELEASE_11)

@@ -51,7 +51,7 @@ check-slvt:
 	python3 scripts/check_slvt.py $(CHECK_DEF)
 
 check-spares:
-	python3 scripts/check_spares.py --def $(CHECK_DEF) --platform $(PLATFORM_DIR)
+	python3 scripts/check_spares.py --def $(CHECK_DEF) --platform $(PLATFORM_DIR) $(if $(SPARE_SHARE),--share $(SPARE_SHARE))
 
 # Pin sides and order come from the floorplan check. Its placed utilization is held at the placed
 # stage in CI, because fill and decap cells of a routed stage count there too.

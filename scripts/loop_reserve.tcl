@@ -26,10 +26,12 @@ if {[llength $clock_pins] == 0} { error "loop reserve: no register matches the l
 unset_clock_uncertainty -setup $clock_pins
 puts "loop reserve: [llength $loop_registers] registers that a grant loads"
 
-# Find the worst routed setup slack into them
-set paths [find_timing_paths -to $loop_registers -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max [expr {$bar - 0.001}] -sort_by_slack]
-set worst [find_timing_paths -to $loop_registers -path_delay max -group_path_count 1 -sort_by_slack]
+# Find the worst routed setup slack into them from registers and macros. Paths from the ports, the reset
+# among them, are held by their budgets, and a change in the loop does not lie on them.
+set sources [all_registers -clock_pins]
+set paths [find_timing_paths -from $sources -to $loop_registers -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max [expr {$bar - 0.001}] -sort_by_slack]
+set worst [find_timing_paths -from $sources -to $loop_registers -path_delay max -group_path_count 1 -sort_by_slack]
 if {[llength $worst] == 0} { error "loop reserve: no timed path into the registers" }
 set worst_slack [get_property [lindex $worst 0] slack]
 puts [format "loop reserve: worst setup slack %.1f ps at %s from %s" $worst_slack \

@@ -138,6 +138,25 @@ def moved_cell(def_file, output):
     print(f"moved {match.group(1).split()[1]} one site east in a copy of {def_file}")
 
 
+def slow_wires(spef, output, factor):
+    # Scale every resistance of the parasitics, so that each wire is that much slower
+    scaled = 0
+    section = ""
+    with open(spef) as source, open(output, "w") as target:
+        for line in source:
+            if line.startswith("*"):
+                section = line.split()[0]
+            elif section == "*RES" and line.strip():
+                fields = line.split()
+                fields[-1] = f"{float(fields[-1]) * factor:g}"
+                line = " ".join(fields) + "\n"
+                scaled += 1
+            target.write(line)
+    if scaled == 0:
+        sys.exit(f"bad_inputs: no resistance in {spef}")
+    print(f"scaled {scaled} resistances by {factor:g} in a copy of {spef}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -169,6 +188,10 @@ def main():
     change.add_argument("map_file")
     change.add_argument("output")
     change.add_argument("--change", default="1")
+    wires = commands.add_parser("wires")
+    wires.add_argument("spef")
+    wires.add_argument("output")
+    wires.add_argument("--factor", type=float, default=20.0)
     arguments = parser.parse_args()
 
     if arguments.command == "chain":
@@ -183,6 +206,8 @@ def main():
         crowded_change(arguments.map_file, arguments.output, arguments.change)
     elif arguments.command == "m1":
         extra_m1(arguments.gds, arguments.output)
+    elif arguments.command == "wires":
+        slow_wires(arguments.spef, arguments.output, arguments.factor)
     elif arguments.command == "rows":
         short_core(arguments.def_file, arguments.output, arguments.share)
     else:

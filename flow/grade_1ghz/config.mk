@@ -32,7 +32,7 @@ export MACRO_PLACEMENT_TCL = $(RELEASED)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(RELEASED)/blockages.tcl
 export TAPCELL_TCL = $(RELEASED)/tapcell.tcl
 export PDN_TCL = $(RELEASED)/pdn.tcl
-export POST_PDN_TCL = $(RELEASED)/spares.tcl
+export POST_PDN_TCL = $(dir $(DESIGN_CONFIG))spares.tcl
 
 # Pins and routing layers
 export IO_PLACER_H = M4 M6

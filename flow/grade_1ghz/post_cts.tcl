@@ -6,6 +6,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc [file normalize [file join [file dirname [info script]] .. .. constraints grade_1ghz func.sdc]]
 read_sdc [file join [file dirname [info script]] loop_reserve.sdc]
+read_sdc [file join [file dirname [info script]] reset_reserve.sdc]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

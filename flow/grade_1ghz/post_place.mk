@@ -2,7 +2,8 @@
 
 # Clock tree: a scripted trunk and spine, leaves by the tree builder
 export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))../clock_trunk.tcl
-export CTS_ARGS = -max_skew 20 -max_slew 45
+# Skew bound tighter than the released 20 ps, because the port registers must stay within 50 ps of the mean
+export CTS_ARGS = -max_skew 12 -max_slew 45
 export HOLD_SLACK_MARGIN = 10
 
 # Port budgets follow the tree, so the constraints are read again after it
