@@ -190,3 +190,17 @@ RELEASE_11 = 565fe1c
 
 check-release-inputs:
 	scripts/check_release_inputs.sh $(RELEASE_11)
+
+# The grade's synthesized netlist against stepping C's RTL, whose function the grade keeps cycle for cycle
+GRADE_EQ_STEPPING_C_DIR = $(GRADE_DIR)/eq_stepping_c
+
+.PHONY: grade-eq-stepping-c grade-eq-stepping-c-run
+
+grade-eq-stepping-c: grade-synth
+	$(MAKE) --no-print-directory GRADE=1ghz grade-eq-stepping-c-run EQ_DIR=$(GRADE_EQ_STEPPING_C_DIR) RTL_FILES="$(STEPPING_C_RTL)"
+
+grade-eq-stepping-c-run:
+	mkdir -p $(EQ_DIR)/in
+	$(eq_reference_command)
+	$(call eq_job_command,$(NETLIST))
+	$(eq_command)

@@ -7,11 +7,12 @@ patience = 3
 [vars]
 synth = "build/grade_1ghz/synth"
 work = "build/flow"
+variant = "grade_1ghz"
 
 [files]
 synth = "$synth/switch_tile.v"
-def = "$work/results/asap7/switch_tile/grade_1ghz/6_final.def"
-gds = "$work/results/asap7/switch_tile/grade_1ghz/6_final.gds"
+def = "$work/results/asap7/switch_tile/$variant/6_final.def"
+gds = "$work/results/asap7/switch_tile/$variant/6_final.gds"
 
 # The grade drops into the released tile's slot: the same die, pins, layers and strip order
 [frozen]
