@@ -91,7 +91,7 @@ CI_DIR ?= build/ci
 CI_SETTINGS = SYNTH_DIR=$(CI_DIR)/synth FLOW_WORK=$(CURDIR)/$(CI_DIR)/flow \
 	EQ_DIR=$(CI_DIR)/eq EARLY_DIR=$(CI_DIR)/signoff_early
 CI_PLACED_STEPS = ci-placed-checks ci-eq ci-early ci-floorplan
-CI_STEPS = ci-bench ci-bench-b ci-bench-c ci-place $(CI_PLACED_STEPS)
+CI_STEPS = ci-bench ci-bench-b ci-bench-c ci-bench-1ghz ci-place $(CI_PLACED_STEPS)
 
 .PHONY: ci $(CI_STEPS)
 
@@ -129,6 +129,11 @@ ci-bench-c: | build
 	$(MAKE) --no-print-directory stepping-c-rtl $(MACRO_VIEW)
 	signoff run signoff/switch_tile_c.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/signoff_bench_c
 
+# The 1 GHz grade's testbench runs on its RTL copy
+ci-bench-1ghz: | build
+	$(MAKE) --no-print-directory grade-rtl $(MACRO_VIEW)
+	signoff run signoff/switch_tile_1ghz.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/signoff_bench_1ghz
+
 ci-place: | build
 	$(MAKE) --no-print-directory place $(CI_SETTINGS)
 
@@ -152,12 +157,18 @@ GRADE_TARGETS += loop-reserve loop-reserve-bad path-classes
 
 .PHONY: grade-rtl $(addprefix grade-,$(GRADE_TARGETS)) loop-reserve loop-reserve-bad path-classes check-release-inputs
 
+# The stamp names the patch and its content, so a copy made with another patch, or none, is made again
+GRADE_PATCH_ID = $(if $(GRADE_PATCH),$(GRADE_PATCH) $(firstword $(shell sha256sum $(GRADE_PATCH))),none)
+ifneq ($(GRADE_PATCH_ID),$(shell cat $(GRADE_DIR)/rtl.stamp 2>/dev/null))
+$(shell rm -f $(GRADE_DIR)/rtl.stamp)
+endif
+
 $(GRADE_DIR)/rtl.stamp: build/stepping_c/rtl.stamp $(GRADE_PATCH)
 	rm -rf $(GRADE_DIR)/rtl
 	mkdir -p $(GRADE_DIR)
 	cp -r build/stepping_c/rtl $(GRADE_DIR)/rtl
 	$(if $(GRADE_PATCH),patch -p1 -s -d $(GRADE_DIR) < $(GRADE_PATCH))
-	touch $@
+	echo "$(GRADE_PATCH_ID)" > $@
 
 grade-rtl: $(GRADE_DIR)/rtl.stamp
 

@@ -1,0 +1,94 @@
+Grade trials at 1.000 ns
+========================
+
+After the gap run (``gap_1ghz``) the fixes were tried on stepping C's netlist
+synthesized for 1.000 ns, without the grade's RTL patch, each in a results
+folder of its own and judged at global route and, from the third, routed::
+
+    make grade-final GRADE_PATCH= SYNTH_DIR=build/grade_1ghz/gap_synth FLOW_VARIANT=grade_1ghz_tN THREADS=8
+    make GRADE=1ghz path-classes loop-reserve FLOW_VARIANT=grade_1ghz_tN CLASS_SLACK_MAX=60
+
+Class figures at global route use global-route parasitics, routed ones the
+flow's extraction. Run ``grade_trials`` is the five trials together.
+
+Reset tree
+----------
+
+The first tree took out only the buffers that synthesis put on ``rst_n``. The
+tree begins with inverters, so only 7 buffers and 82 loads moved, nearly all
+in the southern band, and reset missed by 15.1 ps at global route. The second
+took out buffers and inverters (464 cells) and hung the 3,349 gates behind
+them, each by its sense, on a driver per band along a chain of six spine
+buffers: -1.1 ps. The third put a spine node at every second band and a driver
+at the centre of each band, side and sense group. Routed, it met by 4.5 ps
+and left no other class within 60 ps.
+
+The fourth added the reset reserve, the grade's spares at 2.6% and a 12 ps
+skew bound below the taps. Its sign-off timing (``signoff run
+signoff/switch_tile_1ghz.toml -D variant=grade_1ghz_t4 --only
+slack,electrical,clocks``) passed slack (36 of 36 items) and electrical (13 of
+13), with setup met by 0.1 ps at an agent clock gate::
+
+    rst_n (in)                                        857.7
+    reset_root/Y (BUFx12f_ASAP7_75t_L)                881.4
+    reset_spine_0/Y (BUFx12f_ASAP7_75t_L, fanout 9)   914.7
+    reset_spine_1/Y (BUFx12f_ASAP7_75t_L, fanout 9)   961.9
+    reset_band_3_west/Y (BUFx3_ASAP7_75t_SL, resized) 1008.4
+    rebuffer13962/Y (BUFx4f_ASAP7_75t_SL)             1043.2
+    _42251_/Y (NAND2x1_ASAP7_75t_SL, 86 ps slew)      1084.7
+    u_agent.g_flit_count[4].u_gate.u_icg/ENA          1087.1
+    clock gate clock 194.9 ps, setup 77.6 ps          slack 0.1
+
+Repair had shrunk the band driver and put a buffer behind it. The fifth kept
+every band driver at its size and in SLVT, and the spine nodes then drove
+60 fF each: reset fell to -28.9 ps. The grade's tree therefore keeps the band
+drivers resizable and gives the gates in front of clock gate enables drivers
+of their own, kept as built, with few loads each.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Reset, worst
+     - Loop reserve (own check)
+     - Other classes under 60 ps
+     - Spares
+     - SLVT
+   * - t1, buffers out, loop reserve 60 ps (global route)
+     - -15.1
+     - not measured
+     - none
+     -
+     -
+   * - t2, chain spine (global route)
+     - -1.1
+     - not measured
+     - route +51.3, loop +55.6
+     -
+     -
+   * - t3, spine every second band (routed)
+     - +4.5
+     - 71.5, pass
+     - none
+     - 1.61%
+     - 19.1%
+   * - t4, reset reserve, spares 2.6%, skew 12 ps (routed)
+     - +0.1
+     - 38.9, fail
+     - agent +38.9, loop +49.5
+     - 2.22%
+     - 18.0%
+   * - t5, band drivers kept in SLVT, loop reserve 70 ps (routed)
+     - -28.9
+     - 30.2, fail
+     - loop +30.2, route +38.4, agent +47.0
+     - 2.22%
+     - 17.7%
+
+At SS the output registers of t3 and t4 reached +49.8 and +47.3 ps from the
+mean, under the 50 ps bar, and at FF they stayed after the mean. The hold
+slack of t4 in sign-off was +8.1 ps at FF in both modes. The sign-off clock
+check of t4 had not ended when this record was written.
