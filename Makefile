@@ -68,9 +68,11 @@ signoff:
 	$(MAKE) --no-print-directory check-release-inputs || status=1; \
 	exit $$status
 
-# Whole sign-off of the 1 GHz grade and its own checks on the routed layout
+# Whole sign-off of the 1 GHz grade and its own checks on the routed layout. Its [frozen] table
+# starts from stepping A's routed layout, which is built first.
 signoff-1ghz:
 	@status=0; \
+	$(MAKE) --no-print-directory final || status=1; \
 	$(MAKE) --no-print-directory grade-signoff-full || status=1; \
 	$(MAKE) --no-print-directory grade-checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory grade-clock-report CLOCK_STAGE=6_final \
@@ -149,7 +151,9 @@ include eco/eco.mk
 
 # 1 GHz speed grade: stepping C's RTL with the grade's own patch, laid out anew at 1.000 ns
 GRADE_DIR = build/grade_1ghz
-GRADE_PATCH ?= eco/grade_1ghz.patch
+# The grade's own RTL patch, applied after stepping C's. None is needed at present: the route compute
+# patch of commit 4630e8f cost the loop more than it gave (Runs, Route compute at 1.000 ns).
+GRADE_PATCH ?=
 GRADE_TARGETS = synth floorplan place cts grt route final gds checks signoff-full signoff-timing \
 	check-floorplan placed-checks eq early layout-image layout-figure route-estimate clock-report views
 

@@ -390,6 +390,97 @@ the RTL of every stepping behaves: the poison bit is ignored, and the head is
 routed, and its packet dropped, before any tail is added (bench runs ``mgmt``
 and ``link_reset``).
 
+Speed grade review
+------------------
+
+The speed grade section of the plan ("Switch tile implementation plan",
+section Speed grade 1 GHz) was reviewed against the requirements, the locked
+limits of ``switch_tile_1ghz`` and the records of the released steppings, by
+a reviewer who had no part in it. The locked limits were found consistent
+with the released ones apart from the period and the scaled macro power. The
+faults below set how the gap to 1.000 ns is sized, how skew is judged, how the
+released builds are kept apart, what is handed off on a miss and how much
+room the loop keeps for a metal-only change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R30
+     - The gap to 1.000 ns was sized for the allocation loop alone. In
+       stepping A the route result arrived about 1,040 ps after the clock
+       edge, later than the whole new cycle. ``rst_n`` at 550 ps leaves
+       420 ps to reach the agent's clock gate enables, a path that already
+       missed by 6.4 ps at 1.111 ns in a stepping C trial. Neither path has
+       a donor for useful skew.
+     - high
+     - Every path class is sized at 1.000 ns before a fix is chosen. Route
+       compute is restructured within its stage, and reset gets a scripted,
+       buffered tree from the south pin. Reset is not registered again,
+       because the locked ``first_cycle`` and ``reset`` runs fix its timing
+       ("Switch tile implementation plan", Speed grade 1 GHz).
+     - Placed timing of stepping C's RTL at 1.000 ns by class (run
+       ``gap_1ghz``). The grade's routed paths by class in its whole
+       sign-off run.
+   * - R31
+     - Useful skew on the loop's registers breaks hold in shift mode at FF.
+       The chains are stitched before the clock tree, and hold is repaired
+       with the functional constraints only, in which ``scan_en`` is 0 and
+       the scan input hold arcs are not timed. One scan hop has about 25 ps
+       of margin, so a register clocked 30 ps late fails against its chain
+       neighbour, and the fault first shows in sign-off.
+     - high
+     - Skew is judged in both modes at FF. Hold is repaired with the shift
+       mode's constraints as well, or the chains are stitched again by
+       measured clock arrival.
+     - Shift-mode hold at FF in the placed and clock tree trials and in the
+       whole run.
+   * - R32
+     - The released steppings would no longer rebuild unchanged. The period
+       is set in ``constraints/func.sdc``, and stepping A's build reads the
+       floorplan, trunk and skew scripts and the loop reserve. An edit to any
+       of them moves stepping A's layout, the change scripts of steppings B
+       and C then find other spares and taps, and stepping A's record check
+       allows only 22 ps of drift.
+     - high
+     - The grade has its own RTL copy, constraints for each mode, layout
+       configuration and scripts, chosen by ``GRADE=1ghz``, and its own
+       results folder. No RTL, constraint, script or setting that steppings
+       A, B and C read changes.
+     - ``make check-release-inputs``, a diff of the build inputs of
+       steppings A, B and C against release 1.1 (commit 565fe1c). The record
+       checks of steppings A, B and C in the clean ``make signoff``.
+   * - R33
+     - The highest frequency at which the grade signs off can't be given on
+       a miss. The locked limits make 1.000 ns the period, and a layout
+       rebuilt for a longer period meets a relaxed target and is not the
+       database that is handed off.
+     - medium
+     - A miss is listed with its WNS, TNS and limiting paths at 1.000 ns, and
+       the best 1.000 ns database is handed off.
+     - The pending row and the README figure from the whole run.
+   * - R34
+     - A grade closed with a few picoseconds in the loop can't take a
+       metal-only change there, where both respins so far have landed.
+       Stepping B change 1 cost about 40 ps once routed and left stepping B
+       162 ps short without a reserve, so the grade's spares would be of
+       little use.
+     - medium
+     - Placement and repair keep a reserve on the registers that a grant
+       loads, aiming at 40 ps of routed setup slack on them, measured by the
+       project's own script. A shortfall is listed with its figure and does
+       not excuse a miss at 1.000 ns.
+     - ``make grade-loop-reserve`` on the routed grade, seen to fail once on
+       a bad input.
+
+The review also checked the scaled macro power (1.334 mW), the port budgets
+kept in picoseconds, the goals and the outline, and found them sound.
+
 Status
 ------
 
@@ -486,6 +577,21 @@ Status
    * - R29
      - closed
      - integration notes give stepping C's views, figures and sign-off state; ``make views-c`` builds the views
+   * - R30
+     - open
+     - the grade's routed paths by class in its whole sign-off run (run ``gap_1ghz`` sized the classes at placement and global route)
+   * - R31
+     - open
+     - shift-mode hold at FF in the placed and clock tree trials of the grade and in its whole sign-off run
+   * - R32
+     - open
+     - ``make check-release-inputs`` and the record checks of steppings A, B and C in the clean ``make signoff``
+   * - R33
+     - open
+     - the grade's whole sign-off run, which gives its pending row or its README figure
+   * - R34
+     - open
+     - ``make grade-loop-reserve`` on the routed grade, and its failure on a bad input
 
 The respin reserve of stepping A changed no logic and no rule of either
 stepping. It adds a setup margin in the layout flow only, keeps the tapped

@@ -762,6 +762,351 @@ change 3 on the routed stepping B database. ``make check-eco-counts`` counts
 change 3 with the others, and ``make check-lower-layers`` compares every mask
 through M1 of steppings B and C with stepping A.
 
+Speed grade 1 GHz
+-----------------
+
+The speed grade runs ``core_clk`` at 1,000 MHz (1.000 ns) for the chip's fast
+bin. It is a new layout of the whole tile, not a metal-only change, and it
+must fit the released tile's slot and abut the same port strip. It is signed
+off as level ``switch_tile_1ghz`` with ``signoff/switch_tile_1ghz.toml`` and
+the locked limits ``switch_tile_1ghz.limits.toml``, which differ from the
+released limits only in the period and the macro power. The clock, the
+``func`` and ``shift`` modes and the port names are unchanged. Steppings A, B
+and C stay as released and keep their recorded figures.
+
+What the grade keeps
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Kept from the released tile
+     - Held by
+   * - Outline
+     - die of 109.512 x 174.960 um
+     - [frozen] table against the routed stepping A layout (``outline``)
+   * - Pins
+     - every pin's shape, layer and place, and the strip's order
+     - the same table (``ports``, ``pins``, ``pin_order``)
+   * - Function
+     - stepping C's, cycle for cycle, with the changes of steppings B and C
+       written into the RTL and ``CLASS_RR`` resetting to 0
+     - every bench run, with ``+stepping=c``
+   * - Latency and throughput
+     - 5 cycles uncontested, 0.625 flit per cycle on one VC and 1.0 on two,
+       at least 5 flits per cycle under uniform random load
+     - bench runs ``latency``, ``one_vc``, ``two_vc`` and ``workload``
+   * - Test
+     - full scan, clock gating, shift mode at 100 MHz
+     - scan shift simulation, shift mode in sign-off
+   * - Port budgets
+     - 400 ps on flits, 450 ps on credits, 550 ps on reset and scan
+     - limits
+   * - Timing conditions
+     - 30 ps setup and 8 ps hold uncertainty, 5% OCV (10% on the macro),
+       setup at SS, hold at SS and FF
+     - limits and constraints
+   * - SLVT share
+     - at most 35% of cells
+     - ``make grade-checks``
+   * - Static IR drop
+     - at most 3% per rail, from the same bump sites
+     - sign-off ``ir``
+   * - Spare cells
+     - about 2% of cell area, 1.8% to 2.4% after repair, each type within
+       20 um
+     - ``make grade-checks``
+
+The released spare script sizes its clusters at 2% of the cell area before
+placement, and repair adds cells after it, so stepping A ended at 1.60%. The
+grade's own copy (``flow/grade_1ghz/spares.tcl``) aims at 2.6% before repair,
+because the repair at 1.000 ns grew the cell area by about a quarter in the
+trials. It gave 2.22% once routed (run ``grade_trials``). ``make grade-checks``
+holds the share between 1.8% and 2.4%.
+
+Timing budgets at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port strip is hardened, so its delays do not scale with the tile's clock.
+The port budgets stay the same in picoseconds, and the part of each port path
+left inside the tile loses the whole 111 ps. Budgets count from the mean clock
+arrival at the registers, as in Timing budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget outside (ps)
+     - Left in the cycle (ps)
+     - Left after 30 ps setup uncertainty (ps)
+   * - ``flit_in`` to IR
+     - 400
+     - 600
+     - 570, less up to 50 for an early IR clock
+   * - ``credit_in`` to IR
+     - 450
+     - 550
+     - 520, less up to 50
+   * - OR to ``flit_out``
+     - 400
+     - 600
+     - 570, less up to 50 for a late OR clock
+   * - OR to ``credit_out``
+     - 450
+     - 550
+     - 520, less up to 50
+   * - ``rst_n`` to a register
+     - 550
+     - 450
+     - 420 for the whole reset tree and the gates behind it
+   * - ``rst_n`` to a clock gate enable
+     - 550
+     - 450
+     - about 255, because the gate's clock is early and its setup long
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in functional mode
+     - 550
+     - 450
+     - 420
+   * - Register to macro input
+     - none
+     - 950
+     - 870, after 50 ps of macro setup
+   * - Macro read to OR
+     - none
+     -
+     - about 940, an estimate
+
+Reset has the least room. A clock gate is clocked ahead of its registers by
+its own insertion delay (about 95 ps in the first trial), and its enable needs
+about 70 ps of setup at SS. Of the 420 ps, the reset tree and the logic into
+a clock gate's enable therefore have about 255 ps. The read path figure is the
+released one less 111 ps and rests on the typical-only macro model.
+
+The port registers must stay within 50 ps of the mean clock arrival at every
+corner, which is 5% of the period. The sign-off rule for ASAP7 is the larger
+of 5% of the period and 30 ps. Stepping A's port registers spread 53.9 ps at
+SS in sign-off, so the grade's clock must hold its port registers closer to
+the mean than stepping A's did. ``make grade-clock-report`` checks the bar.
+
+Each macro is taken to draw 1.334 mW, the released 1.2 mW at 900 MHz scaled
+with frequency, so the 24 macros draw 32.0 mW against 28.8 mW. The logic's
+dynamic power grows by about a ninth as well. The grid and its feed points
+are the released ones, so the drop is checked again by sign-off ``ir`` in the
+grade's whole run. The power and drop figures rest on the typical-only macro
+model and are estimates.
+
+Path classes and fixes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The function is fixed cycle for cycle, so no stage can be added and the time
+must be found within the cycle. Every class of path is sized at 1.000 ns with
+its worst slack and endpoint count, at placement and at global route, before
+a fix is chosen (Switch tile design review, R30). ``scripts/path_classes.tcl``
+sorts the paths by their ends into these classes:
+
+* the allocation and credit loop, into the registers that a grant loads
+* route compute, from the route tables to the route result
+* reset, from ``rst_n`` to the state registers and the clock gate enables
+* the config agent's response
+* macro read to output register
+* the port paths and scan
+
+Each class gets a cause from its path report before it gets a fix. The fixes
+are tried in this order:
+
+#. Restructure the logic within its cycle, in the RTL of the grade
+   (``eco/grade_1ghz.patch``, applied after stepping C's patch). For the loop
+   this means flatter round-robin arbiters, one-hot selects and a copy of a
+   high-fanout grant register for each consumer. For route compute it means
+   the eight base and limit compares in parallel ahead of one priority
+   select, with the hash and the table read beside them. Each change is
+   proved against stepping C's RTL by equivalence (``make
+   grade-eq-stepping-c``), and a register that moves is listed as retimed
+   with its reason.
+#. Place the allocators and credit counters where the loop's wires are
+   shortest, within the fixed outline and pins.
+#. Use useful skew where a path shows a donor (see Useful skew and shift-mode
+   hold).
+#. Use SLVT cells where the paths need them, within 35%.
+
+The grade's RTL is at present stepping C's patched RTL unchanged. The route
+compute restructure was built, proved equivalent and passed the testbench,
+but it cost the loop 18 ps at global route and 30 ps routed, while the loop
+reserve alone brought route compute's paths to 38 ps and more in every trial
+(Runs, Route compute at 1.000 ns). It was withdrawn, and no other RTL change
+was needed.
+
+Run ``gap_1ghz`` synthesized stepping C's RTL for 1.000 ns and placed it on
+the released floorplan with scan flops, clock gates, OCV and uncertainty, and
+without the loop reserve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Placed, before repair
+     - After the clock tree and repair, global route
+   * - Reset
+     - -49.6 ps, 12 endpoints failing
+     - -1.9 ps, 2,002 endpoints under 60 ps
+   * - Config agent's response
+     - -21.5 ps, 1 endpoint failing
+     - +32.2 ps
+   * - Allocation and credit loop
+     - -18.0 ps, 26 endpoints failing
+     - +18.5 ps, 426 endpoints under 60 ps
+   * - Route compute
+     - none failing
+     - +16.9 ps, 72 endpoints under 60 ps
+   * - Macro read to output register
+     - none failing
+     - none under 60 ps
+   * - Ports and scan
+     - none failing
+     - none under 60 ps
+
+After repair the flow reported a worst slack of +18.5 ps from its own
+estimate in the global route step. Timed again by class from the saved
+database with global-route parasitics, reset missed by 1.9 ps. Neither is a
+routed figure. These figures
+decided three fixes. Reset has the most endpoints within 60 ps of failing
+and no donor for useful skew, so it gets a reset tree of its own. The loop
+meets 1.000 ns with 18.5 ps, short of the room that a metal-only change needs,
+so it gets the loop reserve. Route compute's base and limit compare was mapped as a serial chain
+of about 310 ps into the front registers, which a grant loads, so it was
+restructured in the RTL and then withdrawn, as above.
+
+Reset tree
+~~~~~~~~~~
+
+Reset stays synchronous and is not registered again inside the tile, because
+the locked ``first_cycle`` and ``reset`` runs of the testbench fix its timing.
+The 420 ps left after the port budget must cover the tree and the gates
+behind it, so ``flow/grade_1ghz/reset_tree.tcl`` builds the upper tree after
+global placement. It takes out the buffers and inverters that synthesis put
+on ``rst_n`` and notes the sense of every gate behind them. Then it builds
+the tree in the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Placed at
+   * - Root
+     - BUFx12f
+     - beside the ``rst_n`` pin on the south edge
+   * - Spine, one node for each pair of the six row bands
+     - BUFx12f
+     - on the pin's x, at the boundary between the two bands of its pair
+   * - Band driver, one for each band, side of the spine (west or east) and
+       sense
+     - BUFx12f for the true sense, INVx13 for the inverted sense
+     - the centre of its loads
+Each band is 28.44 um high, so a spine hop is about 57 um, which costs little
+more than one buffer. The root and the spine are kept as built, with their
+nets. Repair may resize a band driver and buffer below it. The worst reset
+path ends at an agent clock gate, where repair shrank the band driver to BUFx3
+and put a buffer behind it, and it met by 0.1 ps in sign-off timing (run
+``grade_trials``, trial t4). Two ways to shorten it were tried and dropped:
+band drivers kept at their size, which loaded each spine node with 60 fF
+(-28.9 ps), and drivers of their own for the gates in front of clock gate
+enables, kept as built (-25.8 ps, run ``grade_trials``, trial g2).
+
+Placement and repair also time the reset input 25 ps later than its budget
+(``flow/grade_1ghz/reset_reserve.sdc``), so that the tree and the gates behind
+it keep some margin once routed. Sign-off uses the 550 ps budget.
+
+Loop reserve
+~~~~~~~~~~~~
+
+Both respins so far changed the allocation loop, and stepping B change 1 cost
+about 40 ps once routed. The grade must therefore keep a routed setup slack of
+at least 40 ps at 1.000 ns on the registers that a grant loads, so that a
+later metal-only change can land there (R34).
+``flow/grade_1ghz/loop_reserve.sdc`` lists those registers and adds 60 ps to
+their setup uncertainty, 90 ps in all, in placement and repair. With it the
+routed slack on those registers came out between 38.9 and 71.5 ps in the
+trials (run ``grade_trials``). A trial with 70 ps came out lower, at 30.2 ps,
+because the repair then spent its effort elsewhere. Like the released reserve it is a flow setting only, and sign-off
+and the hand-off views time the grade without it.
+
+``make grade-loop-reserve`` runs ``scripts/loop_reserve.tcl`` on the routed
+grade with the flow's parasitics and the grade's functional constraints,
+takes the registers from the reserve file and fails below 40 ps. A shortfall
+is listed as pending with its figure, and 1.000 ns must still be met.
+
+Clock
+~~~~~
+
+The grade keeps the released trunk and branch scripts. Its tree builder is
+bound to 12 ps of skew below each tap, against 20 ps in the released
+settings, so that the output registers stay under the 50 ps bar at SS. In the
+trials the output registers reached +47.3 to +49.8 ps at SS and stayed after
+the mean at FF (``make grade-clock-report``).
+
+Useful skew and shift-mode hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Useful skew is used on the loop's registers only where a path report shows a
+donor, and on port registers only inside the 50 ps bar. Paths that start at a
+port or a port register have no donor. The scan chains are stitched before
+the clock tree, and one scan hop has only about 25 ps of hold margin at FF,
+so a register clocked 30 ps late can fail hold against its chain neighbour in
+shift mode (R31). Skew is therefore judged in both modes at FF. Hold is
+repaired with the shift mode's constraints as well as the functional ones, or
+the chains are stitched again by measured clock arrival.
+
+Building the grade
+~~~~~~~~~~~~~~~~~~
+
+Make builds the grade when ``GRADE=1ghz`` is set, with the inputs and results
+below in place of the released ones. The ``grade-`` targets set it for you.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Grade
+   * - RTL
+     - ``build/grade_1ghz/rtl``, a copy of stepping C's patched RTL with the
+       grade's own patch (``GRADE_PATCH``, none at present) applied
+   * - Constraints
+     - ``constraints/grade_1ghz/func.sdc`` at 1.000 ns and
+       ``constraints/grade_1ghz/shift.sdc``
+   * - Layout configuration
+     - ``flow/grade_1ghz/config.mk``
+   * - Released scripts read unchanged
+     - outline, pins, macros, taps, grid, scan and port buffers, and the clock
+       trunk, clock skew, global-route and final-report hooks
+   * - Scripts of its own
+     - post-floorplan, post-global-placement, reset tree, spares, post-CTS,
+       the clock tree settings and the loop and reset reserves, in
+       ``flow/grade_1ghz``
+   * - Results
+     - variant ``grade_1ghz``
+   * - Sign-off
+     - ``signoff/switch_tile_1ghz.toml``
+
+The targets are ``make grade-synth``, ``grade-place``, ``grade-cts``,
+``grade-grt``, ``grade-route``, ``grade-final``, ``grade-gds``,
+``grade-checks``, ``grade-signoff-full``, ``grade-loop-reserve`` and the
+other ``grade-`` forms of the released targets. Each one makes the RTL copy
+first.
+
+No RTL, constraint, script or setting that steppings A, B and C read
+changes (R32). ``make check-release-inputs`` compares their build inputs with
+release 1.1 (commit 565fe1c), and the clean ``make signoff`` rebuilds the
+three steppings with their record checks as well as the grade.
+
+The grade is signed off when the whole run of ``switch_tile_1ghz`` gives
+SIGNOFF PASS and the project's own checks pass on it. If three different,
+well-founded attempts leave setup open at 1.000 ns, the WNS, TNS and limiting
+paths at 1.000 ns are listed as pending and in the README, and the best
+1.000 ns database is handed off. A layout rebuilt for a longer period is
+never the hand-off (R33).
+
 RTL freeze
 ----------
 

@@ -8,11 +8,9 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set band_count 6
-set spine_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set spine_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set band_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set invert_master [$db findMaster INVx13_ASAP7_75t_L]
-set enable_master [$db findMaster BUFx6f_ASAP7_75t_SL]
-set enable_invert_master [$db findMaster INVx6_ASAP7_75t_SL]
 
 set port_net [[$block findBTerm rst_n] getNet]
 set pin_box [[$block findBTerm rst_n] getBBox]
@@ -74,29 +72,13 @@ for {set node 0} {$node < $band_count / 2} {incr node} {
     lappend taps $previous $previous
 }
 
-# Tell the gates that drive a clock gate's enable, because the gate is clocked ahead of its registers
-# and its setup is long, so those loads have about 255 ps where the rest have 420
-proc feeds_clock_gate {inst} {
-    foreach term [$inst getITerms] {
-        if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-        foreach other [[$term getNet] getITerms] {
-            if {[string match ICG* [[[$other getInst] getMaster] getName]] && [[$other getMTerm] getName] eq "ENA"} {
-                return 1
-            }
-        }
-    }
-    return 0
-}
-
-# Sort the loads by band, side and sense, with the clock gate loads of each band apart,
-# and put each group's driver at the group's centre
+# Sort the loads by band, side and sense, and put each group's driver at the group's centre
 set groups {}
 foreach load $loads {
     lassign $load term sense
-    set inst [$term getInst]
-    set box [$inst getBBox]
+    set box [[$term getInst] getBBox]
     set band [expr {min($band_count - 1, max(0, int(([$box yMin] - [$core yMin]) / $band_height)))}]
-    set side [expr {[feeds_clock_gate $inst] ? "enable" : [$box xMin] < $spine_x ? "west" : "east"}]
+    set side [expr {[$box xMin] < $spine_x ? "west" : "east"}]
     dict lappend groups [list $band $side $sense] [list $term [$box xMin] [$box yMin]]
 }
 set counts {}
@@ -109,21 +91,16 @@ dict for {key members} $groups {
         set y [expr {$y + [lindex $member 2]}]
     }
     set count [llength $members]
-    if {$side eq "enable"} {
-        set master [expr {$sense ? $enable_invert_master : $enable_master}]
-    } else {
-        set master [expr {$sense ? $invert_master : $band_master}]
-    }
+    set master [expr {$sense ? $invert_master : $band_master}]
     set name reset_band_${band}_${side}[expr {$sense ? "_inverted" : ""}]
     set net [add_buffer $master $name [lindex $taps $band] [expr {round($x / $count)}] [expr {round($y / $count)}]]
     foreach member $members { [lindex $member 0] connect $net }
     lappend counts "$band/$side/$sense $count"
 }
 
-# Keep the spine and the clock gate drivers as built, since repair would otherwise shrink a driver and
-# buffer behind it, which cost 40 ps on the way to the agent's clock gates in a trial
+# Keep the spine as built
 foreach inst [$block getInsts] {
-    if {[regexp {^reset_(root|spine_\d+|band_\d+_enable.*)$} [$inst getName]]} {
+    if {[string match reset_root [$inst getName]] || [string match reset_spine_* [$inst getName]]} {
         $inst setDoNotTouch 1
         [[$inst findITerm Y] getNet] setDoNotTouch 1
     }
