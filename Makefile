@@ -53,11 +53,17 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(EARLY_DIR)
 
 # Whole sign-off of the three steppings and the 1 GHz grade, one at a time, and the own checks on the routed
-# designs. The two layouts are built side by side first, on half the threads each. Every step runs even when
+# designs. The two layouts are built side by side first, on about half the threads each, as two makes of their
+# own, because the flow's makefile does not run its stages in parallel. Every step runs even when
 # an earlier one fails, so that one call shows all that is open.
-signoff:
+signoff: | build
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 gds grade-gds THREADS=$$(( $(THREADS) / 2 + 3 )) || status=1; \
+	$(MAKE) --no-print-directory $(MACRO_VIEW) || status=1; \
+	half=$$(( $(THREADS) / 2 + 3 )); \
+	( $(MAKE) --no-print-directory gds THREADS=$$half > build/layout_base.log 2>&1 ) & base=$$!; \
+	( $(MAKE) --no-print-directory grade-gds THREADS=$$half > build/layout_grade_1ghz.log 2>&1 ) & grade=$$!; \
+	wait $$base || { status=1; tail -20 build/layout_base.log; }; \
+	wait $$grade || { status=1; tail -20 build/layout_grade_1ghz.log; }; \
 	$(MAKE) --no-print-directory signoff-full || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
@@ -219,3 +225,7 @@ grade-eq-stepping-c-run:
 	$(eq_reference_command)
 	$(call eq_job_command,$(NETLIST))
 	$(eq_command)
+
+# Hand-off views of the 1 GHz grade and its spare map
+.PHONY: views-1ghz
+views-1ghz: grade-views
