@@ -490,6 +490,32 @@ every stepping, because the tile never grants a response in that cycle. The
 specification was corrected to the design, which every released stepping
 shares, and the case now checks the corrected rule.
 
+The 1 GHz grade
+---------------
+
+The grade keeps stepping C's function cycle for cycle, so the testbench of
+release 1.1 runs on it unchanged, with ``+stepping=c``. The testbench is
+locked for the grade's work: a run that failed on the grade would stay in as
+a listed miss, and no run was changed or added for it. The grade's RTL is
+the copy in ``build/grade_1ghz/rtl`` that ``make grade-rtl`` makes, stepping
+C's patched RTL with the grade's own patch applied (none at present), and
+``design_1ghz.json`` names it.
+
+.. code-block:: sh
+
+   make grade-rtl macro-views
+   signoff run signoff/switch_tile_1ghz.toml --only lock,design,bench
+
+CI runs the same as ``ci-bench-1ghz``. The grade's whole sign-off run adds
+coverage, mutants and the twelve runs on its routed netlist. Every figure
+and check of the sections above applies to the grade as to stepping C.
+
+The route compute patch that was tried for the grade and withdrawn (Runs,
+Route compute at 1.000 ns) passed the twelve runs, with 100% of lines and
+branches covered and 27 of 30 mutants caught. Its new survivor, a bit of
+port 2's limit compare for range 7, would need a head to 0x7F0 to 0x7FF on
+port 2, which the routing run does not send.
+
 Checks made in every cycle
 --------------------------
 

@@ -47,3 +47,14 @@ release_11_b,2026-12-21,stepping B in the same run (SIGNOFF OPEN: frozen tool ro
 review_cases,2026-12-21,function checks of the three steppings with the review cases (bench coverage mutants),,,,,,,
 gatesim_review,2026-12-21,gate-level bench of the three steppings with the review cases (24 of 24 each),,,,,,,
 release_11_c,2026-12-21,stepping C in the same run (SIGNOFF OPEN: frozen tool row; record written),16.8,0,5.3,,0,6955.4,53.7
+frozen_retry_b,2026-12-21,stepping B signoff --only frozen with signoff 1.6d (frozen M1 tool row again: 165 changes),,,,,,,
+gap_1ghz,2026-12-21,stepping C RTL at 1.000 ns placed on the released floorplan without a loop reserve (classes before repair),-49.6,-427.4,,,,,
+gap_1ghz_grt,2026-12-21,the same at global route after the tree and repair (flow figure +18.5; classes: reset -1.9),-1.9,,,,,,
+grade_trial_t1,2026-12-21,1 GHz trial at global route: buffers off the reset, loop reserve 60 ps (classes),-15.1,,,,,,
+grade_trial_t2,2026-12-21,1 GHz trial at global route: reset spine of six buffers (classes),-1.1,,,,,,
+grade_trial_t3,2026-12-21,1 GHz trial routed: spine every second band (classes; loop reserve 71.5),4.5,,,,0,6931,
+grade_trial_t4,2026-12-21,1 GHz trial routed: reset reserve spares 2.6% skew 12 ps (signoff --only slack electrical: pass; loop reserve 38.9),0.1,0,8.1,,0,6965,
+grade_trial_t5,2026-12-21,1 GHz trial routed: band drivers kept in SLVT and loop reserve 70 ps (classes),-28.9,,,,0,6956,
+grade_route_compute,2026-12-21,1 GHz grade routed with the route compute patch (commit 4630e8f; classes; loop reserve 18.8),-2.8,,,,0,7058,
+grade_trial_g2,2026-12-21,1 GHz trial routed: own drivers for the clock gate enables (classes),-25.8,,,,0,6921,
+grade_trial_g3,2026-12-21,1 GHz trial routed: trial t4 repeated (the same figures),0.1,,,,0,6965,
