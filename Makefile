@@ -161,7 +161,7 @@ GRADE_DIR = build/grade_1ghz
 # patch of commit 4630e8f cost the loop more than it gave (Runs, Route compute at 1.000 ns).
 GRADE_PATCH ?=
 GRADE_TARGETS = synth floorplan place cts grt route final gds checks signoff-full signoff-timing \
-	check-floorplan placed-checks eq early layout-image layout-figure route-estimate clock-report views
+	check-floorplan placed-checks eq early layout-image layout-figure floorplan-figure route-estimate clock-report views
 
 GRADE_TARGETS += loop-reserve loop-reserve-bad path-classes
 

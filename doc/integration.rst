@@ -249,13 +249,40 @@ every check of its whole sign-off but the frozen check's M1 row, which counts
 the VIA12 landings of 53 rerouted nets, and ``make check-lower-layers`` finds
 every GDS layer through M1 of stepping C equal to stepping A's.
 
+Speed grade 1 GHz
+-----------------
+
+The 1 GHz grade (``switch_tile_1ghz``) is a new layout of stepping C's
+function for the chip's fast bin, with ``core_clk`` at 1,000 MHz. It drops
+into the released tile's slot: the die, every pin's shape, layer and place,
+and the strip's order are those of stepping A, and its sign-off holds them
+to stepping A's routed layout. Its function is stepping C's cycle for cycle,
+with ``CLASS_RR`` resetting to 0, so the firmware notes above apply to it
+unchanged. The port budgets are the same in picoseconds, because the strip is
+hardened. Its cells and their places are its own, so no metal-only change of
+stepping A, B or C applies to it, and its spare cells have a map of their own.
+
+Connect the grade as you connect stepping A, with these differences:
+
+- Clock the tile at up to 1,000 MHz. Its port registers stay within 50 ps of
+  the mean clock arrival at every corner, 5% of the period.
+- Budget 1.334 mW a macro, the released 1.2 mW scaled with frequency. The
+  power and drop figures of the grade rest on that and on the macro's
+  typical-only model, so they are estimates.
+- Take the grade's timing views, not stepping A's. ``make views-1ghz`` writes
+  them to ``build/views/grade_1ghz``, with the Liberty libraries named
+  ``switch_tile_1ghz_slow`` and ``switch_tile_1ghz_fast``.
+
+The README's targets table gives the grade's figures and sign-off state.
+
 Hand-off views
 --------------
 
 The Makefile builds these views from the routed database of each stepping:
 ``make views`` writes stepping A's to ``build/views/base``, ``make views-b``
-stepping B's to ``build/views/stepping_b`` and ``make views-c`` stepping C's
-to ``build/views/stepping_c``. Each view rests on the
+stepping B's to ``build/views/stepping_b``, ``make views-c`` stepping C's
+to ``build/views/stepping_c`` and ``make views-1ghz`` the 1 GHz grade's to
+``build/views/grade_1ghz``. Each view rests on the
 macro's typical-only model and the 1.2 mW a macro of the specification (see
 SRAM model).
 
