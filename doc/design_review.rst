@@ -578,20 +578,20 @@ Status
      - closed
      - integration notes give stepping C's views, figures and sign-off state; ``make views-c`` builds the views
    * - R30
-     - open
-     - the grade's routed paths by class in its whole sign-off run (run ``gap_1ghz`` sized the classes at placement and global route)
+     - closed
+     - run ``gap_1ghz`` sized every class at placement and global route; the grade's whole sign-off (``grade_1ghz_first``) meets setup at 1.000 ns with +0.15 ps, the reset into an agent clock gate being the worst path, and no other class within 38 ps
    * - R31
-     - open
-     - shift-mode hold at FF in the placed and clock tree trials of the grade and in its whole sign-off run
+     - closed
+     - the grade uses no useful skew beyond the released port and macro branches; hold at FF is +8.1 ps in both modes in its whole sign-off (``grade_1ghz_first``) and in trial t4
    * - R32
      - open
-     - ``make check-release-inputs`` and the record checks of steppings A, B and C in the clean ``make signoff``
+     - ``make check-release-inputs`` passes; the record checks of steppings A, B and C in a clean ``make signoff`` with the grade have not run yet
    * - R33
-     - open
-     - the grade's whole sign-off run, which gives its pending row or its README figure
+     - closed
+     - the grade meets 1.000 ns in its whole sign-off (``grade_1ghz_first``), so no miss is listed
    * - R34
      - open
-     - ``make grade-loop-reserve`` on the routed grade, and its failure on a bad input
+     - ``make grade-loop-reserve`` gives 38.9 ps on the routed grade against the aim of 40 ps, listed as pending; it rejected a copy with every wire resistance twenty times as high (``make GRADE=1ghz loop-reserve-bad``)
 
 The respin reserve of stepping A changed no logic and no rule of either
 stepping. It adds a setup margin in the layout flow only, keeps the tapped
