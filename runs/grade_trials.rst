@@ -88,7 +88,17 @@ Figures
      - 2.22%
      - 17.7%
 
+Two more trials followed the fifth. Trial g2 gave the gates in front of clock
+gate enables drivers of their own, one for each band and sense, kept as built
+with their nets: repair at global route then ended 99 ps short with the
+reserves, and reset fell to -25.8 ps routed. Trial t6 was t4 with a loop
+reserve of 65 ps: reset -4.7 ps, loop reserve 31.0 ps. Trial g3 repeated t4
+and gave the same figures to the tenth of a picosecond, so the flow repeats
+exactly, and t4 stays the grade's layout.
+
 At SS the output registers of t3 and t4 reached +49.8 and +47.3 ps from the
 mean, under the 50 ps bar, and at FF they stayed after the mean. The hold
-slack of t4 in sign-off was +8.1 ps at FF in both modes. The sign-off clock
-check of t4 had not ended when this record was written.
+slack of t4 in sign-off was +8.1 ps at FF in both modes. The clock check of
+t4's sign-off timing run had not ended when the run was stopped, and the
+grade's whole run judged the clocks instead (Runs, Whole sign-off of the 1 GHz
+grade).

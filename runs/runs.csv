@@ -58,3 +58,4 @@ grade_trial_t5,2026-12-21,1 GHz trial routed: band drivers kept in SLVT and loop
 grade_route_compute,2026-12-21,1 GHz grade routed with the route compute patch (commit 4630e8f; classes; loop reserve 18.8),-2.8,,,,0,7058,
 grade_trial_g2,2026-12-21,1 GHz trial routed: own drivers for the clock gate enables (classes),-25.8,,,,0,6921,
 grade_trial_g3,2026-12-21,1 GHz trial routed: trial t4 repeated (the same figures),0.1,,,,0,6965,
+grade_trial_t6,2026-12-21,1 GHz trial routed: trial t4 with a loop reserve of 65 ps (classes; loop reserve 31.0),-4.7,,,,0,,
