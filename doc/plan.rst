@@ -930,6 +930,12 @@ are tried in this order:
    hold).
 #. Use SLVT cells where the paths need them, within 35%.
 
+The later levers were not needed. With the loop reserve, the loop's
+counters and front registers kept 49.5 ps once routed on the released
+floorplan, so the allocators and credit counters stay where stepping A has
+them. No register gets useful skew beyond the released port and macro
+branches, and repair chose SLVT for 18.0% of the cells.
+
 The grade's RTL is at present stepping C's patched RTL unchanged. The route
 compute restructure was built, proved equivalent and passed the testbench,
 but it cost the loop 18 ps at global route and 30 ps routed, while the loop
