@@ -50,3 +50,20 @@ switch_tile-c,setup_slack_ns,0.016835
 switch_tile-c,synth_cells,38575
 switch_tile-c,timed_endpoints,35708
 switch_tile-c,wire_length_um,505990
+switch_tile_1ghz,bench_cycles,2643
+switch_tile_1ghz,bench_flits_per_cycle,5.11
+switch_tile_1ghz,bench_latency_cycles,5
+switch_tile_1ghz,bench_one_vc_flits_per_cycle,0.625
+switch_tile_1ghz,bench_two_vc_flits_per_cycle,1
+switch_tile_1ghz,cell_area_um2,6965.41
+switch_tile_1ghz,core_area_um2,17802.5
+switch_tile_1ghz,die_area_um2,19160.2
+switch_tile_1ghz,excepted_endpoints,0
+switch_tile_1ghz,exceptions,2
+switch_tile_1ghz,hold_slack_ns,0.008117
+switch_tile_1ghz,period_ns,1
+switch_tile_1ghz,power_mw,56.4993
+switch_tile_1ghz,setup_slack_ns,0.00015
+switch_tile_1ghz,synth_cells,38980
+switch_tile_1ghz,timed_endpoints,35794
+switch_tile_1ghz,wire_length_um,494187
