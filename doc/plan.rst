@@ -774,6 +774,13 @@ released limits only in the period and the macro power. The clock, the
 ``func`` and ``shift`` modes and the port names are unchanged. Steppings A, B
 and C stay as released and keep their recorded figures.
 
+.. figure:: figures/switch_tile_1ghz_floorplan.png
+   :height: 400
+
+   The routed grade of run ``grade_1ghz_record``, wiring and power grid
+   hidden (``make grade-floorplan-figure``): the released port strip, macro
+   columns and control region, with the grade's spare clusters (magenta).
+
 What the grade keeps
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -1,6 +1,24 @@
 Whole sign-off of the 1 GHz grade
 =================================
 
+Run ``grade_1ghz_record`` signed the grade off at 1.000 ns. It built stepping
+A's layout and the grade from a clean clone of commit 2886b3d with an empty
+``build/`` and ran the grade's whole sign-off with ``--record``, in 60
+minutes::
+
+    make final
+    make grade-signoff-full SIGNOFF_OPTIONS=--record
+    SIGNOFF PASS switch_tile_1ghz: 29 passed; not applicable: antenna, rebuilt,
+      levels, faults, record
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+
+Its figures equal those of the first run below in every digit, and the
+project's own checks on it gave the same results (``make grade-checks
+CHECK_STAGE=6_final``, ``make grade-clock-report``, ``make
+grade-loop-reserve``). ``make GRADE=1ghz loop-reserve-bad`` rejected a copy of
+its parasitics with every resistance twenty times as high (-1,576.2 ps), ``make
+check-release-inputs`` passed, and ``make views-1ghz`` wrote the views.
+
 The grade's layout is that of trial t4 (Runs, Grade trials at 1.000 ns):
 stepping C's RTL synthesized for 1.000 ns, the released floorplan, the reset
 tree with a spine node every second band, the loop reserve of 60 ps, the

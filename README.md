@@ -49,7 +49,32 @@ a write of 1 turns the input stage back to round-robin between the classes
 metal-only change of the routed stepping B database with one spare flop and
 10 spare gates ([runs/stepping_c.rst](runs/stepping_c.rst)).
 
-Every figure below comes from run `release_11` on commit `3cd7f0f`. Power, IR
+**The 1 GHz speed grade (`switch_tile_1ghz`) is signed off at 1.000 ns,
+with 0.15 ps of setup slack to spare.** Its whole run, from a clean clone of
+commit `2886b3d` with an empty `build/` (run `grade_1ghz_record`,
+[runs/grade_1ghz_signoff.rst](runs/grade_1ghz_signoff.rst)), ended with
+`SIGNOFF PASS switch_tile_1ghz: 29 passed`. As the grade's first recorded run
+it wrote its figures to [runs/signoff.csv](runs/signoff.csv) rather than
+compare them. The grade is a new layout of stepping C's function that drops
+into the same slot: the same die, pins and strip order, held by a [frozen]
+table against stepping A's routed layout ([doc/plan.rst](doc/plan.rst),
+section Speed grade 1 GHz). Its RTL is stepping C's, unchanged. A route
+compute restructure was tried and withdrawn, because it cost the allocation
+loop more than it gave
+([runs/grade_route_compute.rst](runs/grade_route_compute.rst)). The layout
+gains a scripted reset tree from the south pin, placement reserves on the
+loop and the reset, more spares and a tighter skew bound
+([runs/gap_1ghz.rst](runs/gap_1ghz.rst),
+[runs/grade_trials.rst](runs/grade_trials.rst)). The project's own checks
+pass on it but one: the routed setup slack on the registers that a grant
+loads is 38.9 ps against the aim of 40 ps, at one agent register, and it is
+listed in [signoff/pending](signoff/pending). The grade has not yet been
+through a clean `make signoff` together with the three steppings, so it is
+not yet in a release.
+
+Every figure below for steppings A, B and C comes from run `release_11` on
+commit `3cd7f0f`, and every figure for the grade from run `grade_1ghz_record`
+on commit `2886b3d`. Power, IR
 and the paths through the macros rest on the macro's typical-only view and
 the specification's 1.2 mW a macro, so they are estimates.
 
@@ -57,29 +82,30 @@ the specification's 1.2 mW a macro, so they are estimates.
 
 Runs are listed in [runs/runs.csv](runs/runs.csv). The own checks, the change count and the mask comparison ran in the same run.
 
-| Target | Limit | Stepping A (`release_11_a`) | Stepping B (`release_11_b`) | Stepping C (`release_11_c`) |
-|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +60.5 ps (func), met in shift | +20.7 ps (func), met in shift | +16.8 ps (func), met in shift |
-| Hold at SS, TT and FF | slack at least 0 | +8.2 ps (FF) | +4.7 ps (FF) | +5.3 ps (FF) |
-| Throughput, uniform random full load | at least 5 flits per cycle | 5.06 flits per cycle | 5.11 | 5.11 (`CLASS_RR` at 0) |
-| Port to port, uncontested | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles |
-| One VC, two VCs on a port | 0.625 and 1.0 flit per cycle (specification) | 0.625, 1.0 | 0.625, 1.0 | 0.625, 1.0 |
-| Static IR drop per rail, 1.2 mW a macro | at most 3% | VDD 1.29%, VSS 2.39% | VDD 1.29%, VSS 2.39% | VDD 1.29%, VSS 2.39% |
-| Power, bench workload | (estimate) | 51.2 mW | 51.3 mW | 51.3 mW |
-| SLVT share | at most 35% of cells | 11.0% (`make checks`) | same cells | same cells |
-| Port registers against the mean clock arrival | max of 5% of the period and 30 ps | 53.9 ps at SS (bar 55.6) | 53.6 ps | 53.6 ps |
-| Clock slew at typical | at most 60 ps | 35.5 ps | 35.5 ps | 35.5 ps |
-| Spare cells | about 2% of cell area, each type within 20 um | 1.60%, every type within 11.7 um (`make checks`) | 54 of 936 spare cells used | 65 of 936 spare cells used |
-| Respin changes | up to 30 gates each, 1 spare flop, spares only, nothing through M1 changed | | 24 and 29 gates, 1 flop (`make check-eco-counts`); 0 cells added, removed, resized or moved; masks through M1 equal (`make check-lower-layers`) | change 3: 10 gates, 1 flop; 0 cells added, removed, resized or moved against stepping B; masks through M1 equal to stepping A's |
-| Equivalence | every register | with the synthesized RTL | with the synthesized patched RTL | with the synthesized patched RTL |
-| Starting utilization, aspect | 47%, west edge 1.6 times the depth | 47.2%, 1.64 (`make checks`) | same | same |
-| Die area (frozen outline) | at most 19,161 um2 | 19,160 um2 | 19,160 um2 | 19,160 um2 |
-| Pins | west edge on M4 and M6 in strip order, clock, reset and scan south | as required | unchanged (frozen) | unchanged (frozen) |
-| Signal layers | M1 to M7 | no signal above M7, no M1 wire | same | same |
-| DRC, LVS | no class beyond a stock block's, clean | pass | pass | pass |
-| Cells | about 48,000 and 24 macros | 50,810 placed cells, 24 macros (38,449 at synthesis) | same cells (38,581 at synthesis of the patched RTL) | same cells (38,575 at synthesis of the patched RTL) |
-| Testbench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 |
+| Target | Limit | Stepping A (`release_11_a`) | Stepping B (`release_11_b`) | Stepping C (`release_11_c`) | 1 GHz grade (`grade_1ghz_record`) |
+|---|---|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +60.5 ps (func), met in shift | +20.7 ps (func), met in shift | +16.8 ps (func), met in shift | +0.15 ps at 1.000 ns (func), met in shift |
+| Hold at SS, TT and FF | slack at least 0 | +8.2 ps (FF) | +4.7 ps (FF) | +5.3 ps (FF) | +8.1 ps (FF) |
+| Throughput, uniform random full load | at least 5 flits per cycle | 5.06 flits per cycle | 5.11 | 5.11 (`CLASS_RR` at 0) | 5.11 |
+| Port to port, uncontested | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
+| One VC, two VCs on a port | 0.625 and 1.0 flit per cycle (specification) | 0.625, 1.0 | 0.625, 1.0 | 0.625, 1.0 | 0.625, 1.0 |
+| Static IR drop per rail, 1.2 mW a macro | at most 3% | VDD 1.29%, VSS 2.39% | VDD 1.29%, VSS 2.39% | VDD 1.29%, VSS 2.39% | VDD 1.49%, VSS 2.65% (1.334 mW a macro) |
+| Power, bench workload | (estimate) | 51.2 mW | 51.3 mW | 51.3 mW | 56.5 mW at 1,000 MHz |
+| SLVT share | at most 35% of cells | 11.0% (`make checks`) | same cells | same cells | 18.0% (`make grade-checks`) |
+| Port registers against the mean clock arrival | max of 5% of the period and 30 ps | 53.9 ps at SS (bar 55.6) | 53.6 ps | 53.6 ps | 47.97 ps at SS (bar 50) |
+| Clock slew at typical | at most 60 ps | 35.5 ps | 35.5 ps | 35.5 ps | 38.4 ps |
+| Spare cells | about 2% of cell area, each type within 20 um | 1.60%, every type within 11.7 um (`make checks`) | 54 of 936 spare cells used | 65 of 936 spare cells used | 2.22% (aim 1.8% to 2.4%), every type within 20 um; none used |
+| Respin changes | up to 30 gates each, 1 spare flop, spares only, nothing through M1 changed | | 24 and 29 gates, 1 flop (`make check-eco-counts`); 0 cells added, removed, resized or moved; masks through M1 equal (`make check-lower-layers`) | change 3: 10 gates, 1 flop; 0 cells added, removed, resized or moved against stepping B; masks through M1 equal to stepping A's | |
+| Equivalence | every register | with the synthesized RTL | with the synthesized patched RTL | with the synthesized patched RTL | with the synthesized RTL |
+| Starting utilization, aspect | 47%, west edge 1.6 times the depth | 47.2%, 1.64 (`make checks`) | same | same | 47.4%, 1.64 (released outline) |
+| Die area (frozen outline) | at most 19,161 um2 | 19,160 um2 | 19,160 um2 | 19,160 um2 | 19,160 um2 (frozen against stepping A) |
+| Pins | west edge on M4 and M6 in strip order, clock, reset and scan south | as required | unchanged (frozen) | unchanged (frozen) | as stepping A (frozen) |
+| Signal layers | M1 to M7 | no signal above M7, no M1 wire | same | same | same |
+| DRC, LVS | no class beyond a stock block's, clean | pass | pass | pass | pass |
+| Cells | about 48,000 and 24 macros | 50,810 placed cells, 24 macros (38,449 at synthesis) | same cells (38,581 at synthesis of the patched RTL) | same cells (38,575 at synthesis of the patched RTL) | 6,965 um2 of cells (38,980 at synthesis) |
+| Testbench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Setup slack on the registers a grant loads (the grade's loop reserve) | 40 ps at 1.000 ns (aim) | | | | 38.9 ps, listed as pending (`make grade-loop-reserve`) |
 
 The RTL is frozen with 5,903 um2 of standard cells after the scan swap and
 2,451 um2 of macros, which at 47% utilization and a 1.6 aspect ratio give a
@@ -149,6 +175,32 @@ Open at 1.1:
 * The order in which software writes `CLASS_RR` across the tiles of a chip
   (R25) has no chip-level run.
 
+## Since release 1.1
+
+The 1 GHz speed grade has been added as a fourth design: its constraints,
+layout settings and hooks under `constraints/grade_1ghz` and
+`flow/grade_1ghz`, its sign-off configuration
+([signoff/switch_tile_1ghz.toml](signoff/switch_tile_1ghz.toml)) with the
+locked limits, and the plan's speed grade section with its review (R30 to
+R34). Nothing that steppings A, B and C build from has changed since release
+1.1 (`make check-release-inputs`); the make files gained targets and
+variables whose defaults keep the released builds. Release 1.2 will be the
+commit on which a clean `make signoff` of all four designs runs.
+
+Open now:
+
+* Release 1.2 has not been made: no clean `make signoff` of all four designs
+  has run, so the record checks of steppings A, B and C after the grade's
+  changes to the make files (R32) are still to be seen.
+* The grade's loop reserve is 38.9 ps against the aim of 40 ps.
+* The grade's setup slack is 0.15 ps, on the reset into an agent clock gate.
+* Steppings B and C keep their frozen check's M1 row, tried again with
+  signoff 1.6d (run `frozen_retry_b`) with the same result.
+* Mutants 17, 23, 93 and 101 survive in stepping C and the grade, as the
+  verification guide lists.
+* Power, IR drop and the paths through the macros rest on the macro's
+  typical-only view, so they are estimates.
+
 ## Using the repository
 
 You need the installed `signoff` command (the project's sign-off), the OpenROAD
@@ -158,12 +210,12 @@ says which tool runs each step. Every build result goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off function checks of the three steppings, the flow through placement, placed checks, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command that CI runs: sign-off function checks of the three steppings and the 1 GHz grade, the flow through placement, placed checks, equivalence, early sign-off and the floorplan check |
 | `make bench` | the testbench runs under the sign-off command |
 | `make model` | the cycle model and the Murphi models (outside CI) |
 | `make place`, `make cts`, `make route`, `make gds` | the layout stages; a stage is redone when the content of its inputs changes |
 | `make checks` | the project's own checks: scan shift, four-state simulation, SLVT share, spare cells, outline |
-| `make signoff` | rebuilds the three steppings to GDS and runs their whole sign-offs, the project's own checks, the change count and the mask comparison |
+| `make signoff` | rebuilds the three steppings and the 1 GHz grade to GDS and runs their whole sign-offs, the project's own checks, the change count, the mask comparison and the release inputs check |
 | `make views`, `make views-b`, `make views-c` | the hand-off views of each stepping: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF, SDC per mode, the routed database and the spare cell map, under `build/views/` |
 | `make stepping-b-final`, `make signoff-b` | the stepping B changes on the routed stepping A database, and its whole sign-off |
 | `make stepping-c-final`, `make signoff-c` | the stepping C change on the routed stepping B database, and its whole sign-off |
@@ -171,6 +223,10 @@ says which tool runs each step. Every build result goes to `build/`.
 | `make check-eco-counts` | the gates and flop of each change, every cell of stepping B against stepping A and of stepping C against stepping B |
 | `make check-lower-layers` | every GDS layer through M1 of steppings B and C compared with stepping A |
 | `make floorplan-figure` | the floorplan picture above |
+| `make grade-final`, `make grade-signoff-full`, `make signoff-1ghz` | the 1 GHz grade's layout (any layout target with the `grade-` prefix), its whole sign-off, and that with its own checks and the loop reserve |
+| `make grade-checks`, `make grade-clock-report`, `make grade-loop-reserve` | the grade's own checks, port registers and clock slew by corner, and the routed setup slack on the registers that a grant loads |
+| `make views-1ghz` | the grade's hand-off views under `build/views/grade_1ghz` |
+| `make check-release-inputs` | every build input of steppings A, B and C compared with release 1.1 |
 
 The stepping B and C targets, `make views-b`, `make views-c`, `make
 check-eco-counts` and `make check-lower-layers` start from the routed stepping
