@@ -579,16 +579,16 @@ Status
      - integration notes give stepping C's views, figures and sign-off state; ``make views-c`` builds the views
    * - R30
      - closed
-     - run ``gap_1ghz`` sized every class at placement and global route; the grade's whole sign-off (``grade_1ghz_first``) meets setup at 1.000 ns with +0.15 ps, the reset into an agent clock gate being the worst path, and no other class within 38 ps
+     - run ``gap_1ghz`` sized every class at placement and global route; the grade's whole sign-off (``grade_1ghz_record``) meets setup at 1.000 ns with +0.15 ps, the reset into an agent clock gate being the worst path, and no other class within 38 ps
    * - R31
      - closed
-     - the grade uses no useful skew beyond the released port and macro branches; hold at FF is +8.1 ps in both modes in its whole sign-off (``grade_1ghz_first``) and in trial t4
+     - the grade uses no useful skew beyond the released port and macro branches; hold at FF is +8.1 ps in both modes in its whole sign-off (``grade_1ghz_record``) and in trial t4
    * - R32
      - open
      - ``make check-release-inputs`` passes; the record checks of steppings A, B and C in a clean ``make signoff`` with the grade have not run yet
    * - R33
      - closed
-     - the grade meets 1.000 ns in its whole sign-off (``grade_1ghz_first``), so no miss is listed
+     - the grade meets 1.000 ns in its whole sign-off (``grade_1ghz_record``), so no miss is listed
    * - R34
      - open
      - ``make grade-loop-reserve`` gives 38.9 ps on the routed grade against the aim of 40 ps, listed as pending; it rejected a copy with every wire resistance twenty times as high (``make GRADE=1ghz loop-reserve-bad``)

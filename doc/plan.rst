@@ -1022,7 +1022,7 @@ more than one buffer. The root and the spine are kept as built, with their
 nets. Repair may resize a band driver and buffer below it. The worst reset
 path ends at an agent clock gate, where repair shrank the band driver to BUFx3
 and put a buffer behind it, and it met by 0.15 ps in the grade's whole sign-off
-(run ``grade_1ghz_first``, the layout of trial t4 of ``grade_trials``). Two ways to shorten it were tried and dropped:
+(run ``grade_1ghz_record``, the layout of trial t4 of ``grade_trials``). Two ways to shorten it were tried and dropped:
 band drivers kept at their size, which loaded each spine node with 60 fF
 (-28.9 ps), and drivers of their own for the gates in front of clock gate
 enables, kept as built (-25.8 ps, run ``grade_trials``, trial g2).
