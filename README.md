@@ -102,7 +102,7 @@ Runs are listed in [runs/runs.csv](runs/runs.csv). The own checks, the change co
 | Pins | west edge on M4 and M6 in strip order, clock, reset and scan south | as required | unchanged (frozen) | unchanged (frozen) | as stepping A (frozen) |
 | Signal layers | M1 to M7 | no signal above M7, no M1 wire | same | same | same |
 | DRC, LVS | no class beyond a stock block's, clean | pass | pass | pass | pass |
-| Cells | about 48,000 and 24 macros | 50,810 placed cells, 24 macros (38,449 at synthesis) | same cells (38,581 at synthesis of the patched RTL) | same cells (38,575 at synthesis of the patched RTL) | 6,965 um2 of cells (38,980 at synthesis) |
+| Cells | about 48,000 and 24 macros | 50,810 placed cells, 24 macros (38,449 at synthesis) | same cells (38,581 at synthesis of the patched RTL) | same cells (38,575 at synthesis of the patched RTL) | 51,629 placed cells, 24 macros (38,980 at synthesis) |
 | Testbench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Setup slack on the registers a grant loads (the grade's loop reserve) | 40 ps at 1.000 ns (aim) | | | | 38.9 ps, listed as pending (`make grade-loop-reserve`) |
