@@ -2,7 +2,8 @@ Switch tile integration notes
 =============================
 
 The switch tile (``switch_tile``) is one of eight identical tiles of the CXL 3
-fabric switch. It is a flat ASAP7 block clocked by ``core_clk`` at 900 MHz.
+fabric switch. It is a flat ASAP7 block clocked by ``core_clk`` at 900 MHz,
+or at 1,000 MHz in the 1 GHz grade (see Speed grade 1 GHz).
 The outline was frozen with the RTL: a die of 109.512 um east to west by
 174.960 um south to north (19,160 um2) around a core of 104.33 by 170.64 um,
 the same in every stepping and given in the LEF of each build. Every flit and
@@ -80,8 +81,9 @@ Clock
 
 ``core_clk`` enters at the south edge under the middle of channel 0, east of
 the port strip. ``rst_n`` and ``scan_en`` are near the middle of the south
-edge. The clock is 1.111 ns in functional mode and 10 ns in scan shift.
-Inside the tile the port registers stay within 55 ps of the mean arrival,
+edge. The clock is 1.111 ns in functional mode (1.000 ns in the 1 GHz grade)
+and 10 ns in scan shift. Inside the tile the port registers stay within 55 ps
+(50 ps in the grade) of the mean arrival,
 input registers at or before it and output registers at or after it. The
 chip must clock the port strip so that its registers are aligned with that
 mean arrival.

@@ -53,7 +53,8 @@ budgets count from the mean clock arrival at the tile's registers.
      - 1
      - in
      - clock
-     - 900 MHz (1.111 ns) in functional mode, 100 MHz in scan shift
+     - 900 MHz (1.111 ns) in functional mode, 1,000 MHz (1.000 ns) in the
+       1 GHz grade, 100 MHz in scan shift
    * - ``rst_n``
      - 1
      - in
