@@ -585,7 +585,7 @@ Status
      - the grade uses no useful skew beyond the released port and macro branches; hold at FF is +8.1 ps in both modes in its whole sign-off (``grade_1ghz_record``) and in trial t4
    * - R32
      - open
-     - ``make check-release-inputs`` passes; the record checks of steppings A, B and C in a clean ``make signoff`` with the grade have not run yet
+     - ``make check-release-inputs`` passes, and the routed DEFs of steppings A, B and C rebuilt after the grade's changes equal release 1.1's to the byte (run ``release_layouts``); their record checks in a clean ``make signoff`` with the grade have not run yet
    * - R33
      - closed
      - the grade meets 1.000 ns in its whole sign-off (``grade_1ghz_record``), so no miss is listed

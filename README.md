@@ -191,7 +191,9 @@ Open now:
 
 * Release 1.2 has not been made: no clean `make signoff` of all four designs
   has run, so the record checks of steppings A, B and C after the grade's
-  changes to the make files (R32) are still to be seen.
+  changes to the make files (R32) are still to be seen. Their routed layouts,
+  rebuilt from a clean clone under the new `make signoff`, equal release
+  1.1's to the byte ([runs/release_inputs.rst](runs/release_inputs.rst)).
 * The grade's loop reserve is 38.9 ps against the aim of 40 ps.
 * The grade's setup slack is 0.15 ps, on the reset into an agent clock gate.
 * Steppings B and C keep their frozen check's M1 row, tried again with
