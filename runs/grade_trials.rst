@@ -96,6 +96,12 @@ reserve of 65 ps: reset -4.7 ps, loop reserve 31.0 ps. Trial g3 repeated t4
 and gave the same figures to the tenth of a picosecond, so the flow repeats
 exactly, and t4 stays the grade's layout.
 
+After the grade's whole run, two trials changed only the reset reserve of t4.
+At 40 ps (t7) reset fell to -13.5 ps, the loop reserve to 27.6 ps and the
+output registers reached +58.3 ps at SS, over the 50 ps bar. At 15 ps (t8) the
+loop reserve rose to 56.6 ps, but reset missed by 4.5 ps at the enable of the
+agent's drop counter clock gate.
+
 At SS the output registers of t3 and t4 reached +49.8 and +47.3 ps from the
 mean, under the 50 ps bar, and at FF they stayed after the mean. The hold
 slack of t4 in sign-off was +8.1 ps at FF in both modes. The sign-off
