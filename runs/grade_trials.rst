@@ -100,7 +100,11 @@ After the grade's whole run, two trials changed only the reset reserve of t4.
 At 40 ps (t7) reset fell to -13.5 ps, the loop reserve to 27.6 ps and the
 output registers reached +58.3 ps at SS, over the 50 ps bar. At 15 ps (t8) the
 loop reserve rose to 56.6 ps, but reset missed by 4.5 ps at the enable of the
-agent's drop counter clock gate.
+agent's drop counter clock gate. Trial t9 added 30 ps of setup uncertainty on
+every clock gate to t8, to protect those enables: reset fell to -18.8 ps and
+the loop reserve to 29.8 ps. Each change to the reserves moved the whole
+layout by tens of picoseconds, and none of the nine trials beat t4 on both
+reset and the loop, so the grade keeps t4's settings.
 
 At SS the output registers of t3 and t4 reached +49.8 and +47.3 ps from the
 mean, under the 50 ps bar, and at FF they stayed after the mean. The hold

@@ -64,3 +64,4 @@ grade_1ghz_record,2026-12-21,1 GHz grade whole sign-off with --record from a cle
 release_layouts,2026-12-21,the three released layouts and the grade rebuilt from a clean clone of a5095c7 under make signoff's side-by-side step (routed DEFs equal to release_11 and grade_1ghz_record),,,,,,,
 grade_trial_t7,2026-12-21,1 GHz trial routed: trial t4 with a reset reserve of 40 ps (classes; loop reserve 27.6; clock report fails at SS),-13.5,,,,0,,
 grade_trial_t8,2026-12-21,1 GHz trial routed: trial t4 with a reset reserve of 15 ps (classes; loop reserve 56.6),-4.5,,,,0,,
+grade_trial_t9,2026-12-21,1 GHz trial routed: trial t8 with 30 ps more setup uncertainty on the clock gates (classes; loop reserve 29.8),-18.8,,,,0,,
