@@ -157,8 +157,8 @@ include eco/eco.mk
 
 # 1 GHz speed grade: stepping C's RTL with the grade's own patch, laid out anew at 1.000 ns
 GRADE_DIR = build/grade_1ghz
-# The grade's own RTL patch, applied after stepping C's. None is needed at present: the route compute
-# patch of commit 4630e8f cost the loop more than it gave (Runs, Route compute at 1.000 ns).
+# The grade's own RTL patch, applied after stepping C's. None is needed at present: the grade signs off
+# without the route compute patch of commit 4630e8f (Runs, Route compute at 1.000 ns).
 GRADE_PATCH ?=
 GRADE_TARGETS = synth floorplan place cts grt route final gds checks signoff-full signoff-timing \
 	check-floorplan placed-checks eq early layout-image layout-figure floorplan-figure route-estimate clock-report views

@@ -945,9 +945,12 @@ branches, and repair chose SLVT for 18.0% of the cells.
 
 The grade's RTL is at present stepping C's patched RTL unchanged. The route
 compute restructure was built, proved equivalent and passed the testbench,
-but it cost the loop 18 ps at global route and 30 ps routed, while the loop
-reserve alone brought route compute's paths to 38 ps and more in every trial
-(Runs, Route compute at 1.000 ns). It was withdrawn, and no other RTL change
+but it cost the loop 18 ps at global route in a run of each, and the routed
+builds could not separate its effect from the spread between layouts. With
+the loop reserve alone, route compute's paths kept more than 60 ps in the
+grade's layout (trial t4), which signs off, and across the trials they moved
+with the rest of the layout, from -2.1 ps (trial g2) to over 60 ps (Runs,
+Route compute at 1.000 ns). It was withdrawn, and no other RTL change
 was needed.
 
 Run ``gap_1ghz`` synthesized stepping C's RTL for 1.000 ns and placed it on

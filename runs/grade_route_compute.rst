@@ -58,16 +58,25 @@ scripts, one run each:
      - 40,540
 
 The gain at placement was gone after the clock tree and global route, and the
-loop, which the grade must keep 40 ps clear, lost 18 ps. Routed with the
-grade's reserves (run ``grade_1ghz``, commit 4630e8f), the patched grade gave
-18.8 ps on the loop and -2.8 ps on reset, against 38.9 ps and +0.1 ps for the
-same flow without the patch (trial t4 of ``grade_trials``). With the loop
-reserve in placement, route compute's paths into the front registers met by
-38 to 86 ps in every trial without the patch, because those registers are
-among the ones the reserve covers. The patch was therefore taken out, and the
-grade's RTL is stepping C's patched RTL unchanged.
+loop, which the grade must keep 40 ps clear, lost 18 ps there. Routed with the
+grade's reserves (run ``grade_1ghz`` at commit 4630e8f), the patched grade
+gave 18.8 ps on the loop reserve and -2.8 ps on reset. That build also had
+the clock gate enable drivers of trial g2, so it can't be set against trial
+t4 (38.9 ps and +0.15 ps, no patch, no such drivers). Against g2 (the same
+tree, no patch: -15.0 ps and -25.8 ps) it was better. The routed builds
+therefore do not settle what the patch does to the loop, and the global
+route figure is one run each.
 
-The cause of the loss was not isolated. The patch adds 1,536 cells and 768
-kept nets in the input units, next to the credit counters, and one run each
-cannot separate that from the spread between runs, which reached 30 ps on the
-loop between trials t3 and t4.
+The patch was taken out because the grade signs off without it: with the
+loop reserve in placement, route compute's paths into the front registers
+kept more than 60 ps in trials t3 and t4, because those registers are among
+the ones the reserve covers, and t4's layout passed the grade's whole
+sign-off. In the other trials route compute's paths moved with the rest of
+the layout, from -2.1 ps (g2) to 43.3 ps (t6). The grade's RTL is stepping
+C's patched RTL unchanged, and the patch stays in the history for a later
+attempt.
+
+The cause of the loss at global route was not isolated. The patch adds 1,536
+cells and 768 kept nets in the input units, next to the credit counters, and
+one run each can't separate that from the spread between layouts, which
+reached 30 ps on the loop between trials t3 and t4.

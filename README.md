@@ -59,8 +59,8 @@ compare them. The grade is a new layout of stepping C's function that drops
 into the same slot: the same die, pins and strip order, held by a [frozen]
 table against stepping A's routed layout ([doc/plan.rst](doc/plan.rst),
 section Speed grade 1 GHz). Its RTL is stepping C's, unchanged. A route
-compute restructure was tried and withdrawn, because it cost the allocation
-loop more than it gave
+compute restructure was tried and withdrawn, because the grade signs off
+without it and it cost the allocation loop 18 ps at global route
 ([runs/grade_route_compute.rst](runs/grade_route_compute.rst)). The layout
 gains a scripted reset tree from the south pin, placement reserves on the
 loop and the reset, more spares and a tighter skew bound
