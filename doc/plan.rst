@@ -1027,7 +1027,7 @@ path ends at an agent clock gate, where repair shrank the band driver to BUFx3
 and put a buffer behind it, and it met by 0.15 ps in the grade's whole sign-off
 (run ``grade_1ghz_record``, the layout of trial t4 of ``grade_trials``). Two ways to shorten it were tried and dropped:
 band drivers kept at their size, which loaded each spine node with 60 fF
-(-28.9 ps), and drivers of their own for the gates in front of clock gate
+(-28.9 ps, in a trial that also raised the loop reserve to 70 ps), and drivers of their own for the gates in front of clock gate
 enables, kept as built (-25.8 ps, run ``grade_trials``, trial g2).
 
 Placement and repair also time the reset input 25 ps later than its budget

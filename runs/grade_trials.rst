@@ -41,7 +41,8 @@ slack,electrical,clocks``) passed slack (36 of 36 items), electrical (13 of
 
 Repair had shrunk the band driver and put a buffer behind it. The fifth kept
 every band driver at its size and in SLVT, and the spine nodes then drove
-60 fF each: reset fell to -28.9 ps. The grade's tree therefore keeps the band
+60 fF each. The same trial raised the loop reserve to 70 ps, so the two
+changes are not separated: reset fell to -28.9 ps. The grade's tree therefore keeps the band
 drivers resizable and gives the gates in front of clock gate enables drivers
 of their own, kept as built, with few loads each.
 
