@@ -74,9 +74,9 @@ not yet in a release.
 
 Every figure below for steppings A, B and C comes from run `release_11` on
 commit `3cd7f0f`, and every figure for the grade from run `grade_1ghz_record`
-on commit `2886b3d`. Power, IR
-and the paths through the macros rest on the macro's typical-only view and
-the specification's 1.2 mW a macro, so they are estimates.
+on commit `2886b3d`. Power, IR and the paths through the macros rest on the
+macro's typical-only view and the limits' 1.2 mW a macro (1.334 mW in the
+grade), so they are estimates.
 
 ## Targets and results
 
