@@ -65,3 +65,7 @@ release_layouts,2026-12-21,the three released layouts and the grade rebuilt from
 grade_trial_t7,2026-12-21,1 GHz trial routed: trial t4 with a reset reserve of 40 ps (classes; loop reserve 27.6; clock report fails at SS),-13.5,,,,0,,
 grade_trial_t8,2026-12-21,1 GHz trial routed: trial t4 with a reset reserve of 15 ps (classes; loop reserve 56.6),-4.5,,,,0,,
 grade_trial_t9,2026-12-21,1 GHz trial routed: trial t8 with 30 ps more setup uncertainty on the clock gates (classes; loop reserve 29.8),-18.8,,,,0,,
+release_12_a,2026-12-21,make signoff from a clean clone of 1876655 (SIGNOFF PASS; record equal to release_11),60.5,0,8.2,,0,6955.4,53.7
+release_12_b,2026-12-21,stepping B in the same run (SIGNOFF OPEN: frozen tool row; record passed),20.7,0,4.7,,0,6955.4,53.7
+release_12_c,2026-12-21,stepping C in the same run (SIGNOFF OPEN: frozen tool row; record passed),16.8,0,5.3,,0,6955.4,53.7
+release_12_1ghz,2026-12-21,1 GHz grade in the same run (SIGNOFF PASS; record passed; loop reserve 38.9 listed),0.15,0,8.1,,0,6965.4,
