@@ -7,9 +7,9 @@ THREADS=8`` (run ``release_12``, with the whole sign-offs ``release_12_a``,
 ``release_12_b``, ``release_12_c`` and ``release_12_1ghz``): synthesis,
 stepping A's and the grade's layouts to GDS side by side on 7 threads each,
 stepping A's whole sign-off and the project's own checks on it, the stepping B
-changes and their whole sign-off, change 3 of stepping C and its whole sign-
-off, the mask comparison and the change count, the grade's whole sign-off and
-its own checks, and the release inputs check. Every design had a row in
+changes and their whole sign-off, change 3 of stepping C and its whole
+sign-off, the mask comparison and the change count, the grade's whole sign-off
+and its own checks, and the release inputs check. Every design had a row in
 runs/signoff.csv, so each record check compared its figures with that row. It
 took 212 minutes of wall time on 15 cores, and ended with exit status 2: every
 step ran, and the one that failed is the grade's loop reserve, a listed miss
