@@ -579,19 +579,19 @@ Status
      - integration notes give stepping C's views, figures and sign-off state; ``make views-c`` builds the views
    * - R30
      - closed
-     - run ``gap_1ghz`` sized every class at placement and global route; the grade's whole sign-off (``grade_1ghz_record``) meets setup at 1.000 ns with +0.15 ps, the reset into an agent clock gate being the worst path, and no other class within 38 ps
+     - run ``gap_1ghz`` sized every class at placement and global route; the grade's whole sign-off (``grade_1ghz_record``, repeated in ``release_12``) meets setup at 1.000 ns with +0.15 ps, the reset into an agent clock gate being the worst path, and no other class within 38 ps
    * - R31
      - closed
-     - the grade uses no useful skew beyond the released port and macro branches; hold at FF is +8.1 ps in both modes in its whole sign-off (``grade_1ghz_record``) and in trial t4
+     - the grade uses no useful skew beyond the released port and macro branches; hold at FF is +8.1 ps in both modes in its whole sign-offs (``grade_1ghz_record``, ``release_12``) and in trial t4
    * - R32
-     - open
-     - ``make check-release-inputs`` passes, and the routed DEFs of steppings A, B and C rebuilt after the grade's changes equal release 1.1's to the byte (run ``release_layouts``); their record checks in a clean ``make signoff`` with the grade have not run yet
+     - closed
+     - in the clean ``make signoff`` of all four designs (run ``release_12``), ``make check-release-inputs`` passes, the record checks of steppings A, B and C pass with every figure as in release 1.1, and their routed DEFs equal release 1.1's to the byte
    * - R33
      - closed
-     - the grade meets 1.000 ns in its whole sign-off (``grade_1ghz_record``), so no miss is listed
+     - the grade meets 1.000 ns in its whole sign-offs (``grade_1ghz_record``, ``release_12``), so no miss is listed
    * - R34
      - open
-     - ``make grade-loop-reserve`` gives 38.9 ps on the routed grade against the aim of 40 ps, listed as pending; it rejected a copy with every wire resistance twenty times as high (``make GRADE=1ghz loop-reserve-bad``)
+     - ``make grade-loop-reserve`` gives 38.9 ps on the routed grade against the aim of 40 ps (runs ``grade_1ghz_record`` and ``release_12``), listed as pending; it rejected a copy with every wire resistance twenty times as high (``make GRADE=1ghz loop-reserve-bad``)
 
 The respin reserve of stepping A changed no logic and no rule of either
 stepping. It adds a setup margin in the layout flow only, keeps the tapped

@@ -16,23 +16,23 @@ credit pin on the west edge where the port strip abuts.
 
 ## Status
 
-**Stepping A is signed off.** The run for release 1.1, `make signoff` from a
-clean checkout of commit `3cd7f0f` with an empty `build/` (run `release_11`,
-[runs/release_11.rst](runs/release_11.rst)), rebuilt the three steppings and
-ended for stepping A with `SIGNOFF PASS switch_tile: 29 passed` (frozen,
-antenna, rebuilt, levels and faults not applicable), the record of
-[runs/signoff.csv](runs/signoff.csv) included. The project's own checks pass
-on it. Its layout keeps a reserve for the respin: placement and repair work
+**Stepping A is signed off.** The run for release 1.2, `make signoff` from a
+clean clone of commit `1876655` with an empty `build/` (run `release_12`,
+[runs/release_12.rst](runs/release_12.rst)), rebuilt the three steppings and
+the 1 GHz grade and ended for stepping A with `SIGNOFF PASS switch_tile: 29
+passed` (frozen, antenna, rebuilt, levels and faults not applicable), the
+record of [runs/signoff.csv](runs/signoff.csv) included. Its figures equal
+those of release 1.1 in every digit, and the project's own checks pass on
+it. Its layout keeps a reserve for the respin: placement and repair work
 with 150 ps more setup uncertainty on the allocation loop than sign-off does,
 the spare gates are SLVT, and the control region holds spares of twice the
 drive ([runs/respin_reserve.rst](runs/respin_reserve.rst)).
 
 **Steppings B and C are not signed off, each with one open item that is a
 fault of the sign-off command.** The same run ended with `SIGNOFF OPEN
-switch_tile-b: 29 passed; open: frozen` and `SIGNOFF OPEN switch_tile-c: 28
-passed; open: frozen` (its record was written in this first whole run, not
-compared). The frozen check counts the VIA12 landings of the rerouted nets on
-M1 pins as M1 changes (165 nets in stepping B, 53 more in stepping C),
+switch_tile-b: 29 passed; open: frozen` and `SIGNOFF OPEN switch_tile-c: 29
+passed; open: frozen`, both record checks included. The frozen check counts
+the VIA12 landings of the rerouted nets on M1 pins as M1 changes (165 nets in stepping B, 53 more in stepping C),
 although the landings lie inside the pins and no stepping has an M1 wire. The
 `tool:` rows in [signoff/pending](signoff/pending) keep them open, and `make
 check-lower-layers` stands in: every GDS layer through M1 of steppings B and C
@@ -50,12 +50,12 @@ metal-only change of the routed stepping B database with one spare flop and
 10 spare gates ([runs/stepping_c.rst](runs/stepping_c.rst)).
 
 **The 1 GHz speed grade (`switch_tile_1ghz`) is signed off at 1.000 ns,
-with 0.15 ps of setup slack to spare.** Its whole run, from a clean clone of
-commit `2886b3d` with an empty `build/` (run `grade_1ghz_record`,
-[runs/grade_1ghz_signoff.rst](runs/grade_1ghz_signoff.rst)), ended with
-`SIGNOFF PASS switch_tile_1ghz: 29 passed`. As the grade's first recorded run
-it wrote its figures to [runs/signoff.csv](runs/signoff.csv) rather than
-compare them. The grade is a new layout of stepping C's function that drops
+with 0.15 ps of setup slack to spare.** In the same run its whole sign-off
+ended with `SIGNOFF PASS switch_tile_1ghz: 30 passed`, the record check
+included, which compared its figures with the row that its first recorded
+run wrote (run `grade_1ghz_record`,
+[runs/grade_1ghz_signoff.rst](runs/grade_1ghz_signoff.rst)); every figure is
+the same. The grade is a new layout of stepping C's function that drops
 into the same slot: the same die, pins and strip order, held by a [frozen]
 table against stepping A's routed layout ([doc/plan.rst](doc/plan.rst),
 section Speed grade 1 GHz). Its RTL is stepping C's, unchanged. A route
@@ -67,22 +67,21 @@ loop and the reset, more spares and a tighter skew bound
 ([runs/gap_1ghz.rst](runs/gap_1ghz.rst),
 [runs/grade_trials.rst](runs/grade_trials.rst)). The project's own checks
 pass on it but one: the routed setup slack on the registers that a grant
-loads is 38.9 ps against the aim of 40 ps, at one agent register, and it is
-listed in [signoff/pending](signoff/pending). The grade has not yet been
-through a clean `make signoff` together with the three steppings, so it is
-not yet in a release.
+loads is 38.9 ps against the aim of 40 ps, at one agent register. It is
+listed in [signoff/pending](signoff/pending), and it is why `make signoff`
+ends with an error after running every step.
 
-Every figure below for steppings A, B and C comes from run `release_11` on
-commit `3cd7f0f`, and every figure for the grade from run `grade_1ghz_record`
-on commit `2886b3d`. Power, IR and the paths through the macros rest on the
-macro's typical-only view and the limits' 1.2 mW a macro (1.334 mW in the
-grade), so they are estimates.
+Every figure below comes from run `release_12` on commit `1876655`; for
+steppings A, B and C they equal those of run `release_11`, and for the grade
+those of run `grade_1ghz_record`. Power, IR and the paths through the macros
+rest on the macro's typical-only view and the limits' 1.2 mW a macro (1.334
+mW in the grade), so they are estimates.
 
 ## Targets and results
 
 Runs are listed in [runs/runs.csv](runs/runs.csv). The own checks, the change count and the mask comparison ran in the same run.
 
-| Target | Limit | Stepping A (`release_11_a`) | Stepping B (`release_11_b`) | Stepping C (`release_11_c`) | 1 GHz grade (`grade_1ghz_record`) |
+| Target | Limit | Stepping A (`release_12_a`) | Stepping B (`release_12_b`) | Stepping C (`release_12_c`) | 1 GHz grade (`release_12_1ghz`) |
 |---|---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +60.5 ps (func), met in shift | +20.7 ps (func), met in shift | +16.8 ps (func), met in shift | +0.15 ps at 1.000 ns (func), met in shift |
 | Hold at SS, TT and FF | slack at least 0 | +8.2 ps (FF) | +4.7 ps (FF) | +5.3 ps (FF) | +8.1 ps (FF) |
@@ -175,33 +174,41 @@ Open at 1.1:
 * The order in which software writes `CLASS_RR` across the tiles of a chip
   (R25) has no chip-level run.
 
-## Since release 1.1
+## Release 1.2
 
-The 1 GHz speed grade has been added as a fourth design: its constraints,
-layout settings and hooks under `constraints/grade_1ghz` and
-`flow/grade_1ghz`, its sign-off configuration
+Release 1.2 is commit `1876655`, on which run `release_12` rebuilt the three
+steppings and the 1 GHz grade from a clean clone and ran their whole
+sign-offs and every own check ([runs/release_12.rst](runs/release_12.rst)).
+The commits after it change only documents and run records. The release
+adds the 1 GHz speed grade as a fourth design: its constraints, layout
+settings and hooks under `constraints/grade_1ghz` and `flow/grade_1ghz`,
+chosen by `GRADE=1ghz`, its sign-off configuration
 ([signoff/switch_tile_1ghz.toml](signoff/switch_tile_1ghz.toml)) with the
 locked limits, and the plan's speed grade section with its review (R30 to
-R34). Nothing that steppings A, B and C build from has changed since release
-1.1 (`make check-release-inputs`); the make files gained targets and
-variables whose defaults keep the released builds. Release 1.2 will be the
-commit on which a clean `make signoff` of all four designs runs.
+R34 of [doc/design_review.rst](doc/design_review.rst)). Nothing that
+steppings A, B and C build from has changed since release 1.1 (`make
+check-release-inputs`); the make files gained targets and variables whose
+defaults keep the released builds, and the record checks of steppings A, B
+and C in the release run show their figures unchanged (R32). Their routed
+layouts are those of release 1.1 to the byte. Build the views with `make
+views views-b views-c views-1ghz`.
 
-Open now:
+Open at 1.2:
 
-* Release 1.2 has not been made: no clean `make signoff` of all four designs
-  has run, so the record checks of steppings A, B and C after the grade's
-  changes to the make files (R32) are still to be seen. Their routed layouts,
-  rebuilt from a clean clone under the new `make signoff`, equal release
-  1.1's to the byte ([runs/release_inputs.rst](runs/release_inputs.rst)).
-* The grade's loop reserve is 38.9 ps against the aim of 40 ps.
+* The grade's loop reserve is 38.9 ps against the aim of 40 ps, at
+  `u_agent.link_lost` (R34); `make signoff` reports it as its one failed
+  step.
 * The grade's setup slack is 0.15 ps, on the reset into an agent clock gate.
-* Steppings B and C keep their frozen check's M1 row, tried again with
-  signoff 1.6d (run `frozen_retry_b`) with the same result.
+* Steppings B and C are not signed off by the command. The one open item of
+  each is the frozen check's M1 row, a fault of the check, tried again with
+  signoff 1.6d in the release run with the same result; `make
+  check-lower-layers` stands in for it.
 * Mutants 17, 23, 93 and 101 survive in stepping C and the grade, as the
   verification guide lists.
 * Power, IR drop and the paths through the macros rest on the macro's
   typical-only view, so they are estimates.
+* The order in which software writes `CLASS_RR` across the tiles of a chip
+  (R25) has no chip-level run.
 
 ## Using the repository
 
