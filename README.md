@@ -33,8 +33,9 @@ fault of the sign-off command.** The same run ended with `SIGNOFF OPEN
 switch_tile-b: 29 passed; open: frozen` and `SIGNOFF OPEN switch_tile-c: 29
 passed; open: frozen`, both record checks included. The frozen check counts
 the VIA12 landings of the rerouted nets on M1 pins as M1 changes (165 nets
-in stepping B, 53 more in stepping C), although the landings lie inside the pins and no stepping has an M1 wire. The
-`tool:` rows in [signoff/pending](signoff/pending) keep them open, and `make
+in stepping B, 53 more in stepping C), although the landings lie inside the
+pins and no stepping has an M1 wire. The `tool:` rows in
+[signoff/pending](signoff/pending) keep them open, and `make
 check-lower-layers` stands in: every GDS layer through M1 of steppings B and C
 is the same as stepping A's, and the check refuses a copy with one more M1
 shape. Everything else passes: setup and hold in both modes at every corner,
