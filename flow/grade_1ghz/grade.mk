@@ -28,7 +28,7 @@ RESIZE_INPUTS = flow/port_buffers.tcl
 CTS_INPUTS = flow/grade_1ghz/post_place.mk flow/clock_trunk.tcl flow/clock_skew.tcl flow/grade_1ghz/post_cts.tcl \
 	constraints/grade_1ghz/func.sdc flow/grade_1ghz/loop_reserve.sdc flow/grade_1ghz/reset_reserve.sdc
 GRT_INPUTS = flow/global_route.tcl
-FINAL_INPUTS = flow/final_rc.tcl
+FINAL_INPUTS = flow/final_rc.tcl flow/grade_1ghz/final_eco.tcl flow/grade_1ghz/loop_reserve.sdc
 
 # Clock report: the grade's constraints, and port registers within 5% of the 1.000 ns period of the mean
 export CLOCK_SDC = $(CURDIR)/constraints/grade_1ghz/func.sdc

@@ -13,5 +13,5 @@ export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))post_cts.tcl
 # Global route: a smaller reserve on the layers that cross the macros
 export PRE_GLOBAL_ROUTE_TCL = $(dir $(DESIGN_CONFIG))../global_route.tcl
 
-# Final report: resistance of the top straps for the drop analysis
-export PRE_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))../final_rc.tcl
+# Final report: resistance of the top straps for the drop analysis, and the loop reserve change
+export PRE_FINAL_REPORT_TCL = $(dir $(DESIGN_CONFIG))final_eco.tcl
