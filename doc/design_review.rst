@@ -590,8 +590,8 @@ Status
      - closed
      - the grade meets 1.000 ns in its whole sign-offs (``grade_1ghz_record``, ``release_12``), so no miss is listed
    * - R34
-     - open
-     - ``make grade-loop-reserve`` gives 38.9 ps on the routed grade against the aim of 40 ps (runs ``grade_1ghz_record`` and ``release_12``), listed as pending; it rejected a copy with every wire resistance twenty times as high (``make GRADE=1ghz loop-reserve-bad``)
+     - closed
+     - the routed grade of release 1.2 kept 38.9 ps at ``u_agent.link_lost`` (runs ``grade_1ghz_record`` and ``release_12``); the loop reserve change in the grade's final stage gave one cell the SLVT flavour, and ``make grade-loop-reserve`` then gives 47.5 ps with no register under 40 ps, in the run of the changed layout whose whole sign-off passes (``grade_loop_change``); the check rejected a copy with every wire resistance twenty times as high (``make GRADE=1ghz loop-reserve-bad``)
 
 The respin reserve of stepping A changed no logic and no rule of either
 stepping. It adds a setup margin in the layout flow only, keeps the tapped

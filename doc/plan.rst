@@ -1048,6 +1048,20 @@ trials (run ``grade_trials``). A trial with 70 ps came out lower, at 30.2 ps,
 because the repair then spent its effort elsewhere. Like the released reserve it is a flow setting only, and sign-off
 and the hand-off views time the grade without it.
 
+The reserve in placement left one register 1.1 ps short once routed: the
+agent's ``link_lost``, at the end of a long path from the credit counters
+whose last seven cells are LVT (run ``release_12``). A last change in the
+final stage therefore works on the routed layout
+(``flow/grade_1ghz/final_eco.tcl``). It extracts the parasitics, times the
+registers that a grant loads as the check below does, and for each one under
+45 ps (the aim and 5 ps) gives the SLVT flavour to the cells of its worst path
+that drive one load, the one nearest the register first, until it has 45 ps. A
+cell of another flavour has the same footprint and pins, so no wire changes; a
+change that would leave less than the flow's 10 ps hold margin on a path
+through the cell is undone. On the release layout it changed one cell,
+``_68295_`` (OA331x1 from LVT to SLVT), and the routed slack of ``link_lost``
+rose from 38.9 to 47.5 ps (run ``grade_loop_change``).
+
 ``make grade-loop-reserve`` runs ``scripts/loop_reserve.tcl`` on the routed
 grade with the flow's parasitics and the grade's functional constraints,
 takes the registers from the reserve file and fails below 40 ps. A shortfall

@@ -69,3 +69,4 @@ release_12_a,2026-12-21,make signoff from a clean clone of 1876655 (SIGNOFF PASS
 release_12_b,2026-12-21,stepping B in the same run (SIGNOFF OPEN: frozen tool row; record passed),20.7,0,4.7,,0,6955.4,53.7
 release_12_c,2026-12-21,stepping C in the same run (SIGNOFF OPEN: frozen tool row; record passed),16.8,0,5.3,,0,6955.4,53.7
 release_12_1ghz,2026-12-21,1 GHz grade in the same run (SIGNOFF PASS; record passed; loop reserve 38.9 listed),0.15,0,8.1,,0,6965.4,
+grade_loop_change,2026-12-21,1 GHz grade with the loop reserve change in its final stage (one cell to SLVT) and make signoff-1ghz (SIGNOFF PASS; record passed; loop reserve 47.5),0.15,0,8.1,,0,6965.4,

@@ -66,23 +66,29 @@ without it and it cost the allocation loop 18 ps at global route
 gains a scripted reset tree from the south pin, placement reserves on the
 loop and the reset, more spares and a tighter skew bound
 ([runs/gap_1ghz.rst](runs/gap_1ghz.rst),
-[runs/grade_trials.rst](runs/grade_trials.rst)). The project's own checks
-pass on it but one: the routed setup slack on the registers that a grant
-loads is 38.9 ps against the aim of 40 ps, at one agent register. It is
-listed in [signoff/pending](signoff/pending), and it is why `make signoff`
-ends with an error after running every step.
+[runs/grade_trials.rst](runs/grade_trials.rst)). In release 1.2 one own
+check fell short: the routed setup slack on the registers that a
+grant loads was 38.9 ps against the aim of 40 ps, at one agent register.
+Since the release, a change in the grade's final stage gives that register's
+last cell the SLVT flavour, which takes it to 47.5 ps without moving a wire.
+The changed layout's whole sign-off ended with `SIGNOFF PASS
+switch_tile_1ghz: 30 passed`, with every figure as before, and every own
+check passes on it (run `grade_loop_change`,
+[runs/grade_loop_change.rst](runs/grade_loop_change.rst)).
 
-Every figure below comes from run `release_12` on commit `1876655`; for
-steppings A, B and C they equal those of run `release_11`, and for the grade
-those of run `grade_1ghz_record`. Power, IR and the paths through the macros
-rest on the macro's typical-only view and the limits' 1.2 mW a macro (1.334
-mW in the grade), so they are estimates.
+Every figure below for steppings A, B and C comes from run `release_12` on
+commit `1876655`, where they equal those of run `release_11`. Every figure
+for the grade comes from run `grade_loop_change` on the tree of commit
+`244e36f`, where they equal those of runs `release_12` and
+`grade_1ghz_record` but for the loop reserve. Power, IR and the paths
+through the macros rest on the macro's typical-only view and the limits'
+1.2 mW a macro (1.334 mW in the grade), so they are estimates.
 
 ## Targets and results
 
 Runs are listed in [runs/runs.csv](runs/runs.csv). The own checks, the change count and the mask comparison ran in the same run.
 
-| Target | Limit | Stepping A (`release_12_a`) | Stepping B (`release_12_b`) | Stepping C (`release_12_c`) | 1 GHz grade (`release_12_1ghz`) |
+| Target | Limit | Stepping A (`release_12_a`) | Stepping B (`release_12_b`) | Stepping C (`release_12_c`) | 1 GHz grade (`grade_loop_change`) |
 |---|---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +60.5 ps (func), met in shift | +20.7 ps (func), met in shift | +16.8 ps (func), met in shift | +0.15 ps at 1.000 ns (func), met in shift |
 | Hold at SS, TT and FF | slack at least 0 | +8.2 ps (FF) | +4.7 ps (FF) | +5.3 ps (FF) | +8.1 ps (FF) |
@@ -105,7 +111,7 @@ Runs are listed in [runs/runs.csv](runs/runs.csv). The own checks, the change co
 | Cells | about 48,000 and 24 macros | 50,810 placed cells, 24 macros (38,449 at synthesis) | same cells (38,581 at synthesis of the patched RTL) | same cells (38,575 at synthesis of the patched RTL) | 51,629 placed cells, 24 macros (38,980 at synthesis) |
 | Testbench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Setup slack on the registers a grant loads (the grade's loop reserve) | 40 ps at 1.000 ns (aim) | | | | 38.9 ps, listed as pending (`make grade-loop-reserve`) |
+| Setup slack on the registers a grant loads (the grade's loop reserve) | 40 ps at 1.000 ns (aim) | | | | 47.5 ps (`make grade-loop-reserve`); 38.9 ps in release 1.2 |
 
 The RTL is frozen with 5,903 um2 of standard cells after the scan swap and
 2,451 um2 of macros, which at 47% utilization and a 1.6 aspect ratio give a
@@ -180,8 +186,8 @@ Open at 1.1:
 Release 1.2 is commit `1876655`, on which run `release_12` rebuilt the three
 steppings and the 1 GHz grade from a clean clone and ran their whole
 sign-offs and every own check ([runs/release_12.rst](runs/release_12.rst)).
-The commits after it change only documents and run records. The release
-adds the 1 GHz speed grade as a fourth design: its constraints, layout
+Until commit `244e36f`, the commits after it changed only documents and run
+records (see Since release 1.2). The release adds the 1 GHz speed grade as a fourth design: its constraints, layout
 settings and hooks under `constraints/grade_1ghz` and `flow/grade_1ghz`,
 chosen by `GRADE=1ghz`, its sign-off configuration
 ([signoff/switch_tile_1ghz.toml](signoff/switch_tile_1ghz.toml)) with the
@@ -204,6 +210,30 @@ Open at 1.2:
   each is the frozen check's M1 row, a fault of the check, tried again with
   signoff 1.6d in the release run with the same result; `make
   check-lower-layers` stands in for it.
+* Mutants 17, 23, 93 and 101 survive in stepping C and the grade, as the
+  verification guide lists.
+* Power, IR drop and the paths through the macros rest on the macro's
+  typical-only view, so they are estimates.
+* The order in which software writes `CLASS_RR` across the tiles of a chip
+  (R25) has no chip-level run.
+
+## Since release 1.2
+
+Commit `244e36f` adds the loop reserve change to the grade's final stage
+([doc/plan.rst](doc/plan.rst), section Speed grade 1 GHz, Loop reserve). On
+the release layout it changes one cell, `_68295_`, from LVT to SLVT, and the
+grade's routed DEF differs from the release one in that line alone. Run
+`grade_loop_change` rebuilt stepping A and the grade and ran `make
+signoff-1ghz`: the whole sign-off passes with every figure of the release,
+the own checks pass, and the loop reserve is 47.5 ps (R34 closed). Steppings
+A, B and C build from the same inputs as in release 1.2. No clean `make
+signoff` of all four designs has run on this commit, so it is not a release.
+
+Open now:
+
+* The grade's setup slack is 0.15 ps, on the reset into an agent clock gate.
+* Steppings B and C keep the frozen check's M1 row, a fault of the check;
+  `make check-lower-layers` stands in for it.
 * Mutants 17, 23, 93 and 101 survive in stepping C and the grade, as the
   verification guide lists.
 * Power, IR drop and the paths through the macros rest on the macro's
