@@ -165,4 +165,11 @@ figures equal that row in every one, and its routed DEF equals that run's.
 
 The loop reserve check failed as it did in run ``grade_1ghz_record``;
 ``make signoff`` ran the release inputs check after it and then ended with
-an error. The shortfall is the open row ``loop_reserve_1ghz`` of signoff/pending.
+an error. The shortfall was the open row ``loop_reserve_1ghz`` of
+signoff/pending. After the release, a change in the grade's final stage
+closed it (run ``grade_loop_change``, Loop reserve change of the 1 GHz
+grade).
+
+After the run, ``signoff run --release`` was started on the grade with the
+same build, and stopped after about 12 minutes, before it had a verdict, to
+free the cores for run ``grade_loop_change``. It gave no result.

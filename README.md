@@ -184,21 +184,21 @@ Open at 1.1:
 ## Release 1.2
 
 Release 1.2 is commit `1876655`, on which run `release_12` rebuilt the three
-steppings and the 1 GHz grade from a clean clone and ran their whole
-sign-offs and every own check ([runs/release_12.rst](runs/release_12.rst)).
-Until commit `244e36f`, the commits after it changed only documents and run
-records (see Since release 1.2). The release adds the 1 GHz speed grade as a fourth design: its constraints, layout
-settings and hooks under `constraints/grade_1ghz` and `flow/grade_1ghz`,
-chosen by `GRADE=1ghz`, its sign-off configuration
+steppings and the 1 GHz grade from a clean clone and ran their whole sign-offs
+and every own check ([runs/release_12.rst](runs/release_12.rst)). Until commit
+`244e36f`, the commits after it changed only documents and run records (see
+Since release 1.2). The release adds the 1 GHz speed grade as a fourth design:
+its constraints, layout settings and hooks under `constraints/grade_1ghz` and
+`flow/grade_1ghz`, chosen by `GRADE=1ghz`, its sign-off configuration
 ([signoff/switch_tile_1ghz.toml](signoff/switch_tile_1ghz.toml)) with the
-locked limits, and the plan's speed grade section with its review (R30 to
-R34 of [doc/design_review.rst](doc/design_review.rst)). Nothing that
-steppings A, B and C build from has changed since release 1.1 (`make
+locked limits, and the plan's speed grade section with its review (R30 to R34
+of [doc/design_review.rst](doc/design_review.rst)). Nothing that steppings A,
+B and C build from has changed since release 1.1 (`make
 check-release-inputs`); the make files gained targets and variables whose
-defaults keep the released builds, and the record checks of steppings A, B
-and C in the release run show their figures unchanged (R32). Their routed
-layouts are those of release 1.1 to the byte. Build the views with `make
-views views-b views-c views-1ghz`.
+defaults keep the released builds, and the record checks of steppings A, B and
+C in the release run show their figures unchanged (R32). Their routed layouts
+are those of release 1.1 to the byte. Build the views with `make views views-b
+views-c views-1ghz`.
 
 Open at 1.2:
 
