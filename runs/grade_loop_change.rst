@@ -115,7 +115,9 @@ ps, port registers 47.97 ps from the mean at SS, clock slew 38.4 ps, IR
 15 of 15, gatesim 24 of 24, coverage 100% and 100%, mutants 28 of 30 and 18
 of 20. The own checks give the same results as in run ``release_12``: 16
 chains of 483 to 484 flops, SLVT 18.0%, spares 2.22%, utilization 47.44%.
-The loop reserve is now met, so R34 is closed.
+The loop reserve is now met, so R34 is closed. ``make views-1ghz`` then
+wrote the grade's views from the changed layout (spare map: 1,296 spare
+cells, none in use).
 
 No clean ``make signoff`` of all four designs has run on this commit.
 Steppings A, B and C build from the same inputs as in release 1.2, and
