@@ -140,3 +140,8 @@ loop_reserve_command = STAGE_ODB=$(1)/6_final.odb STAGE_SPEF=$(1)/6_final.spef L
 path_classes_command = STAGE_ODB=$(FLOW_RESULTS)/$(1).odb CLASS_SDC=$(abspath $(SYNTH_SDC)) PLATFORM_DIR=$(PLATFORM_DIR) \
 	CLASS_SLACK_MAX=$(2) $(3) $(LAYPNR_EXE) -no_init -threads $(THREADS) -exit scripts/path_classes.tcl \
 	> $(FLOW_LOGS)/$(1)_path_classes.log 2>&1; status=$$?; grep -v '^\(\[\|read \|generated\)' $(FLOW_LOGS)/$(1)_path_classes.log; exit $$status
+
+# Wires, tracks and cells of a globally routed stage, written as tables for the demand measurement
+demand_dump_command = STAGE_ODB=$(FLOW_RESULTS)/$(1).odb DEMAND_DIR=$(2) \
+	$(LAYPNR_EXE) -no_init -threads $(THREADS) -exit scripts/demand_dump.tcl > $(2)/dump.log 2>&1 \
+	|| (tail -20 $(2)/dump.log; exit 1)
