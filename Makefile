@@ -8,6 +8,11 @@ GRADE ?=
 ifeq ($(GRADE),1ghz)
 include flow/grade_1ghz/grade.mk
 endif
+# DERIVATIVE=compact builds the compact derivative with its own outline, settings and results
+DERIVATIVE ?=
+ifeq ($(DERIVATIVE),compact)
+include flow/compact/compact.mk
+endif
 
 include flow/Makefile.inc
 -include model/model.mk
@@ -229,3 +234,27 @@ grade-eq-stepping-c-run:
 # Hand-off views of the 1 GHz grade and its spare map
 .PHONY: views-1ghz
 views-1ghz: grade-views
+
+# Compact derivative: stepping C's RTL, unchanged, in a smaller outline behind the same port strip
+COMPACT_TARGETS = synth floorplan place cts grt route final gds checks signoff-full signoff-timing \
+	check-floorplan placed-checks eq early layout-image layout-figure floorplan-figure route-estimate clock-report views \
+	loop-reserve path-classes
+
+.PHONY: $(addprefix compact-,$(COMPACT_TARGETS))
+
+$(addprefix compact-,$(COMPACT_TARGETS)): compact-%: stepping-c-rtl $(MACRO_VIEW)
+	$(MAKE) --no-print-directory DERIVATIVE=compact $*
+
+# Wire and cell demand by region and port row on a globally routed stage, and the widths that it derives
+DEMAND_STAGE ?= 5_1_grt
+DEMAND_DIR ?= build/demand/$(FLOW_VARIANT)
+DEMAND_DENSITY ?= 0.70
+DEMAND_DIE_DEPTH ?= 93.08
+
+.PHONY: demand
+demand: grt
+	mkdir -p $(DEMAND_DIR)
+	$(call demand_dump_command,$(DEMAND_STAGE),$(DEMAND_DIR))
+	python3 scripts/measure_demand.py --dump $(DEMAND_DIR) --outline $(OUTLINE_SCRIPT) --platform $(PLATFORM_DIR) \
+	  --congestion $(FLOW_WORK)/reports/asap7/switch_tile/$(FLOW_VARIANT)/congestion.rpt --output $(DEMAND_DIR)/demand.csv \
+	  --density $(DEMAND_DENSITY) --die-depth $(DEMAND_DIE_DEPTH)

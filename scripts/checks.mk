@@ -5,6 +5,9 @@ ifndef netlist_sim_command
 ifeq ($(GRADE),1ghz)
 include flow/grade_1ghz/grade.mk
 endif
+ifeq ($(DERIVATIVE),compact)
+include flow/compact/compact.mk
+endif
 include tools/flow.mk
 endif
 

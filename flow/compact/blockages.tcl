@@ -1,0 +1,1 @@
+../blockages.tcl

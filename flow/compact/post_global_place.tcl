@@ -1,0 +1,2 @@
+# After global placement
+source [file join [file dirname [info script]] .. scan_stitch.tcl]
