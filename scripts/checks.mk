@@ -19,9 +19,13 @@ CHECK_NETLIST ?= $(FLOW_RESULTS)/$(CHECK_STAGE).v
 CHECK_FLOORPLAN_DEF ?= $(FLOW_RESULTS)/2_1_floorplan.def
 SIM_MODELS ?= sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_32x46.v
 CELL_MODELS = $(CHECK_WORK)/cells.v
-CHECKS = check-scan check-four-state check-four-state-netlist check-slvt check-spares check-outline
+COMPACT_OUTLINE_DEF ?= $(CHECK_FLOORPLAN_DEF)
+COMPACT_REFERENCE_DEF ?= $(FLOW_WORK)/results/asap7/switch_tile/base/6_final.def
+COMPACT_LIMITS ?= signoff/switch_tile_compact.limits.toml
+OUTLINE_CHECK = $(if $(filter compact,$(DERIVATIVE)),check-compact-outline,check-outline)
+CHECKS = check-scan check-four-state check-four-state-netlist check-slvt check-spares $(OUTLINE_CHECK)
 
-.PHONY: checks $(CHECKS) checks-bad-inputs
+.PHONY: checks $(CHECKS) check-outline check-compact-outline checks-bad-inputs checks-bad-inputs-compact
 
 checks:
 	@failed=""; \
@@ -63,6 +67,13 @@ check-outline:
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config $(FLOW_CONFIG) --outline $(OUTLINE_SCRIPT) --platform $(PLATFORM_DIR) \
 	  --skip keepouts --skip macros --skip chains --skip layers --skip utilization
 
+# The compact derivative keeps stepping A's die height and west edge in a shorter depth
+compact_outline_check = python3 scripts/check_compact_outline.py --def $(1) --reference $(2) --limits $(3) \
+	--outline $(OUTLINE_SCRIPT) --platform $(PLATFORM_DIR)
+
+check-compact-outline:
+	$(call compact_outline_check,$(COMPACT_OUTLINE_DEF),$(COMPACT_REFERENCE_DEF),$(COMPACT_LIMITS))
+
 # Run each check on a doctored copy, which it must reject
 BAD = $(CHECK_WORK)/bad
 expect_failure = if $(1); then echo "$(2) passed a bad input"; exit 1; else echo "$(2) rejected its bad input"; fi
@@ -81,3 +92,18 @@ checks-bad-inputs: $(CHECK_NETLIST)
 	python3 tests/bad_inputs.py rows $(CHECK_FLOORPLAN_DEF) $(BAD)/short_core.def
 	@$(call expect_failure,python3 scripts/check_outline.py --def $(BAD)/short_core.def --platform $(PLATFORM_DIR),check-outline)
 	@echo "checks-bad-inputs PASS: every check rejected its bad input"
+
+checks-bad-inputs-compact:
+	mkdir -p $(BAD)
+	python3 tests/bad_inputs.py track $(COMPACT_OUTLINE_DEF) $(BAD)/west_pin_track.def
+	@$(call expect_failure,$(call compact_outline_check,$(BAD)/west_pin_track.def,$(COMPACT_REFERENCE_DEF),$(COMPACT_LIMITS)),check-compact-outline on west_pin_track.def)
+	python3 tests/bad_inputs.py north $(COMPACT_OUTLINE_DEF) $(BAD)/north_reset.def
+	@$(call expect_failure,$(call compact_outline_check,$(BAD)/north_reset.def,$(COMPACT_REFERENCE_DEF),$(COMPACT_LIMITS)),check-compact-outline on north_reset.def)
+	python3 tests/bad_inputs.py wide $(COMPACT_OUTLINE_DEF) $(BAD)/wide_die.def --limits $(COMPACT_LIMITS)
+	@$(call expect_failure,$(call compact_outline_check,$(BAD)/wide_die.def,$(COMPACT_REFERENCE_DEF),$(COMPACT_LIMITS)),check-compact-outline on wide_die.def)
+	python3 tests/bad_inputs.py rows $(COMPACT_OUTLINE_DEF) $(BAD)/compact_short_core.def
+	@$(call expect_failure,$(call compact_outline_check,$(BAD)/compact_short_core.def,$(COMPACT_REFERENCE_DEF),$(COMPACT_LIMITS)),check-compact-outline on compact_short_core.def)
+	python3 tests/bad_inputs.py goal $(COMPACT_LIMITS) $(BAD)/no_area_goal.toml
+	@$(call expect_failure,$(call compact_outline_check,$(COMPACT_OUTLINE_DEF),$(COMPACT_REFERENCE_DEF),$(BAD)/no_area_goal.toml),check-compact-outline on no_area_goal.toml)
+	@$(call expect_failure,$(call compact_outline_check,$(COMPACT_OUTLINE_DEF),$(BAD)/missing_reference.def,$(COMPACT_LIMITS)),check-compact-outline without its reference DEF)
+	@echo "checks-bad-inputs-compact PASS: the compact outline check rejected every bad input"

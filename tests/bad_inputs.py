@@ -8,6 +8,7 @@ import os
 import re
 import shutil
 import sys
+import tomllib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 from check_scan import ChainTracer, read_netlist  # noqa: E402
@@ -69,6 +70,67 @@ def short_core(def_file, output, share):
                   text, flags=re.M)
     open(output, "w").write(kept)
     print(f"kept {sum(1 for row in rows if row <= cut)} of {len(rows)} rows")
+
+
+def pin_entry(text, pin):
+    match = re.search(r"^\s*-\s+" + re.escape(pin) + r"\s+\+[^;]*?\+\s+LAYER\s+(\S+)\s*\(\s*-?\d+\s+-?\d+\s*\)"
+                      r"\s*\(\s*-?\d+\s+(-?\d+)\s*\)[^;]*?\+\s+(?:FIXED|PLACED)\s*\(\s*-?\d+\s+(-?\d+)\s*\)\s*(\S+)", text, re.M)
+    if not match:
+        sys.exit(f"bad_inputs: no placed pin {pin}")
+    return match
+
+
+def track_pin(def_file, output, pin):
+    # Move one pin a track of its own layer to the north
+    text = open(def_file).read()
+    entry = pin_entry(text, pin)
+    layer = entry.group(1)
+    track = re.search(r"^TRACKS Y -?\d+ DO \d+ STEP (\d+) LAYER " + re.escape(layer) + r"\s*;", text, re.M)
+    if not track:
+        sys.exit(f"bad_inputs: no horizontal tracks of {layer} in {def_file}")
+    start, end = entry.span(3)
+    open(output, "w").write(text[:start] + str(int(entry.group(3)) + int(track.group(1))) + text[end:])
+    print(f"moved {pin} one {layer} track ({track.group(1)} units) north in a copy of {def_file}")
+
+
+def north_pin(def_file, output, pin):
+    # Move one pin to the north edge, keeping its x
+    text = open(def_file).read()
+    entry = pin_entry(text, pin)
+    if entry.group(4) != "N":
+        sys.exit(f"bad_inputs: {pin} is turned ({entry.group(4)})")
+    top = int(re.search(r"DIEAREA\s*\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*-?\d+\s+(-?\d+)\s*\)", text).group(1))
+    start, end = entry.span(3)
+    open(output, "w").write(text[:start] + str(top - int(entry.group(2))) + text[end:])
+    print(f"moved {pin} to the north edge in a copy of {def_file}")
+
+
+def wide_die(def_file, output, limits):
+    # Widen the die by whole sites until it just passes the die area goal
+    with open(limits, "rb") as handle:
+        goal = next(goal["max"] for goal in tomllib.load(handle)["goal"] if goal.get("figure") == "die_area_um2")
+    text = open(def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    x0, y0, x1, y1 = (int(value) for value in die.groups())
+    site = int(re.search(r"^ROW \S+ \S+ -?\d+ -?\d+ \S+ DO \d+ BY \d+ STEP (\d+)", text, re.M).group(1))
+    depth = (math.floor(goal * units * units / (y1 - y0) / site) + 1) * site
+    text = text[:die.start()] + f"DIEAREA ( {x0} {y0} ) ( {x0 + depth} {y1} )" + text[die.end():]
+    open(output, "w").write(text)
+    area = depth * (y1 - y0) / units / units
+    print(f"widened the die from {(x1 - x0) / units:.3f} to {depth / units:.3f} um, {area:.1f} um2 "
+          f"against a goal of {goal:g} um2, in a copy of {def_file}")
+
+
+def dropped_goal(limits, output, figure):
+    # Drop the goal table of one figure from a copy of the limits
+    tables = re.split(r"(?m)^(?=\[)", open(limits).read())
+    kept = [table for table in tables if not (table.startswith("[[goal]]") and
+                                              re.search(r'^figure\s*=\s*"%s"' % re.escape(figure), table, re.M))]
+    if len(kept) == len(tables):
+        sys.exit(f"bad_inputs: no {figure} goal in {limits}")
+    open(output, "w").write("".join(kept))
+    print(f"dropped the {figure} goal from a copy of {limits}")
 
 
 def sparse_spares(def_file, output, pitch):
@@ -192,6 +254,22 @@ def main():
     wires.add_argument("spef")
     wires.add_argument("output")
     wires.add_argument("--factor", type=float, default=20.0)
+    track = commands.add_parser("track")
+    track.add_argument("def_file")
+    track.add_argument("output")
+    track.add_argument("--pin", default="flit_out_4[70]")
+    north = commands.add_parser("north")
+    north.add_argument("def_file")
+    north.add_argument("output")
+    north.add_argument("--pin", default="rst_n")
+    wide = commands.add_parser("wide")
+    wide.add_argument("def_file")
+    wide.add_argument("output")
+    wide.add_argument("--limits", default="signoff/switch_tile_compact.limits.toml")
+    goal = commands.add_parser("goal")
+    goal.add_argument("limits")
+    goal.add_argument("output")
+    goal.add_argument("--figure", default="die_area_um2")
     arguments = parser.parse_args()
 
     if arguments.command == "chain":
@@ -210,6 +288,14 @@ def main():
         slow_wires(arguments.spef, arguments.output, arguments.factor)
     elif arguments.command == "rows":
         short_core(arguments.def_file, arguments.output, arguments.share)
+    elif arguments.command == "track":
+        track_pin(arguments.def_file, arguments.output, arguments.pin)
+    elif arguments.command == "north":
+        north_pin(arguments.def_file, arguments.output, arguments.pin)
+    elif arguments.command == "wide":
+        wide_die(arguments.def_file, arguments.output, arguments.limits)
+    elif arguments.command == "goal":
+        dropped_goal(arguments.limits, arguments.output, arguments.figure)
     else:
         sparse_spares(arguments.def_file, arguments.output, arguments.pitch)
 
