@@ -8,7 +8,7 @@ namespace eval outline {
 
     # Standard cell area in um2 after the scan swap at the floorplan of stepping C's RTL,
     # which sets the starting utilization
-    variable cell_area 5938.0
+    variable cell_area 5962.0
 
     variable port_count 8
     variable pins_per_port 286
