@@ -2,8 +2,9 @@
 # Build inputs of the released steppings against a release
 
 set -u
-release=${1:?usage: check_release_inputs.sh RELEASE [TREE]}
+release=${1:?usage: check_release_inputs.sh RELEASE [TREE] [grade]}
 tree=${2:-}
+with_grade=${3:-}
 
 # List what the builds of steppings A, B and C read: RTL, testbench, models, constraints, layout scripts and
 # settings, the synthesis and equivalence scripts, the changes of steppings B and C, and their sign-off files
@@ -20,6 +21,14 @@ inputs=(
 for file in flow/*.tcl flow/*.sdc eco/stepping_* eco/change* eco/spare* eco/route_changes.tcl eco/trial*.tcl; do
     inputs+=("$file")
 done
+designs="steppings A, B and C"
+
+# Add the 1 GHz grade's own RTL patch, constraints, settings, scripts and sign-off files
+if [ "$with_grade" = grade ]; then
+    inputs+=(flow/grade_1ghz constraints/grade_1ghz design_1ghz.json
+             signoff/switch_tile_1ghz.toml signoff/switch_tile_1ghz.limits.toml scripts/loop_reserve.tcl)
+    designs="steppings A, B and C and the 1 GHz grade"
+fi
 
 echo "release inputs: comparing ${#inputs[@]} paths with $release${tree:+ in $tree}"
 git rev-parse --verify --quiet "$release^{commit}" > /dev/null || { echo "release inputs: FAIL no commit $release"; exit 1; }
@@ -38,4 +47,4 @@ fi
 # The record checks of the clean make signoff cover them.
 echo "release inputs: make files changed since $release, held by the record checks:"
 git diff --name-only "$release" ${tree:+"$tree"} -- Makefile flow/Makefile.inc tools/flow.mk eco/eco.mk scripts/checks.mk | sed 's/^/  /'
-echo "release inputs: PASS, no build input of steppings A, B and C differs from $release"
+echo "release inputs: PASS, no build input of $designs differs from $release"
