@@ -18,8 +18,14 @@ gds = "$work/results/asap7/switch_tile/$variant/6_final.gds"
 [frozen]
 start = "$work/results/asap7/switch_tile/base/6_final.def"
 keep = ["ports", "pins", "pin_order"]
+except = ["core_clk", "rst_n", "scan_en", "scan_in*", "scan_out*"]
 reason = """the compact derivative is a new layout behind the same hardened port strip as the released tile,
-so every port and every west pin keeps its name, shape, layer, place and order from the routed stepping A layout."""
+so every port and every west pin keeps its name, shape, layer, place and order from the routed stepping A layout.
+The south pins are placed by the released rule on the shorter core: the clock under the middle of channel 0,
+reset and scan enable at the middle of the edge and the scan pins spread along it, so they move west with the
+narrower channels. Stepping A's VSS pin has a fifth M9 strap at x = 105.8 um, east of the compact's 92.88 um die,
+which the compact's grid cannot hold. The check reports no supply pin change for it, and an except entry that
+matches no change is refused, so no supply strap is listed; the other eight straps are in the same places."""
 
 # The macro view for timing and power is the kit's without its placeholder internal power
 # tables (make macro-views), so each macro draws the 1.2 mW of the limits and its leakage.

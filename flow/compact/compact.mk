@@ -31,3 +31,7 @@ FINAL_INPUTS = flow/final_rc.tcl
 
 # Spares between 1.8% and 2.4% of the cell area after repair
 SPARE_SHARE = 1.8 2.4
+
+# Clock report: port registers within 5% of the 1.111 ns period of the mean arrival
+export CLOCK_SDC = $(CURDIR)/constraints/func.sdc
+export PORT_WINDOW_PS = 55.6
