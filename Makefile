@@ -63,6 +63,8 @@ early: place
 # one at a time, while the own checks of the three layouts run beside them on a few threads. Every step runs
 # even when an earlier one fails, so that one call shows all that is open.
 OWN_CHECK_THREADS ?= 3
+# --record makes the compact's first whole run write its figures to runs/signoff.csv in place of comparing them
+COMPACT_SIGNOFF_OPTIONS ?=
 
 signoff: | build
 	@status=0; \
@@ -81,7 +83,7 @@ signoff: | build
 	$(MAKE) --no-print-directory check-lower-layers || status=1; \
 	$(MAKE) --no-print-directory check-eco-counts || status=1; \
 	$(MAKE) --no-print-directory grade-signoff-full || status=1; \
-	$(MAKE) --no-print-directory compact-signoff-full || status=1; \
+	$(MAKE) --no-print-directory compact-signoff-full SIGNOFF_OPTIONS="$(COMPACT_SIGNOFF_OPTIONS)" || status=1; \
 	wait $$checks || status=1; \
 	cat build/own_checks.log; \
 	exit $$status
