@@ -481,6 +481,82 @@ room the loop keeps for a metal-only change.
 The review also checked the scaled macro power (1.334 mW), the port budgets
 kept in picoseconds, the goals and the outline, and found them sound.
 
+Compact derivative review
+-------------------------
+
+The compact derivative section of the plan ("Switch tile implementation
+plan", section Compact derivative) was reviewed against the requirements, the
+locked limits of ``switch_tile_compact`` and the records of stepping A and the
+1 GHz grade, by a reviewer who had no part in it. The faults below set how the
+region widths are derived, which outline the derivative is held to, what
+carries the loop reserve, which released shapes the smaller die may drop and
+how the spares are sized.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+   * - R35
+     - Channel widths taken from the wires at the track use that stepping A's
+       global route measured there give back the released widths, because
+       the wire count does not change (368 read-bus wires in channels 1 and
+       2). The whole 16.43 um cut then falls on channel 0 and on a control
+       region sized from unchanged cells, and the rule counts no cells in
+       the channels.
+     - high
+     - Each channel takes the larger of two widths: its north-south wires by
+       layer against a stated ceiling of track use (the highest at which
+       stepping A's global route left no edge over the reserve), and its
+       cells at a stated density. Route-table wires on M3 are counted apart.
+       The control region is sized from its cells at the same density. The
+       sum is compared with the depth that the goal leaves before the first
+       floorplan.
+     - The width rule applied to stepping A's globally routed database (run
+       record), and the global route of the first compact floorplan with its
+       overflow by channel and layer.
+   * - R36
+     - The compact has an aspect of about 1.88 and starts at about 56%
+       utilization, against the requirements' 1.6 and 47%. Unstated, the
+       outline check either fails on the compact or is quietly changed.
+     - high
+     - The 47% and 1.6 stay with the released tile. The derivative's outline
+       (the released height, a derived depth, the die area goal) is its own
+       requirement, stated in the plan and in its limits, and its own outline
+       check holds its own figures.
+     - The compact's outline check on its floorplan (die height and west
+       pins as stepping A's, die area, derived utilization), seen to fail on
+       bad inputs.
+   * - R37
+     - The plan expected shorter loop wires, but the loop's north-south
+       length (about 75 um each way from rows 0 and 7 to the allocators in
+       rows 3 and 4) is set by the height, which does not change, while
+       placement becomes denser.
+     - medium
+     - The claim is dropped. The reserve rests on the method that gave the
+       grade 47.5 ps on these registers at 1.000 ns with the same RTL, and it
+       is measured on the compact.
+     - The loop reserve script on the routed compact layout.
+   * - R38
+     - A supply strap of stepping A east of the compact's die would fail the
+       frozen pin comparison, because the supply pins are the M9 straps.
+     - low
+     - Such a strap is listed under ``except`` with its reason, beside the
+       south pins. Signal pins keep the full comparison.
+     - The frozen check of the compact's whole sign-off run.
+   * - R39
+     - Spares sized like stepping A's (2% before repair) end under the 1.8%
+       floor after repair, as stepping A's 1.60% shows, and the denser
+       placement needs more repair.
+     - low
+     - Spares are sized as the grade sizes them, ahead of repair (2.6% of
+       the cell area before it), so that about 2.1% remains.
+     - The spare check after repair.
+
 Status
 ------
 

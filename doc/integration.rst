@@ -277,6 +277,37 @@ Connect the grade as you connect stepping A, with these differences:
 
 The README's targets table gives the grade's figures and sign-off state.
 
+Compact derivative
+------------------
+
+The compact derivative (``switch_tile_compact``) is a new layout of stepping
+C's function in 15% less area, for the chip's cost-down derivative. Its die
+is 92.880 x 174.960 um against stepping A's 109.512 x 174.960 um. The die
+height, the west edge and every west pin's shape, layer and place are those
+of stepping A, so the tile abuts the same port strip, and its sign-off holds
+them to stepping A's routed layout. The clock, the port budgets, the firmware
+notes of stepping C and the 1.2 mW a macro are unchanged. Its cells and their
+places are its own, so no metal-only change of stepping A, B or C applies to
+it, and its spare cells have a map of their own.
+
+Connect the compact as you connect stepping A, with these differences:
+
+- Leave 16.632 um less depth for the tile. The east edge lies at x = 92.880 um
+  of the tile's origin.
+- Take the south pins from the compact's LEF. The clock, reset, scan enable
+  and scan pins stay on the south edge on M5, but sit further west, because
+  the released rule places them by the core's width.
+- Feed the same bump sites. The compact keeps the four bump columns that lie
+  within its die (VSS at x = 8.8 and 58.8 um, VDD at 33.8 and 83.8 um), and
+  stepping A's VSS strap at x = 105.8 um is gone with the die east of
+  92.88 um.
+- Take the compact's views. ``make views-compact`` writes them to
+  ``build/views/compact``. The cell is named ``switch_tile`` and its Liberty
+  libraries ``switch_tile_slow`` and ``switch_tile_fast``, as stepping A's,
+  so a chip uses one or the other.
+
+The README's targets table gives the compact's figures and sign-off state.
+
 Hand-off views
 --------------
 

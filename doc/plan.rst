@@ -1137,6 +1137,247 @@ paths at 1.000 ns are listed as pending and in the README, and the best
 1.000 ns database is handed off. A layout rebuilt for a longer period is
 never the hand-off (R33).
 
+Compact derivative
+------------------
+
+The compact derivative is the chip's cost-down tile. It holds stepping C's
+function in 15% less area and abuts the same hardened port strip. It is a new
+layout of the whole tile, not a metal-only change, and it is signed off as
+level ``switch_tile_compact`` with ``signoff/switch_tile_compact.toml`` and
+the locked limits ``switch_tile_compact.limits.toml``. These are the released
+limits with a die area of at most 16,286 um2 in place of 19,161 um2. The
+clock, the ``func`` and ``shift`` modes and the port names are unchanged.
+Steppings A, B and C and the 1 GHz grade stay as they are and keep their
+recorded figures.
+
+.. figure:: figures/switch_tile_compact_floorplan.png
+   :height: 400
+
+   The routed compact derivative, wiring and power grid hidden (``make
+   compact-floorplan-figure``): the released port strip and macro rows, the
+   narrower channels and control region, and the spare clusters (magenta).
+
+What the compact keeps
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Kept
+     - Held by
+   * - Function
+     - stepping C's, cycle for cycle, from stepping C's patched RTL with no
+       change
+     - the locked testbench with ``+stepping=c`` and the equivalence checks
+       of the compact's sign-off
+   * - Clock and limits
+     - 1.111 ns, and every limit of ``switch_tile.limits.toml`` but the die
+       area
+     - the locked limits
+   * - West edge
+     - the die height of 174.960 um, and every west pin's name, shape, layer
+       and place in the strip's order
+     - the [frozen] table against the routed stepping A layout (``ports``,
+       ``pins``, ``pin_order``) and the compact's outline check
+   * - South edge
+     - clock, reset and scan pins, placed by the released rule on the
+       compact's core, and no pin on the north or east edge
+     - the outline check
+   * - Spares
+     - about 2% of cell area, each type within 20 um, spare flops on
+       ``core_clk`` and the scan chains
+     - the spare check, 1.8% to 2.4% after repair
+   * - Power
+     - the same grid and the chip's bumps at the same sites
+     - sign-off ``ir`` with the released bump sources
+
+Outline
+~~~~~~~
+
+The requirements' starting utilization of 47% and west edge of 1.6 times the
+depth belong to the released tile and stay with ``switch_tile``. The compact
+has an outline of its own (R36): the released height, the depth that the die
+area goal allows, and the starting utilization that follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Basis
+   * - Die
+     - 92.880 x 174.960 um, 16,250 um2
+     - the deepest core on the 0.216 um grid within 16,286 um2
+   * - Core
+     - 87.696 x 170.640 um, 14,964 um2
+     - the released margins
+   * - Die area against stepping A
+     - 15.2% smaller
+     - 19,160 um2
+   * - West edge over depth
+     - 1.88 (die)
+     - set by the height
+   * - Starting utilization
+     - 56.2%
+     - 5,962 um2 of cells after the scan swap of stepping C's RTL and
+       2,451 um2 of macros
+
+``flow/compact/outline.tcl`` holds these figures and derives the regions from
+them. The compact's outline check (``make compact-checks``) holds the die
+height and west pins to stepping A's routed layout, the die area to the
+locked goal and the utilization to the derived figure within 1 point.
+
+Region widths
+~~~~~~~~~~~~~
+
+The depth is derived from the wiring and the cells, measured by region and
+port row on stepping A's globally routed database (run ``compact_demand``,
+R35). Each region's width between keep-outs is the larger of two widths:
+
+* its north-south wires at the worst port row against a ceiling of track use
+  on each layer, counting M3 in the channel and M5 and M7 over the channel
+  and the macro column east of it;
+* its cells of the mean port row at a density of 70%.
+
+The ceilings are the highest use of any channel row in stepping A's global
+route, which left no vertical edge over the reserve anywhere: M3 72%, M5 70%
+and M7 81%. The route-table wires were counted apart on M3. At most 74 of
+them cross a port row in channel 0, because the table registers are placed
+beside the route compute that reads them, so they need no width of their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Wire width (um)
+     - Cell width at 70% (um)
+     - Compact, between keep-outs (um)
+     - Compact, macro edge to macro edge (um)
+   * - Port strip
+     -
+     -
+     - 11.45
+     - 11.45 (released)
+   * - Channel 0
+     - 13.39
+     - 9.31
+     - 13.39
+     - 14.47
+   * - Channel 1
+     - 11.34
+     - 11.61
+     - 11.34
+     - 13.50
+   * - Channel 2
+     - 5.93
+     - 12.35
+     - 11.71
+     - 13.88
+   * - Control
+     - 9.80
+     - 15.92
+     - 15.08
+     - 16.16
+   * - Sum of channels and control
+     - 
+     - 
+     - 51.52
+     - 58.01
+
+At 70% the four regions need 53.27 um, against the 51.73 um that a die
+93.08 um deep leaves, so the derived die is 94.62 um deep (16,555 um2). The
+cause is the cells of channel 2 and the control region. The goal stays, and
+the compact asks those two regions to carry their cells at 74%, while channels
+0 and 1 keep their wire widths. The global route of the first compact
+floorplan decided it: no vertical edge over the reserve, the highest use of
+each layer within one point of stepping A's, and the same horizontal
+overflow at the strip's east edge as stepping A (run ``compact_floorplan``).
+
+The macro columns lie at x = 28.944, 48.546 and 68.472 um, in the released
+rows. The row pieces between keep-outs are 11.3 um long at the least, below
+the released 14 um, and each takes a tap cell at both ends. The tap rule then
+holds without taps inside a piece, because no piece is longer than 25 um.
+
+Power
+~~~~~
+
+The compact uses the released grid script, and its M9 strap pairs lie at the
+released places: VSS at x = 5.8 and 11.8 um and at 55.8 and 61.8 um, VDD at
+30.8 and 36.8 um and at 80.8 and 86.8 um. The east VDD pair and its 16 um bump
+pad end near 91.8 um, so a die under about 89 um deep would lose that
+column. Stepping A's fifth VSS strap, at x = 105.8 um, lies east of the
+compact's die. The one-sided VSS reach east of 61.8 um falls from about
+45.5 um to 28.9 um, while the same current flows through a denser region.
+
+Loop reserve
+~~~~~~~~~~~~
+
+The allocation loop keeps its north-south length, which the unchanged height
+sets, and gets denser placement (R37). Placement and repair keep stepping A's
+180 ps reserve on the registers that a grant loads (``flow/loop_reserve.sdc``),
+and ``make compact-loop-reserve`` measures the routed setup slack on them
+against 40 ps, as the grade's check does.
+
+Spares
+~~~~~~
+
+Spares are sized as the grade sizes them, at 2.6% of the cell area ahead of
+repair (R39). On the compact this gives a pitch of 11.5 um and 128 clusters,
+140.1 um2, which is 1.97% of the routed cell area.
+
+Frozen table
+~~~~~~~~~~~~
+
+The [frozen] table keeps ports, pins and pin order against the routed
+stepping A layout (R38). Its ``except`` list names the 35 south pins, which
+the released rule places on the shorter core: the clock under the middle of
+channel 0, reset and scan enable at the middle of the edge, and the scan pins
+spread along it. Stepping A's VSS strap east of the compact's die is not
+reported as a change by the check, which refuses an ``except`` entry that
+matches no change, so it is not listed.
+
+Building the compact
+~~~~~~~~~~~~~~~~~~~~
+
+Make builds the compact when ``DERIVATIVE=compact`` is set. The ``compact-``
+targets set it for you, and make stepping C's patched RTL first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Compact
+   * - RTL
+     - stepping C's patched RTL (``design_c.json``), unchanged
+   * - Constraints
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, as stepping A
+   * - Layout configuration
+     - ``flow/compact/config.mk``
+   * - Outline
+     - ``flow/compact/outline.tcl``
+   * - Released scripts read unchanged
+     - pins, macros, keep-outs, taps, port buffers, clock trunk and clock
+       skew, linked into ``flow/compact`` so that each reads the compact
+       outline beside it; grid, scan, global-route and final-report hooks
+       and the loop reserve from ``flow``
+   * - Scripts of its own
+     - post-floorplan, post-global-placement, post-CTS, spares and the clock
+       tree settings, in ``flow/compact``
+   * - Results
+     - variant ``compact``
+   * - Sign-off
+     - ``signoff/switch_tile_compact.toml``
+
+The targets are ``make compact-synth``, ``compact-place``, ``compact-grt``,
+``compact-gds``, ``compact-checks``, ``compact-signoff-full``,
+``compact-loop-reserve``, ``signoff-compact`` (the whole sign-off and the own
+checks), ``views-compact`` and the other ``compact-`` forms of the released
+targets. ``make demand`` measures the wires and cells of any variant's global
+route. No RTL, constraint, script or setting that steppings A, B and C or the
+grade read changes: ``make check-derivative-inputs`` compares their inputs
+with commit 7a68df4.
+
 RTL freeze
 ----------
 

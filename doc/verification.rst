@@ -510,6 +510,12 @@ CI runs the same as ``ci-bench-1ghz``. The grade's whole sign-off run adds
 coverage, mutants and the twelve runs on its routed netlist. Every figure
 and check of the sections above applies to the grade as to stepping C.
 
+The compact derivative builds stepping C's patched RTL with no change, so it
+shares ``design_c.json`` with stepping C, and its whole sign-off runs the
+locked testbench with ``+stepping=c`` on that RTL and on its own routed
+netlist, with coverage and mutants. CI runs the RTL runs as ``ci-bench-c``,
+because the RTL is the same. No run was changed or added for the compact.
+
 The route compute patch that was tried for the grade and withdrawn (Runs,
 Route compute at 1.000 ns) passed the twelve runs, with 100% of lines and
 branches covered and 27 of 30 mutants caught. Its new survivor, a bit of

@@ -250,12 +250,12 @@ says which tool runs each step. Every build result goes to `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: sign-off function checks of the three steppings and the 1 GHz grade, the flow through placement, placed checks, equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command that CI runs, in four lanes side by side: sign-off function checks of the three steppings and the 1 GHz grade, the flow through placement of stepping A and of the compact derivative, placed checks, equivalence, early sign-off of both, and the floorplan and compact outline checks |
 | `make bench` | the testbench runs under the sign-off command |
 | `make model` | the cycle model and the Murphi models (outside CI) |
 | `make place`, `make cts`, `make route`, `make gds` | the layout stages; a stage is redone when the content of its inputs changes |
 | `make checks` | the project's own checks: scan shift, four-state simulation, SLVT share, spare cells, outline |
-| `make signoff` | rebuilds the three steppings and the 1 GHz grade to GDS and runs their whole sign-offs, the project's own checks, the change count, the mask comparison and the release inputs check |
+| `make signoff` | rebuilds the three steppings, the 1 GHz grade and the compact derivative to GDS and runs their whole sign-offs one at a time, with the project's own checks, the change count, the mask comparison and the input checks beside them |
 | `make views`, `make views-b`, `make views-c` | the hand-off views of each stepping: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF, SDC per mode, the routed database and the spare cell map, under `build/views/` |
 | `make stepping-b-final`, `make signoff-b` | the stepping B changes on the routed stepping A database, and its whole sign-off |
 | `make stepping-c-final`, `make signoff-c` | the stepping C change on the routed stepping B database, and its whole sign-off |
@@ -266,7 +266,11 @@ says which tool runs each step. Every build result goes to `build/`.
 | `make grade-final`, `make grade-signoff-full`, `make signoff-1ghz` | the 1 GHz grade's layout (any layout target with the `grade-` prefix), its whole sign-off, and that with its own checks and the loop reserve |
 | `make grade-checks`, `make grade-clock-report`, `make grade-loop-reserve` | the grade's own checks, port registers and clock slew by corner, and the routed setup slack on the registers that a grant loads |
 | `make views-1ghz` | the grade's hand-off views under `build/views/grade_1ghz` |
-| `make check-release-inputs` | every build input of steppings A, B and C compared with release 1.1 |
+| `make compact-gds`, `make compact-signoff-full`, `make signoff-compact` | the compact derivative's layout (any layout target with the `compact-` prefix), its whole sign-off, and that with its own checks |
+| `make compact-checks`, `make compact-clock-report`, `make compact-loop-reserve` | the compact's own checks (its outline check in place of the released one), port registers and clock slew by corner, and the routed setup slack on the registers that a grant loads |
+| `make views-compact` | the compact's hand-off views under `build/views/compact` |
+| `make demand` | north-south wires, track use and cells by region and port row of a globally routed layout, and the region widths that they derive |
+| `make check-release-inputs`, `make check-derivative-inputs` | every build input of steppings A, B and C compared with release 1.1, and those and the grade's compared with commit `7a68df4` |
 
 The stepping B and C targets, `make views-b`, `make views-c`, `make
 check-eco-counts` and `make check-lower-layers` start from the routed stepping
