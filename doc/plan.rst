@@ -1304,9 +1304,9 @@ Power
 
 The compact uses the released grid script, and its M9 strap pairs lie at the
 released places: VSS at x = 5.8 and 11.8 um and at 55.8 and 61.8 um, VDD at
-30.8 and 36.8 um and at 80.8 and 86.8 um. The east VDD pair and its 16 um bump
-pad end near 91.8 um, so a die under about 89 um deep would lose that
-column. Stepping A's fifth VSS strap, at x = 105.8 um, lies east of the
+30.8 and 36.8 um and at 80.8 and 86.8 um. The east VDD pair ends at x = 87.8 um,
+so a core that ends west of it, which is a die under about 90 um deep, would
+lose that bump column. Stepping A's fifth VSS strap, at x = 105.8 um, lies east of the
 compact's die. The one-sided VSS reach east of 61.8 um falls from about
 45.5 um to 28.9 um, while the same current flows through a denser region.
 

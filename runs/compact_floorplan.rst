@@ -118,3 +118,40 @@ The frozen check alone (``signoff run --only frozen``) first failed on the
 passed with them under ``except``. An ``except`` entry for stepping A's VSS
 strap east of the die was refused, because the check reported no change for
 it.
+
+First whole sign-off, stopped
+-----------------------------
+
+A whole sign-off of this layout (``make compact-signoff-full``, run
+``compact_signoff_first``) was started before the ``except`` list was
+written and stopped after about 45 minutes, before the constraint audit had
+ended, so that the clean ``make signoff`` of the release could start on the
+corrected configuration. It has no verdict. Every check that had ended by
+then passed but the frozen check, which failed on the 35 south pins as
+above::
+
+    PASS  placement    4 of 4 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  crossings    2 of 2 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  routing      5 of 5 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+
+The drop on the first compact grid, with the released bump sources, was
+1.45% on VDD and 2.58% on VSS (stepping A: 1.29% and 2.39%), an estimate
+that rests on the macro's typical-only view and 1.2 mW a macro. The VSS
+drop rises although its one-sided reach is shorter, because the same current
+flows through a denser region. The mutant survivors are stepping C's four
+(17, 23, 93 and 101). Not run in it: sdc, constrained, exceptions, clocks,
+goals and record.
