@@ -148,6 +148,9 @@ above::
     PASS  ir           2 of 2 items passed
     PASS  mutants      2 of 2 items passed
 
+Setup was met with +39.3 ps at SS in the functional mode and hold with
++10.2 ps at FF (stepping A: +60.5 and +8.2 ps).
+
 The drop on the first compact grid, with the released bump sources, was
 1.45% on VDD and 2.58% on VSS (stepping A: 1.29% and 2.39%), an estimate
 that rests on the macro's typical-only view and 1.2 mW a macro. The VSS

@@ -72,4 +72,4 @@ release_12_1ghz,2026-12-21,1 GHz grade in the same run (SIGNOFF PASS; record pas
 grade_loop_change,2026-12-21,1 GHz grade with the loop reserve change in its final stage (one cell to SLVT) and make signoff-1ghz (SIGNOFF PASS; record passed; loop reserve 47.5),0.15,0,8.1,,0,6965.4,
 compact_demand,2026-12-21,global route of stepping A measured by region and port row (derived die 94.62 um deep at 70% density; goal kept),15.4,0,,121 over reserve / 0 raw,,,
 compact_floorplan,2026-12-21,compact derivative on the goal outline (92.88 x 174.96 um) through global route; no vertical edge over the reserve,15.8,0,10.2,133 over reserve / 0 raw,,,56.2
-compact_signoff_first,2026-12-21,compact routed and its whole sign-off stopped before a verdict (17 checks passed; frozen failed on the south pins before except),8.35,0,,,0,7097,56.2
+compact_signoff_first,2026-12-21,compact routed and its whole sign-off stopped before a verdict (17 checks passed; frozen failed on the south pins before except),39.3,0,10.2,,0,7097,56.2
