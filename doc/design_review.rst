@@ -668,6 +668,21 @@ Status
    * - R34
      - closed
      - the routed grade of release 1.2 kept 38.9 ps at ``u_agent.link_lost`` (runs ``grade_1ghz_record`` and ``release_12``); the loop reserve change in the grade's final stage gave one cell the SLVT flavour, and ``make grade-loop-reserve`` then gives 47.5 ps with no register under 40 ps, in the run of the changed layout whose whole sign-off passes (``grade_loop_change``); the check rejected a copy with every wire resistance twenty times as high (``make GRADE=1ghz loop-reserve-bad``)
+   * - R35
+     - closed
+     - the width rule was applied to stepping A's global route (run ``compact_demand``): at 70% the regions need a die 94.62 um deep, the cause (cells of channel 2 and control) went to the plan and the goal stayed; the global route of the compact on the goal outline left no vertical edge over the reserve, with the highest use of each layer within a point of stepping A's (run ``compact_floorplan``)
+   * - R36
+     - closed
+     - ``make compact-checks`` holds the compact's outline (die height and west pins as stepping A's, 16,250 um2 against 16,286, utilization 56.22% against the derived 56.22%) and ``checks-bad-inputs-compact`` shows it rejecting a moved west pin, a pin on the north edge, a die past the goal, a higher utilization, a limits file without the goal and a missing reference
+   * - R37
+     - closed
+     - ``make compact-loop-reserve`` gives 158.3 ps on the routed compact, with no register under 40 ps (run ``compact_floorplan``)
+   * - R38
+     - closed
+     - the frozen check of the compact passes with the 35 south pins under ``except``; stepping A's VSS strap east of the die is reported as no change, and an ``except`` entry for it is refused as matching nothing (run ``compact_floorplan``)
+   * - R39
+     - closed
+     - the spare check gives 1.97% of the routed cell area, every type within 20 um (run ``compact_floorplan``)
 
 The respin reserve of stepping A changed no logic and no rule of either
 stepping. It adds a setup margin in the layout flow only, keeps the tapped
