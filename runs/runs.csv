@@ -73,3 +73,8 @@ grade_loop_change,2026-12-21,1 GHz grade with the loop reserve change in its fin
 compact_demand,2026-12-21,global route of stepping A measured by region and port row (derived die 94.62 um deep at 70% density; goal kept),15.4,0,,121 over reserve / 0 raw,,,
 compact_floorplan,2026-12-21,compact derivative on the goal outline (92.88 x 174.96 um) through global route; no vertical edge over the reserve,15.8,0,10.2,133 over reserve / 0 raw,,,56.2
 compact_signoff_first,2026-12-21,compact routed and its whole sign-off stopped before a verdict (17 checks passed; frozen failed on the south pins before except),39.3,0,10.2,,0,7097,56.2
+release_13_a,2026-12-21,make signoff from a clean clone of a367c81 (SIGNOFF PASS; record equal to release_12),60.5,0,8.2,,0,6955.4,53.7
+release_13_b,2026-12-21,stepping B in the same run (SIGNOFF OPEN: frozen tool row; record passed),20.7,0,4.7,,0,6955.4,53.7
+release_13_c,2026-12-21,stepping C in the same run (SIGNOFF OPEN: frozen tool row; record passed),16.8,0,5.3,,0,6955.4,53.7
+release_13_1ghz,2026-12-21,1 GHz grade with the loop reserve change in the same run (SIGNOFF PASS; record passed; loop reserve 47.5),0.15,0,8.1,,0,6965.4,
+release_13_compact,2026-12-21,compact derivative in the same run (SIGNOFF PASS; figures recorded; 16250 um2; loop reserve 158.3),39.3,0,10.2,,0,7096.9,56.2

@@ -67,3 +67,20 @@ switch_tile_1ghz,setup_slack_ns,0.00015
 switch_tile_1ghz,synth_cells,38980
 switch_tile_1ghz,timed_endpoints,35794
 switch_tile_1ghz,wire_length_um,494187
+switch_tile_compact,bench_cycles,2643
+switch_tile_compact,bench_flits_per_cycle,5.11
+switch_tile_compact,bench_latency_cycles,5
+switch_tile_compact,bench_one_vc_flits_per_cycle,0.625
+switch_tile_compact,bench_two_vc_flits_per_cycle,1
+switch_tile_compact,cell_area_um2,7096.9
+switch_tile_compact,core_area_um2,14964.4
+switch_tile_compact,die_area_um2,16250.3
+switch_tile_compact,excepted_endpoints,0
+switch_tile_compact,exceptions,2
+switch_tile_compact,hold_slack_ns,0.010202
+switch_tile_compact,period_ns,1.111
+switch_tile_compact,power_mw,51.3153
+switch_tile_compact,setup_slack_ns,0.039349
+switch_tile_compact,synth_cells,38575
+switch_tile_compact,timed_endpoints,35764
+switch_tile_compact,wire_length_um,502705

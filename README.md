@@ -16,14 +16,14 @@ credit pin on the west edge where the port strip abuts.
 
 ## Status
 
-**Stepping A is signed off.** The run for release 1.2, `make signoff` from a
-clean clone of commit `1876655` with an empty `build/` (run `release_12`,
-[runs/release_12.rst](runs/release_12.rst)), rebuilt the three steppings and
-the 1 GHz grade and ended for stepping A with `SIGNOFF PASS switch_tile: 29
-passed` (frozen, antenna, rebuilt, levels and faults not applicable), the
-record of [runs/signoff.csv](runs/signoff.csv) included. Its figures equal
-those of release 1.1 in every digit, and the project's own checks pass on
-it. Its layout keeps a reserve for the respin: placement and repair work
+**Stepping A is signed off.** The run for release 1.3, `make signoff` from a
+clean clone of commit `a367c81` with an empty `build/` (run `release_13`,
+[runs/release_13.rst](runs/release_13.rst)), rebuilt the three steppings, the
+1 GHz grade and the compact derivative and ended for stepping A with `SIGNOFF
+PASS switch_tile: 29 passed` (frozen, antenna, rebuilt, levels and faults not
+applicable), the record of [runs/signoff.csv](runs/signoff.csv) included. Its
+figures equal those of releases 1.1 and 1.2 in every digit, its routed layout
+is theirs to the byte, and the project's own checks pass on it. Its layout keeps a reserve for the respin: placement and repair work
 with 150 ps more setup uncertainty on the allocation loop than sign-off does,
 the spare gates are SLVT, and the control region holds spares of twice the
 drive ([runs/respin_reserve.rst](runs/respin_reserve.rst)).
@@ -66,52 +66,65 @@ without it and it cost the allocation loop 18 ps at global route
 gains a scripted reset tree from the south pin, placement reserves on the
 loop and the reset, more spares and a tighter skew bound
 ([runs/gap_1ghz.rst](runs/gap_1ghz.rst),
-[runs/grade_trials.rst](runs/grade_trials.rst)). In release 1.2 one own
-check fell short: the routed setup slack on the registers that a
-grant loads was 38.9 ps against the aim of 40 ps, at one agent register.
-Since the release, a change in the grade's final stage gives that register's
-last cell the SLVT flavour, which takes it to 47.5 ps without moving a wire.
-The changed layout's whole sign-off ended with `SIGNOFF PASS
-switch_tile_1ghz: 30 passed`, with every figure as before, and every own
-check passes on it (run `grade_loop_change`,
+[runs/grade_trials.rst](runs/grade_trials.rst)). In release 1.2 the
+routed setup slack on the registers that a grant loads was 38.9 ps against
+the aim of 40 ps, at one agent register. Release 1.3 carries a change in the
+grade's final stage that gives that register's last cell the SLVT flavour,
+which takes it to 47.5 ps without moving a wire, and every own check passes
+on the grade (runs `grade_loop_change` and `release_13`,
 [runs/grade_loop_change.rst](runs/grade_loop_change.rst)).
 
-Every figure below for steppings A, B and C comes from run `release_12` on
-commit `1876655`, where they equal those of run `release_11`. Every figure
-for the grade comes from run `grade_loop_change` on the tree of commit
-`244e36f`, where they equal those of runs `release_12` and
-`grade_1ghz_record` but for the loop reserve. Power, IR and the paths
-through the macros rest on the macro's typical-only view and the limits'
-1.2 mW a macro (1.334 mW in the grade), so they are estimates.
+**The compact derivative (`switch_tile_compact`) is signed off in 15.2% less
+area.** In the release 1.3 run its whole sign-off ended with `SIGNOFF PASS
+switch_tile_compact: 29 passed`, the run that first recorded its figures
+(run `release_13_compact`). It is a new layout of stepping C's patched RTL,
+unchanged, at 900 MHz in a die of 92.880 x 174.960 um (16,250 um2, against the
+goal of 16,286 um2 and stepping A's 19,160 um2). The die height, the west edge
+and every west pin are stepping A's, held by a [frozen] table against
+stepping A's routed layout, so the tile abuts the same port strip; only the 35
+south pins move. Its region widths were derived from the wires and cells that
+stepping A's global route measured by region and port row
+([runs/compact_demand.rst](runs/compact_demand.rst)): at 70% density the
+derivation asked for a die 94.62 um deep, so the goal was kept and channel 2
+and the control region take their cells at about 74%. The first floorplan at
+the goal routed with no vertical overflow and met every own check
+([runs/compact_floorplan.rst](runs/compact_floorplan.rst),
+[doc/plan.rst](doc/plan.rst), section Compact derivative).
+
+Every figure below comes from run `release_13` on commit `a367c81`. Those of
+steppings A, B and C equal runs `release_11` and `release_12`, and those of
+the grade equal run `grade_loop_change`. Power, IR and the paths through the
+macros rest on the macro's typical-only view and the limits' 1.2 mW a macro
+(1.334 mW in the grade), so they are estimates.
 
 ## Targets and results
 
 Runs are listed in [runs/runs.csv](runs/runs.csv). The own checks, the change count and the mask comparison ran in the same run.
 
-| Target | Limit | Stepping A (`release_12_a`) | Stepping B (`release_12_b`) | Stepping C (`release_12_c`) | 1 GHz grade (`grade_loop_change`) |
-|---|---|---|---|---|---|
-| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +60.5 ps (func), met in shift | +20.7 ps (func), met in shift | +16.8 ps (func), met in shift | +0.15 ps at 1.000 ns (func), met in shift |
-| Hold at SS, TT and FF | slack at least 0 | +8.2 ps (FF) | +4.7 ps (FF) | +5.3 ps (FF) | +8.1 ps (FF) |
-| Throughput, uniform random full load | at least 5 flits per cycle | 5.06 flits per cycle | 5.11 | 5.11 (`CLASS_RR` at 0) | 5.11 |
-| Port to port, uncontested | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
-| One VC, two VCs on a port | 0.625 and 1.0 flit per cycle (specification) | 0.625, 1.0 | 0.625, 1.0 | 0.625, 1.0 | 0.625, 1.0 |
-| Static IR drop per rail, 1.2 mW a macro | at most 3% | VDD 1.29%, VSS 2.39% | VDD 1.29%, VSS 2.39% | VDD 1.29%, VSS 2.39% | VDD 1.49%, VSS 2.65% (1.334 mW a macro) |
-| Power, bench workload | (estimate) | 51.2 mW | 51.3 mW | 51.3 mW | 56.5 mW at 1,000 MHz |
-| SLVT share | at most 35% of cells | 11.0% (`make checks`) | same cells | same cells | 18.0% (`make grade-checks`) |
-| Port registers against the mean clock arrival | max of 5% of the period and 30 ps | 53.9 ps at SS (bar 55.6) | 53.6 ps | 53.6 ps | 47.97 ps at SS (bar 50) |
-| Clock slew at typical | at most 60 ps | 35.5 ps | 35.5 ps | 35.5 ps | 38.4 ps |
-| Spare cells | about 2% of cell area, each type within 20 um | 1.60%, every type within 11.7 um (`make checks`) | 54 of 936 spare cells used | 65 of 936 spare cells used | 2.22% (aim 1.8% to 2.4%), every type within 20 um; none used |
-| Respin changes | up to 30 gates each, 1 spare flop, spares only, nothing through M1 changed | | 24 and 29 gates, 1 flop (`make check-eco-counts`); 0 cells added, removed, resized or moved; masks through M1 equal (`make check-lower-layers`) | change 3: 10 gates, 1 flop; 0 cells added, removed, resized or moved against stepping B; masks through M1 equal to stepping A's | |
-| Equivalence | every register | with the synthesized RTL | with the synthesized patched RTL | with the synthesized patched RTL | with the synthesized RTL |
-| Starting utilization, aspect | 47%, west edge 1.6 times the depth | 47.2%, 1.64 (`make checks`) | same | same | 47.4%, 1.64 (released outline) |
-| Die area (frozen outline) | at most 19,161 um2 | 19,160 um2 | 19,160 um2 | 19,160 um2 | 19,160 um2 (frozen against stepping A) |
-| Pins | west edge on M4 and M6 in strip order, clock, reset and scan south | as required | unchanged (frozen) | unchanged (frozen) | as stepping A (frozen) |
-| Signal layers | M1 to M7 | no signal above M7, no M1 wire | same | same | same |
-| DRC, LVS | no class beyond a stock block's, clean | pass | pass | pass | pass |
-| Cells | about 48,000 and 24 macros | 50,810 placed cells, 24 macros (38,449 at synthesis) | same cells (38,581 at synthesis of the patched RTL) | same cells (38,575 at synthesis of the patched RTL) | 51,629 placed cells, 24 macros (38,980 at synthesis) |
-| Testbench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Setup slack on the registers a grant loads (the grade's loop reserve) | 40 ps at 1.000 ns (aim) | | | | 47.5 ps (`make grade-loop-reserve`); 38.9 ps in release 1.2 |
+| Target | Limit | Stepping A (`release_13_a`) | Stepping B (`release_13_b`) | Stepping C (`release_13_c`) | 1 GHz grade (`release_13_1ghz`) | Compact derivative (`release_13_compact`) |
+|---|---|---|---|---|---|---|
+| Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +60.5 ps (func), met in shift | +20.7 ps (func), met in shift | +16.8 ps (func), met in shift | +0.15 ps at 1.000 ns (func), met in shift | +39.3 ps (func), met in shift |
+| Hold at SS, TT and FF | slack at least 0 | +8.2 ps (FF) | +4.7 ps (FF) | +5.3 ps (FF) | +8.1 ps (FF) | +10.2 ps (FF) |
+| Throughput, uniform random full load | at least 5 flits per cycle | 5.06 flits per cycle | 5.11 | 5.11 (`CLASS_RR` at 0) | 5.11 | 5.11 (`CLASS_RR` at 0) |
+| Port to port, uncontested | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles |
+| One VC, two VCs on a port | 0.625 and 1.0 flit per cycle (specification) | 0.625, 1.0 | 0.625, 1.0 | 0.625, 1.0 | 0.625, 1.0 | 0.625, 1.0 |
+| Static IR drop per rail, 1.2 mW a macro | at most 3% | VDD 1.29%, VSS 2.39% | VDD 1.29%, VSS 2.39% | VDD 1.29%, VSS 2.39% | VDD 1.49%, VSS 2.65% (1.334 mW a macro) | VDD 1.45%, VSS 2.58% |
+| Power, bench workload | (estimate) | 51.2 mW | 51.3 mW | 51.3 mW | 56.5 mW at 1,000 MHz | 51.3 mW |
+| SLVT share | at most 35% of cells | 11.0% (`make checks`) | same cells | same cells | 18.0% (`make grade-checks`) | 9.6% (`make compact-checks`) |
+| Port registers against the mean clock arrival | max of 5% of the period and 30 ps | 53.9 ps at SS (bar 55.6) | 53.6 ps | 53.6 ps | 47.97 ps at SS (bar 50) | 51.9 ps at SS (bar 55.6) |
+| Clock slew at typical | at most 60 ps | 35.5 ps | 35.5 ps | 35.5 ps | 38.4 ps | 39.7 ps |
+| Spare cells | about 2% of cell area, each type within 20 um | 1.60%, every type within 11.7 um (`make checks`) | 54 of 936 spare cells used | 65 of 936 spare cells used | 2.22% (aim 1.8% to 2.4%), every type within 20 um; none used | 1.97% (aim 1.8% to 2.4%), every type within 20 um; none used |
+| Respin changes | up to 30 gates each, 1 spare flop, spares only, nothing through M1 changed | | 24 and 29 gates, 1 flop (`make check-eco-counts`); 0 cells added, removed, resized or moved; masks through M1 equal (`make check-lower-layers`) | change 3: 10 gates, 1 flop; 0 cells added, removed, resized or moved against stepping B; masks through M1 equal to stepping A's | ||
+| Equivalence | every register | with the synthesized RTL | with the synthesized patched RTL | with the synthesized patched RTL | with the synthesized RTL | with the synthesized RTL (stepping C's) |
+| Starting utilization, aspect | 47%, west edge 1.6 times the depth | 47.2%, 1.64 (`make checks`) | same | same | 47.4%, 1.64 (released outline) | 56.2%, 1.88 (its own outline, R36) |
+| Die area (frozen outline) | at most 19,161 um2 | 19,160 um2 | 19,160 um2 | 19,160 um2 | 19,160 um2 (frozen against stepping A) | 16,250 um2 against its goal of at most 16,286 um2 (15.2% under stepping A) |
+| Pins | west edge on M4 and M6 in strip order, clock, reset and scan south | as required | unchanged (frozen) | unchanged (frozen) | as stepping A (frozen) | west edge as stepping A (frozen); south pins by the released rule on the shorter core |
+| Signal layers | M1 to M7 | no signal above M7, no M1 wire | same | same | same | same |
+| DRC, LVS | no class beyond a stock block's, clean | pass | pass | pass | pass | pass |
+| Cells | about 48,000 and 24 macros | 50,810 placed cells, 24 macros (38,449 at synthesis) | same cells (38,581 at synthesis of the patched RTL) | same cells (38,575 at synthesis of the patched RTL) | 51,629 placed cells, 24 macros (38,980 at synthesis) | 52,813 placed cells, 24 macros (38,575 at synthesis) |
+| Testbench coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Setup slack on the registers a grant loads (the grade's loop reserve) | 40 ps at 1.000 ns (aim) | | | | 47.5 ps (`make grade-loop-reserve`); 38.9 ps in release 1.2 | 158.3 ps at 1.111 ns (`make compact-loop-reserve`) |
 
 The RTL is frozen with 5,903 um2 of standard cells after the scan swap and
 2,451 um2 of macros, which at 47% utilization and a 1.6 aspect ratio give a
@@ -217,29 +230,45 @@ Open at 1.2:
 * The order in which software writes `CLASS_RR` across the tiles of a chip
   (R25) has no chip-level run.
 
-## Since release 1.2
+## Release 1.3
 
-Commit `244e36f` adds the loop reserve change to the grade's final stage
-([doc/plan.rst](doc/plan.rst), section Speed grade 1 GHz, Loop reserve). On
-the release layout it changes one cell, `_68295_`, from LVT to SLVT, and the
-grade's routed DEF differs from the release one in that line alone. Run
-`grade_loop_change` rebuilt stepping A and the grade and ran `make
-signoff-1ghz`: the whole sign-off passes with every figure of the release,
-the own checks pass, and the loop reserve is 47.5 ps (R34 closed). Steppings
-A, B and C build from the same inputs as in release 1.2. No clean `make
-signoff` of all four designs has run on this commit, so it is not a release.
+Release 1.3 is commit `a367c81`, on which run `release_13` rebuilt the three
+steppings, the 1 GHz grade and the compact derivative from a clean clone and
+ran their whole sign-offs and every own check
+([runs/release_13.rst](runs/release_13.rst)). The commits after it change only
+documents and run records. The release carries the grade's loop reserve
+change of commit `244e36f`, and adds the compact derivative as a fifth design:
+its outline, settings and hooks under `flow/compact`, chosen by
+`DERIVATIVE=compact`, its sign-off configuration
+([signoff/switch_tile_compact.toml](signoff/switch_tile_compact.toml)) with the
+locked limits, its own outline check, the demand measurement (`make demand`),
+and the plan's compact derivative section with its review (R35 to R39 of
+[doc/design_review.rst](doc/design_review.rst)). Nothing that steppings A, B
+and C or the grade build from has changed since commit `7a68df4` (`make
+check-derivative-inputs`), their record checks in the release run show their
+figures unchanged, and the routed layouts of steppings A, B and C are those of
+releases 1.1 and 1.2 to the byte. `make signoff` now builds the three layouts
+side by side and runs the own checks beside the sign-offs; it took 262
+minutes. CI runs in four lanes side by side and took 641 s from a fresh clone
+while the release run shared the machine, against 1,443 s before. Build the
+views with `make views views-b views-c views-1ghz views-compact`.
 
-Open now:
+Open at 1.3:
 
 * The grade's setup slack is 0.15 ps, on the reset into an agent clock gate.
-* Steppings B and C keep the frozen check's M1 row, a fault of the check;
-  `make check-lower-layers` stands in for it.
-* Mutants 17, 23, 93 and 101 survive in stepping C and the grade, as the
-  verification guide lists.
+* Steppings B and C are not signed off by the command. The one open item of
+  each is the frozen check's M1 row, a fault of the check, tried again with
+  signoff 1.6d in the release run with the same result; `make
+  check-lower-layers` stands in for it.
+* Mutants 17, 23, 93 and 101 survive in stepping C, the grade and the compact,
+  as the verification guide lists.
 * Power, IR drop and the paths through the macros rest on the macro's
   typical-only view, so they are estimates.
 * The order in which software writes `CLASS_RR` across the tiles of a chip
   (R25) has no chip-level run.
+* The locked limits of every level give `cells = 96000`, about twice the
+  48,000 cells of the requirements, and `macro_mw` counts on top of the
+  macro's Liberty power. Both stay as locked.
 
 ## Using the repository
 
