@@ -108,8 +108,8 @@ Reset
 of 0.0 / 0.550 ns from the mean arrival, so the chip must drive it from a
 register clocked by ``core_clk``, behind a synchronizer if its source is
 asynchronous. Hold it low for at least 8 cycles, because flits that a
-partner granted before it saw the link-reset code can still arrive for
-5 cycles.
+partner granted up to the first cycle in which it saw the link-reset code can
+still arrive until the fifth cycle of the code.
 
 A reset of the tile is a reset of its eight links. While in reset the tile
 sends no valid flit and drives the link-reset code (valid with VC 15,

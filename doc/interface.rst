@@ -302,6 +302,15 @@ is a single-flit packet on the response-class VC with the phase opposite to the
 request's (VC 0 in, VC 3 out; VC 1 in, VC 2 out). It needs that output VC to be
 free and to hold a credit, and it then competes for the output like any input.
 
+The agent executes a request in one cycle, called E in this document, which
+comes 2 cycles after the request's credit appears on ``credit_out_N``. An
+uncontested response is on ``flit_out_N`` in E + 4. The agent is free again
+from the cycle after its response is granted, and a waiting request can be
+granted in that cycle, so the waiting request's credit appears one cycle
+before the previous response leaves. A request granted while the tile sees
+the link-reset code of its own port sends no credit, and its E can't be seen
+at the ports.
+
 .. list-table:: Request payload
    :header-rows: 1
 
@@ -337,20 +346,22 @@ and a tail added later by a link reset leaves it dropped.
    * - [47:32]
      - register address, copied from the request
    * - [79:48]
-     - read data for a read, 0 otherwise
+     - read data for a read with status 0x81, 0 otherwise
    * - [127:80]
      - 0
 
 The response has poison and QoS set to 0. An unknown opcode, an address that is
 not in the register map, and a write to a read-only register give status 0xE0
-and change nothing. The response is discarded and counted in ``DROP_COUNT``,
-and the agent becomes free, if the tile sees the link-reset code of the
-response's port in any cycle from the one in which the request is granted to
-the one in which the response is granted. The tile sees the code one cycle
-after it is on ``credit_in_N`` (section Link reset), and it never grants a
-response in a cycle in which it sees the code. A response granted in the cycle
-before the tile first sees the code is sent, and the partner ignores it. A
-discarded response changes nothing else, so a write is done all the same.
+and change nothing. The response is discarded and counted in ``DROP_COUNT`` if
+the tile sees the link-reset code of the response's port in any cycle from the
+one in which the request is granted to the one in which the response is
+granted. The agent discards it in E or in the first later cycle in which the
+tile sees the code, and is free again from the next cycle. The tile sees the
+code one cycle after it is on ``credit_in_N`` (section Link reset), and it
+never grants a response in a cycle in which it sees the code. A response
+granted in the cycle before the tile first sees the code is sent, and the
+partner ignores it. A discarded response changes nothing else, so a write is
+done all the same.
 
 Registers
 ---------
@@ -414,6 +425,27 @@ request addressed to the tile never sets the flag. It is set in the cycle after
 the head leaves the input register and is sticky like the other flags. A write
 with bit 16 set clears it.
 
+A read of a status register executed in cycle E includes these events:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Events included
+   * - ``FLIT_COUNT_p``
+     - every flit on ``flit_out_p`` up to cycle E - 1
+   * - ``DROP_COUNT``
+     - every dropped packet whose last flit's credit appeared on
+       ``credit_out`` up to E - 3, and every response discarded up to E - 3
+   * - ``ERROR_FLAGS`` [15:0]
+     - every credit error on ``credit_in_p`` and input error on ``flit_in_p``
+       up to E - 4
+
+A dropped packet counts when its last flit leaves the buffer, also if its rest
+is dropped because the partner of its output reset, or if the tile added its
+tail. A write of ``ERROR_FLAGS`` executed in E clears bits [15:0] only for
+errors up to E - 4, and a later error leaves its flag set.
+
 Class rule bit
 --------------
 
@@ -425,20 +457,18 @@ bits (for example ``MGMT_ID`` = 0x00000123), keeps that rule. A write of
 A read of ``MGMT_ID`` returns the bit in bit 31. In steppings A and B that bit
 reads 0 and ignores writes.
 
-The agent executes each request in one cycle, called E here. E comes 2 cycles
-after the request's credit appears on ``credit_out_N``. A write of ``MGMT_ID``
-changes the bit at the end of E, and every input-stage choice from cycle E + 1
-on uses the new value. A choice made in E itself, while the write lands, uses
-the old value. The choices from E + 1 on return their credits on
-``credit_out`` from E + 2 and send their flits on ``flit_out`` from E + 4. The
-write's response leaves no earlier than E + 4, so every flit on ``flit_out``
-after the cycle of the response was chosen under the new value.
+A write of ``MGMT_ID`` changes the bit at the end of the write's E (section
+Config agent), and every input-stage choice from cycle E + 1 on uses the new
+value. A choice made in E itself, while the write lands, uses the old value.
+The choices from E + 1 on return their credits on ``credit_out`` from E + 2 and
+send their flits on ``flit_out`` from E + 4. The write's response leaves no
+earlier than E + 4, so every flit on ``flit_out`` after the cycle of the
+response was chosen under the new value.
 
-E can be seen only through the request's credit. A request granted while the
-tile sees the link-reset code of its own port sends no credit, so its E can't
-be seen at the ports, although the write still takes effect. A later read of
-``MGMT_ID`` through another port shows the bit, and every choice from that
-read's own E + 1 on uses it.
+A write granted while the tile sees the link-reset code of its own port
+still takes effect, although its E can't be seen. A later read of ``MGMT_ID``
+through another port shows the bit, and every choice from that read's own
+E + 1 on uses it.
 
 The write is a request on VC 0 or 1 of the input it arrives on, and the rule
 in force applies to it like any other request-class flit. While the bit is 0
@@ -471,15 +501,18 @@ cycle in which ``rst_n`` is sampled high.
 When the tile sees the code on ``credit_in_N``, its partner is in reset. The
 tile then does the following:
 
-- It holds output N's counters at 0. Flits granted before the code was seen can
-  still appear on ``flit_out_N`` for up to 5 cycles, and the partner ignores
-  them.
+- From the cycle after it first sees the code, it holds output N's counters
+  at 0. Flits granted up to the first cycle in which it sees the code can
+  still appear on ``flit_out_N`` until the fifth cycle of the code, and the
+  partner ignores them.
 - It drops the rest of any packet it was sending to port N, frees that output
   VC and counts the packet in ``DROP_COUNT``.
 - It closes any packet it was receiving from port N with a tail flit that has
   poison set. That flit is either the last flit received, marked as tail and
   poisoned, or an added flit with tail and poison set and payload, head and
-  QoS 0.
+  QoS 0. An added flit takes an entry of the packet's input VC. While the
+  flit is held, that entry is not among the free-entry credits, and the
+  flit's grant returns the entry's credit as for any other flit.
 - It sends no credit on ``credit_out_N``. A grant in a cycle in which the tile
   sees the code, from the cycle after the code first appears on
   ``credit_in_N`` to the cycle in which it ends there, sends no credit, and
@@ -503,6 +536,11 @@ and the tile acts by when the partner left reset compared with its own reset:
    * - while the tile is out of reset
      - go to 5 for every VC
      - one credit for each free entry of input N, then normal credits
+
+Where the counters go to 5, the tile takes the end of the code as a credit on
+every VC that arrives on ``credit_in_N`` in the first cycle without the code.
+A flit that waits for output N therefore leaves 5 cycles after the code ends
+(code on ``credit_in_N`` up to cycle e - 1, flit on ``flit_out_N`` in e + 5).
 
 So a tile that resets alone starts with its counters at 0, and its partner
 returns one credit per free entry, because its buffer may still hold this
@@ -551,9 +589,11 @@ Requests that meet
    * - credit return and grant on one counter in one cycle
      - both take effect (count minus one plus one)
    * - status read and counter update in one cycle
-     - the read may return the value before or after that update
+     - the read includes the update if its event falls in the cycles given
+       under Registers
    * - flag clear and new error in one cycle
-     - the flag stays set, the down-phase miss flag of steppings B and C included
+     - bits [15:0] as given under Registers. The down-phase miss flag of
+       steppings B and C stays set
    * - ``ERROR_FLAGS`` read and a down-phase miss in one cycle (steppings B and C)
      - the read may return bit 16 before or after the miss sets it. A read
        whose request arrives after the head's cycle in the input register

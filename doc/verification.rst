@@ -775,9 +775,10 @@ VC in the tile is not found when it arrives. The partner then sends one flit
 too many, which the tile discards, and the run fails later on the lost flit or
 on the input error flag.
 
-The races that the specification leaves free (a status read beside a counter
-update, a table write beside a routed head) are avoided, because every status
-read is made with the tile drained and every table is written before traffic.
+A table write beside a routed head, which the specification leaves free, is
+avoided, because every table is written before traffic. Every status read is
+made with the tile drained, so the cycles from which a read includes an event
+(Switch tile interface, section Registers) are not exercised.
 A response is discarded by a partner reset only in the case where it already
 waits for a credit. Counter wrap at 2\ :sup:`32`, scan shift and a
 ``+period_ns`` other than the functional clock are not exercised.
