@@ -60,8 +60,9 @@ early: place
 # Whole sign-off of the three steppings, the 1 GHz grade and the compact derivative, and the own checks on
 # the routed designs. The three layouts are built side by side first, each on a third of the threads, as makes
 # of their own, because the flow's makefile does not run its stages in parallel. The sign-off runs then follow
-# one at a time, while the own checks of the three layouts run beside them on a few threads. Every step runs
-# even when an earlier one fails, so that one call shows all that is open.
+# one at a time, while the own checks of the three layouts run beside them on a few threads, and those of
+# steppings B and C once both are routed. Every step runs even when an earlier one fails, so that one call
+# shows all that is open.
 OWN_CHECK_THREADS ?= 3
 # --record makes the compact's first whole run write its figures to runs/signoff.csv in place of comparing them
 COMPACT_SIGNOFF_OPTIONS ?=
@@ -80,12 +81,14 @@ signoff: | build
 	$(MAKE) --no-print-directory signoff-full || status=1; \
 	$(MAKE) --no-print-directory signoff-b || status=1; \
 	$(MAKE) --no-print-directory signoff-c || status=1; \
+	( $(MAKE) --no-print-directory stepping-checks THREADS=$(OWN_CHECK_THREADS) > build/stepping_checks.log 2>&1 ) & steppings=$$!; \
 	$(MAKE) --no-print-directory check-lower-layers || status=1; \
 	$(MAKE) --no-print-directory check-eco-counts || status=1; \
 	$(MAKE) --no-print-directory grade-signoff-full || status=1; \
 	$(MAKE) --no-print-directory compact-signoff-full SIGNOFF_OPTIONS="$(COMPACT_SIGNOFF_OPTIONS)" || status=1; \
 	wait $$checks || status=1; \
-	cat build/own_checks.log; \
+	wait $$steppings || status=1; \
+	cat build/own_checks.log build/stepping_checks.log; \
 	exit $$status
 
 # Own checks of the routed stepping A, grade and compact layouts, and the unchanged inputs of the released designs

@@ -117,7 +117,7 @@ check-eco-counts-bad:
 
 # Hand-off views of stepping B
 views-b: stepping-b-final $(MACRO_VIEW)
-	$(MAKE) --no-print-directory write-views FLOW_VARIANT=stepping_b
+	$(MAKE) --no-print-directory write-views FLOW_VARIANT=stepping_b SCAN_REFERENCE=$(STEPPING_A_NETLIST)
 
 # Trial of both changes on a placed or globally routed stepping A database, timed with estimated wires
 TRIAL_STAGE ?= 5_1_grt
@@ -168,6 +168,9 @@ stepping-c-eco: $(STEPPING_C_RESULTS)/6_1_fill.odb
 $(STEPPING_B_RESULTS)/6_final.odb: $(STEPPING_B_RESULTS)/6_1_fill.odb
 	$(MAKE) --no-print-directory stepping-b-report FLOW_VARIANT=stepping_b
 
+$(STEPPING_C_RESULTS)/6_final.odb: $(STEPPING_C_RESULTS)/6_1_fill.odb
+	$(MAKE) --no-print-directory stepping-b-report FLOW_VARIANT=stepping_c
+
 stepping-c-final: stepping-c-eco
 	$(MAKE) --no-print-directory stepping-b-report FLOW_VARIANT=stepping_c
 
@@ -179,10 +182,47 @@ signoff-c: stepping-c-final stepping-c-synth $(MACRO_VIEW)
 	signoff run signoff/switch_tile_c.toml -j $(THREADS) $(SIGNOFF_C_OPTIONS) --out build/signoff_c
 
 views-c: stepping-c-final $(MACRO_VIEW)
-	$(MAKE) --no-print-directory write-views FLOW_VARIANT=stepping_c
+	$(MAKE) --no-print-directory write-views FLOW_VARIANT=stepping_c SCAN_REFERENCE=$(STEPPING_A_NETLIST)
 
 # Trial of change 3 on the routed stepping B database, timed with estimated wires
 stepping-c-trial:
 	TRIAL_ODB=$(STEPPING_B_RESULTS)/6_final.odb ECO_TAPS=$(abspath $(STEPPING_C_TAPS)) \
 	  $(call flow_command,run RUN_SCRIPT=$(CURDIR)/eco/trial_c.tcl RUN_LOG_NAME_STEM=stepping_c_trial) \
 	  | grep -E '^(trial|change|spare:|Startpoint|Endpoint|.*slack|.*[0-9] +-?[0-9.]+ +\(?VIOLATED)'
+
+# Own checks of the delivered steppings: scan shift through every chain, in stepping A's order, and
+# four-state runs of the patched RTL and of the changed netlist
+STEPPING_A_NETLIST = $(FLOW_RESULTS)/6_final.v
+STEPPING_CHECKS = check-scan check-four-state check-four-state-netlist
+stepping_checks = $(MAKE) --no-print-directory checks CHECKS="$(STEPPING_CHECKS)" CHECK_STAGE=6_final FLOW_VARIANT=$(1) \
+	CHECK_WORK=build/checks_$(1) RTL_FILES="$(2)" SCAN_REFERENCE=$(STEPPING_A_NETLIST)
+
+.PHONY: stepping-b-checks stepping-c-checks stepping-checks stepping-checks-bad
+
+stepping-b-checks: $(STEPPING_B_RESULTS)/6_final.odb $(STEPPING_B_DIR)/rtl.stamp
+	$(call stepping_checks,stepping_b,$(STEPPING_B_RTL))
+
+stepping-c-checks: $(STEPPING_C_RESULTS)/6_final.odb $(STEPPING_C_DIR)/rtl.stamp
+	$(call stepping_checks,stepping_c,$(STEPPING_C_RTL))
+
+stepping-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory stepping-b-checks || status=1; \
+	$(MAKE) --no-print-directory stepping-c-checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "stepping checks FAIL"; else echo "stepping checks PASS"; fi; \
+	exit $$status
+
+# Stepping B's netlist with two scan inputs swapped in one chain, which the trace refuses, and with two
+# neighbouring flops exchanged, which keeps the chain's length and inversion, so that only the comparison
+# with stepping A's chains refuses it
+STEPPING_BAD = build/checks_stepping_b/bad
+stepping_bad_scan = $(MAKE) --no-print-directory -f scripts/checks.mk check-scan FLOW_VARIANT=stepping_b \
+	CHECK_WORK=$(STEPPING_BAD) CHECK_NETLIST=$(STEPPING_BAD)/$(1) SCAN_REFERENCE=$(STEPPING_A_NETLIST)
+
+stepping-checks-bad: $(STEPPING_B_RESULTS)/6_final.odb
+	mkdir -p $(STEPPING_BAD)
+	python3 tests/bad_inputs.py chain $(STEPPING_B_RESULTS)/6_final.v $(STEPPING_BAD)/swapped_inputs.v
+	@$(call expect_failure,$(call stepping_bad_scan,swapped_inputs.v),check-scan on stepping B with two scan inputs swapped)
+	python3 tests/bad_inputs.py reorder $(STEPPING_B_RESULTS)/6_final.v $(STEPPING_BAD)/reordered_chain.v
+	@$(call expect_failure,$(call stepping_bad_scan,reordered_chain.v),check-scan on stepping B with two flops exchanged)
+	@echo "stepping-checks-bad PASS: check-scan rejected both copies of stepping B"

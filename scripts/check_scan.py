@@ -73,6 +73,7 @@ class ChainTracer:
     def __init__(self, instances, resolve):
         self.instances = instances
         self.resolve = resolve
+        self.inversions = {}
         self.loads = {}
         for name, (master, pins) in instances.items():
             for pin, net in pins.items():
@@ -117,11 +118,53 @@ class ChainTracer:
                 raise NetlistError(f"chain {chain} reaches {name} a second time after {len(order)} flops")
             taken.add(name)
             order.append(name)
+            self.inversions[name] = parity
             # QN gives the complement of the captured bit
             parity ^= 1
             net = self.instances[name][1].get("QN")
             if net is None:
                 raise NetlistError(f"chain {chain}: {name} has no QN connection")
+
+
+def compare_chains(orders, inversions, reference):
+    """Differences between the traced chains and those of a reference netlist, one line a chain."""
+    ports, instances, resolve = read_netlist(reference)
+    word, high, low = ports.get("scan_in", (None, None, None))
+    if word is None:
+        raise NetlistError(f"reference {reference} has no scan_in port")
+    count = high - low + 1 if high is not None else 1
+    if count != len(orders):
+        return [f"{len(orders)} chains, the reference has {count}"]
+    tracer = ChainTracer(instances, resolve)
+    taken = set()
+    differences = []
+    for chain, order in enumerate(orders):
+        expected, parity = tracer.trace(chain, taken)
+        if order == expected and inversions[chain] == parity:
+            continue
+        if len(order) != len(expected):
+            differences.append(f"chain {chain}: {len(order)} flops, the reference has {len(expected)}")
+        elif order != expected:
+            position = next(index for index, (name, other) in enumerate(zip(order, expected)) if name != other)
+            differences.append(f"chain {chain}: flop {position + 1} is {order[position]}, "
+                               f"the reference has {expected[position]}")
+        else:
+            differences.append(f"chain {chain}: scan_out inverts {inversions[chain]}, the reference {parity}")
+    return differences
+
+
+def write_report(path, netlist, orders, inversions, tracer, instances):
+    """One row a flop from scan_in to scan_out, with the inversions ahead of its scan input."""
+    os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
+    with open(path, "w") as handle:
+        handle.write(f"# Scan chains of {os.path.basename(netlist)}, written by check_scan.py\n")
+        handle.write("# inverted: 1 where the bit at the flop's SI is the complement of the bit at scan_in\n")
+        handle.write("# a chain's last row is its scan_out port\n")
+        handle.write("chain,position,instance,cell,inverted\n")
+        for chain, order in enumerate(orders):
+            for position, name in enumerate(order, start=1):
+                handle.write(f"{chain},{position},{name},{instances[name][0]},{tracer.inversions[name]}\n")
+            handle.write(f"{chain},{len(order) + 1},scan_out[{chain}],port,{inversions[chain]}\n")
 
 
 def main():
@@ -133,6 +176,8 @@ def main():
     parser.add_argument("--harness", default="tests/scan_shift_tb.sv")
     parser.add_argument("--simulate", required=True, help="simulator command, run in the work folder")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--report", help="chain report to write, one row a flop")
+    parser.add_argument("--reference", help="netlist whose chains this one must repeat, flop for flop")
     arguments = parser.parse_args()
 
     failures = []
@@ -152,6 +197,7 @@ def main():
         taken = set()
         lengths = []
         inversions = []
+        orders = []
         for chain in range(chains):
             try:
                 order, parity = tracer.trace(chain, taken)
@@ -160,6 +206,7 @@ def main():
                 order, parity = [], 0
             lengths.append(len(order))
             inversions.append(parity)
+            orders.append(order)
             print(f"  chain {chain}: {len(order)} flops, {'inverting' if parity else 'not inverting'}")
 
         orphans = sorted(flops - taken)
@@ -168,6 +215,17 @@ def main():
         traced = [length for length in lengths if length]
         if traced and max(traced) - min(traced) > 1:
             failures.append(f"chain lengths {min(traced)} to {max(traced)} differ by more than one")
+
+        # Compare each chain with the reference netlist's
+        if arguments.reference:
+            print(f"reading reference {arguments.reference}")
+            differences = compare_chains(orders, inversions, arguments.reference)
+            for difference in differences:
+                print(f"  {difference}")
+            if differences:
+                failures.append(f"{len(differences)} chains differ from the reference")
+            else:
+                print("  every chain repeats the reference's flops, order and inversion")
 
         # Write the chain table and the file list
         os.makedirs(arguments.work, exist_ok=True)
@@ -221,6 +279,10 @@ def main():
     if failures:
         print("scan check FAIL: " + "; ".join(failures))
         return 1
+    # Write the chain report of a netlist that passed
+    if arguments.report:
+        write_report(arguments.report, arguments.netlist, orders, inversions, tracer, instances)
+        print(f"chain report in {arguments.report}")
     print(f"scan check PASS: {chains} chains of {min(lengths)} to {max(lengths)} flops shift exactly")
     return 0
 

@@ -42,9 +42,14 @@ $(FLOW_RESULTS)/$(CHECK_STAGE).v: $(FLOW_RESULTS)/$(CHECK_STAGE).odb
 $(CELL_MODELS):
 	python3 scripts/kit_models.py $(KIT_CELL_MODELS) $@
 
+# A stepping's chains must also repeat those of the netlist it was changed from, flop for flop
+SCAN_REFERENCE ?=
+SCAN_REPORT ?= $(CHECK_WORK)/scan_chains.csv
+
 check-scan: $(CHECK_NETLIST) $(CELL_MODELS)
 	python3 scripts/check_scan.py --netlist $(CHECK_NETLIST) --work $(CHECK_WORK)/scan \
-	  --cell-models $(CELL_MODELS) --simulate '$(call netlist_sim_command,files.f,scan_shift_tb)'
+	  --cell-models $(CELL_MODELS) --simulate '$(call netlist_sim_command,files.f,scan_shift_tb)' \
+	  --report $(SCAN_REPORT) $(if $(SCAN_REFERENCE),--reference $(SCAN_REFERENCE))
 
 check-four-state:
 	scripts/check_four_state.sh $(CHECK_WORK)/four_state '$(call rtl_sim_command,files.f,four_state_tb)' \

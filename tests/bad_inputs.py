@@ -14,11 +14,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from check_scan import ChainTracer, read_netlist  # noqa: E402
 
 
-def broken_chain(netlist, output, chain):
-    # Swap the scan inputs of two flops a third and two thirds down one chain
-    ports, instances, resolve = read_netlist(netlist)
-    order, _ = ChainTracer(instances, resolve).trace(chain, set())
-    first, second = order[len(order) // 3], order[2 * len(order) // 3]
+def swap_scan_inputs(netlist, output, first, second):
     text = open(netlist).read()
     nets = {}
     spans = {}
@@ -28,12 +24,47 @@ def broken_chain(netlist, output, chain):
         match = re.search(r"\.SI\(([^)]*)\)", text[start:end])
         nets[name] = match.group(1)
         spans[name] = (start + match.start(1), start + match.end(1))
+
     # Replace the later one first, so the earlier span stays valid
     for name, other in sorted(((first, second), (second, first)), key=lambda pair: -spans[pair[0]][0]):
         start, end = spans[name]
         text = text[:start] + nets[other] + text[end:]
     open(output, "w").write(text)
+    return nets
+
+
+def broken_chain(netlist, output, chain):
+    # Swap the scan inputs of two flops a third and two thirds down one chain
+    ports, instances, resolve = read_netlist(netlist)
+    order, _ = ChainTracer(instances, resolve).trace(chain, set())
+    first, second = order[len(order) // 3], order[2 * len(order) // 3]
+    nets = swap_scan_inputs(netlist, output, first, second)
     print(f"chain {chain}: swapped SI of {first} ({nets[first]}) and {second} ({nets[second]})")
+
+
+def reordered_chain(netlist, output, chain):
+    # Exchange two neighbouring flops halfway down one chain, which keeps its length and inversion
+    ports, instances, resolve = read_netlist(netlist)
+    order, _ = ChainTracer(instances, resolve).trace(chain, set())
+    position = len(order) // 2
+    first, second, after = order[position:position + 3]
+    text = open(netlist).read()
+    connections = {}
+    for name in (first, second, after):
+        start = re.search(r"\s" + re.escape(name) + r"\s*\(", text).start()
+        end = text.index(";", start)
+        match = re.search(r"\.SI\(([^)]*)\)", text[start:end])
+        connections[name] = (start + match.start(1), start + match.end(1), match.group(1))
+
+    # Feed the second from the first's source, the first from the second, and the next flop from the first
+    first_net = re.search(r"\s" + re.escape(first) + r"\s*\([^;]*?\.QN\(([^)]*)\)", text).group(1)
+    second_net = re.search(r"\s" + re.escape(second) + r"\s*\([^;]*?\.QN\(([^)]*)\)", text).group(1)
+    new = {second: connections[first][2], first: second_net, after: first_net}
+    for name in sorted(new, key=lambda name: -connections[name][0]):
+        start, end, _ = connections[name]
+        text = text[:start] + new[name] + text[end:]
+    open(output, "w").write(text)
+    print(f"chain {chain}: flops {position + 1} and {position + 2} ({first}, {second}) exchanged")
 
 
 def stuck_gate(netlist, output):
@@ -226,6 +257,10 @@ def main():
     chain.add_argument("netlist")
     chain.add_argument("output")
     chain.add_argument("--chain", type=int, default=5)
+    reorder = commands.add_parser("reorder")
+    reorder.add_argument("netlist")
+    reorder.add_argument("output")
+    reorder.add_argument("--chain", type=int, default=9)
     gate = commands.add_parser("gate")
     gate.add_argument("netlist")
     gate.add_argument("output")
@@ -274,6 +309,8 @@ def main():
 
     if arguments.command == "chain":
         broken_chain(arguments.netlist, arguments.output, arguments.chain)
+    elif arguments.command == "reorder":
+        reordered_chain(arguments.netlist, arguments.output, arguments.chain)
     elif arguments.command == "gate":
         stuck_gate(arguments.netlist, arguments.output)
     elif arguments.command == "reset":
