@@ -345,6 +345,12 @@ SRAM model).
      - every spare cell with its cell type, place and orientation, and in
        steppings B and C the net that each used spare drives, or for a used
        spare flop the register it holds (``spare_cells.csv``)
+   * - Scan chain report
+     - every flop of each chain in order from ``scan_in`` to ``scan_out``,
+       with its cell and whether the bit at its scan input is the complement
+       of the bit at ``scan_in`` (``scan_chains.csv``). It is written only by
+       a scan shift of the routed netlist that passed, and for steppings B and
+       C only if every chain holds stepping A's flops in stepping A's order
 
 Each Liberty view is written alone so that no arc takes another corner's
 delays. The views are written from constraints without driving cells, so the

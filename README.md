@@ -41,7 +41,12 @@ is the same as stepping A's, and the check refuses a copy with one more M1
 shape. Everything else passes: setup and hold in both modes at every corner,
 equivalence of every register with the synthesized patched RTL of each
 stepping, the twelve bench runs on the routed netlists, and no cell added,
-removed, resized or moved (`make check-eco-counts`).
+removed, resized or moved (`make check-eco-counts`). The project's own checks
+pass on both (`make stepping-checks`, run `stepping_checks`,
+[runs/stepping_checks.rst](runs/stepping_checks.rst)): the scan shift through
+every chain of the routed netlist, with each chain holding stepping A's flops
+in stepping A's order, and the four-state runs of the patched RTL and the
+routed netlist.
 
 Stepping C makes the class priority of stepping B switchable in band:
 `MGMT_ID` bit 31 (`CLASS_RR`) resets to 0, which keeps stepping B's rule, and
@@ -285,12 +290,13 @@ says which tool runs each step. Every build result goes to `build/`.
 | `make place`, `make cts`, `make route`, `make gds` | the layout stages; a stage is redone when the content of its inputs changes |
 | `make checks` | the project's own checks: scan shift, four-state simulation, SLVT share, spare cells, outline |
 | `make signoff` | rebuilds the three steppings, the 1 GHz grade and the compact derivative to GDS and runs their whole sign-offs one at a time, with the project's own checks, the change count, the mask comparison and the input checks beside them |
-| `make views`, `make views-b`, `make views-c` | the hand-off views of each stepping: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF, SDC per mode, the routed database and the spare cell map, under `build/views/` |
+| `make views`, `make views-b`, `make views-c` | the hand-off views of each stepping: GDS, LEF, Liberty for the slow and fast corners, netlist, SPEF, SDC per mode, the routed database, the spare cell map and the scan chain report, under `build/views/` |
 | `make stepping-b-final`, `make signoff-b` | the stepping B changes on the routed stepping A database, and its whole sign-off |
 | `make stepping-c-final`, `make signoff-c` | the stepping C change on the routed stepping B database, and its whole sign-off |
 | `make stepping-b-trial`, `make stepping-c-trial` | the changes made on a placed or globally routed stepping A database, or change 3 on the routed stepping B database, and timed with estimated wires |
 | `make check-eco-counts` | the gates and flop of each change, every cell of stepping B against stepping A and of stepping C against stepping B |
 | `make check-lower-layers` | every GDS layer through M1 of steppings B and C compared with stepping A |
+| `make stepping-checks` | the scan shift through every chain and the four-state runs of the patched RTL and the routed netlist, on steppings B and C, with every chain held to stepping A's flops and order |
 | `make floorplan-figure` | the floorplan picture above |
 | `make grade-final`, `make grade-signoff-full`, `make signoff-1ghz` | the 1 GHz grade's layout (any layout target with the `grade-` prefix), its whole sign-off, and that with its own checks and the loop reserve |
 | `make grade-checks`, `make grade-clock-report`, `make grade-loop-reserve` | the grade's own checks, port registers and clock slew by corner, and the routed setup slack on the registers that a grant loads |
@@ -302,7 +308,7 @@ says which tool runs each step. Every build result goes to `build/`.
 | `make check-release-inputs`, `make check-derivative-inputs` | every build input of steppings A, B and C compared with release 1.1, and those and the grade's compared with commit `7a68df4` |
 
 The stepping B and C targets, `make views-b`, `make views-c`, `make
-check-eco-counts` and `make check-lower-layers` start from the routed stepping
+check-eco-counts`, `make check-lower-layers` and `make stepping-checks` start from the routed stepping
 A layout and stop with "No rule to make target" until it exists, so run `make
 gds` first (`make signoff` does this itself). `make stepping-b-trial` reads the global route by default
 (`make grt`), or the placed database with `TRIAL_STAGE=3_5_place_dp`.
