@@ -10,8 +10,8 @@ bench runs on the routed netlists hold ``scan_en`` at 0, and the frozen check
 does not compare SI, SE or QN connections, so a broken or reordered chain
 would have passed every other check.
 
-Run ``stepping_checks`` built stepping A, B and C to GDS on commit ``58aaa03``
-with the new targets (``make gds``, ``make stepping-c-final``, 12 threads) and
+Run ``stepping_checks`` built stepping A, B and C to GDS with the scripts of
+commit ``abde4ca`` (``make gds``, ``make stepping-c-final``, 12 threads) and
 ran ``make stepping-b-checks`` and ``make stepping-c-checks`` on 4 threads and
 ``make stepping-checks-bad`` beside them. Each stepping gets the scan shift
 through every chain of its routed netlist, the four-state run of its patched
