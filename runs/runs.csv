@@ -80,3 +80,8 @@ release_13_1ghz,2026-12-21,1 GHz grade with the loop reserve change in the same 
 release_13_compact,2026-12-21,compact derivative in the same run (SIGNOFF PASS; figures recorded; 16250 um2; loop reserve 158.3),39.3,0,10.2,,0,7096.9,56.2
 stepping_checks,2026-12-22,own checks of steppings B and C on their routed netlists (scan shift in stepping A's chain order and four-state RTL and netlist pass; two bad copies of B refused),,,,,,,
 frozen_retry_c,2026-12-22,stepping C signoff --only frozen with signoff 1.6d (frozen M1 tool row again: 53 changes),,,,,,,
+release_14_a,2026-12-22,make signoff from a clean clone of ee50b20 (SIGNOFF PASS; lock run alone; record equal to release_13),60.5,0,8.2,,0,6955.4,53.7
+release_14_b,2026-12-22,stepping B in the same run (SIGNOFF OPEN: frozen tool row; record passed; own checks pass in stepping A's chain order),20.7,0,4.7,,0,6955.4,53.7
+release_14_c,2026-12-22,stepping C in the same run (SIGNOFF OPEN: frozen tool row; record passed; own checks pass in stepping A's chain order),16.8,0,5.3,,0,6955.4,53.7
+release_14_1ghz,2026-12-22,1 GHz grade in the same run (SIGNOFF PASS; record passed; loop reserve 47.5),0.15,0,8.1,,0,6965.4,
+release_14_compact,2026-12-22,compact derivative in the same run (SIGNOFF PASS; record passed; loop reserve 158.3),39.3,0,10.2,,0,7096.9,56.2

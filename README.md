@@ -16,22 +16,25 @@ credit pin on the west edge where the port strip abuts.
 
 ## Status
 
-**Stepping A is signed off.** The run for release 1.3, `make signoff` from a
-clean clone of commit `a367c81` with an empty `build/` (run `release_13`,
-[runs/release_13.rst](runs/release_13.rst)), rebuilt the three steppings, the
+**Stepping A is signed off.** The run for release 1.4, `make signoff` from a
+clean clone of commit `ee50b20` with an empty `build/` (run `release_14`,
+[runs/release_14.rst](runs/release_14.rst)), rebuilt the three steppings, the
 1 GHz grade and the compact derivative and ended for stepping A with `SIGNOFF
-PASS switch_tile: 29 passed` (frozen, antenna, rebuilt, levels and faults not
-applicable), the record of [runs/signoff.csv](runs/signoff.csv) included. Its
-figures equal those of releases 1.1 and 1.2 in every digit, its routed layout
-is theirs to the byte, and the project's own checks pass on it. Its layout keeps a reserve for the respin: placement and repair work
+PASS switch_tile: 28 passed` (lock, frozen, antenna, rebuilt, levels and faults
+not applicable), the record of [runs/signoff.csv](runs/signoff.csv) included.
+The clone had no locked limits beside it during that sign-off, and the lock
+check, run alone on the same clone afterwards, passed. Its figures equal those
+of releases 1.1 to 1.3 in every digit, its routed layout is theirs to the
+byte, and the project's own checks pass on it. Its layout keeps a reserve for the respin: placement and repair work
 with 150 ps more setup uncertainty on the allocation loop than sign-off does,
 the spare gates are SLVT, and the control region holds spares of twice the
 drive ([runs/respin_reserve.rst](runs/respin_reserve.rst)).
 
 **Steppings B and C are not signed off, each with one open item that is a
 fault of the sign-off command.** The same run ended with `SIGNOFF OPEN
-switch_tile-b: 29 passed; open: frozen` and `SIGNOFF OPEN switch_tile-c: 29
-passed; open: frozen`, both record checks included. The frozen check counts
+switch_tile-b: 28 passed; open: frozen` and `SIGNOFF OPEN switch_tile-c: 28
+passed; open: frozen`, both record checks included, and the lock check run
+alone passed for both. The frozen check counts
 the VIA12 landings of the rerouted nets on M1 pins as M1 changes (165 nets
 in stepping B, 53 more in stepping C), although the landings lie inside the
 pins and no stepping has an M1 wire. The `tool:` rows in
@@ -42,11 +45,12 @@ shape. Everything else passes: setup and hold in both modes at every corner,
 equivalence of every register with the synthesized patched RTL of each
 stepping, the twelve bench runs on the routed netlists, and no cell added,
 removed, resized or moved (`make check-eco-counts`). The project's own checks
-pass on both (`make stepping-checks`, run `stepping_checks`,
-[runs/stepping_checks.rst](runs/stepping_checks.rst)): the scan shift through
+pass on both in the same run (`make stepping-checks`): the scan shift through
 every chain of the routed netlist, with each chain holding stepping A's flops
 in stepping A's order, and the four-state runs of the patched RTL and the
-routed netlist.
+routed netlist. The check refuses a copy of stepping B with two scan inputs
+swapped and one with two flops of a chain exchanged
+([runs/stepping_checks.rst](runs/stepping_checks.rst)).
 
 Stepping C makes the class priority of stepping B switchable in band:
 `MGMT_ID` bit 31 (`CLASS_RR`) resets to 0, which keeps stepping B's rule, and
@@ -57,8 +61,8 @@ metal-only change of the routed stepping B database with one spare flop and
 
 **The 1 GHz speed grade (`switch_tile_1ghz`) is signed off at 1.000 ns,
 with 0.15 ps of setup slack to spare.** In the same run its whole sign-off
-ended with `SIGNOFF PASS switch_tile_1ghz: 30 passed`, the record check
-included, which compared its figures with the row that its first recorded
+ended with `SIGNOFF PASS switch_tile_1ghz: 30 passed`, the lock and record
+checks included, which compared its figures with the row that its first recorded
 run wrote (run `grade_1ghz_record`,
 [runs/grade_1ghz_signoff.rst](runs/grade_1ghz_signoff.rst)); every figure is
 the same. The grade is a new layout of stepping C's function that drops
@@ -80,9 +84,9 @@ on the grade (runs `grade_loop_change` and `release_13`,
 [runs/grade_loop_change.rst](runs/grade_loop_change.rst)).
 
 **The compact derivative (`switch_tile_compact`) is signed off in 15.2% less
-area.** In the release 1.3 run its whole sign-off ended with `SIGNOFF PASS
-switch_tile_compact: 29 passed`, the run that first recorded its figures
-(run `release_13_compact`). It is a new layout of stepping C's patched RTL,
+area.** In the release 1.4 run its whole sign-off ended with `SIGNOFF PASS
+switch_tile_compact: 30 passed`, the lock and record checks included, against
+the figures that run `release_13_compact` first recorded. It is a new layout of stepping C's patched RTL,
 unchanged, at 900 MHz in a die of 92.880 x 174.960 um (16,250 um2, against the
 goal of 16,286 um2 and stepping A's 19,160 um2). The die height, the west edge
 and every west pin are stepping A's, held by a [frozen] table against
@@ -96,9 +100,10 @@ the goal routed with no vertical overflow and met every own check
 ([runs/compact_floorplan.rst](runs/compact_floorplan.rst),
 [doc/plan.rst](doc/plan.rst), section Compact derivative).
 
-Every figure below comes from run `release_13` on commit `a367c81`. Those of
-steppings A, B and C equal runs `release_11` and `release_12`, and those of
-the grade equal run `grade_loop_change`. Power, IR and the paths through the
+Every figure below comes from run `release_14` on commit `ee50b20`. Every
+figure of the five designs equals run `release_13`, those of steppings A, B
+and C equal runs `release_11` and `release_12` too, and those of the grade
+equal run `grade_loop_change`. Power, IR and the paths through the
 macros rest on the macro's typical-only view and the limits' 1.2 mW a macro
 (1.334 mW in the grade), so they are estimates.
 
@@ -106,7 +111,7 @@ macros rest on the macro's typical-only view and the limits' 1.2 mW a macro
 
 Runs are listed in [runs/runs.csv](runs/runs.csv). The own checks, the change count and the mask comparison ran in the same run.
 
-| Target | Limit | Stepping A (`release_13_a`) | Stepping B (`release_13_b`) | Stepping C (`release_13_c`) | 1 GHz grade (`release_13_1ghz`) | Compact derivative (`release_13_compact`) |
+| Target | Limit | Stepping A (`release_14_a`) | Stepping B (`release_14_b`) | Stepping C (`release_14_c`) | 1 GHz grade (`release_14_1ghz`) | Compact derivative (`release_14_compact`) |
 |---|---|---|---|---|---|---|
 | Setup at SS 0.63 V 100 C, 5% OCV, 30 ps uncertainty | slack at least 0 | +60.5 ps (func), met in shift | +20.7 ps (func), met in shift | +16.8 ps (func), met in shift | +0.15 ps at 1.000 ns (func), met in shift | +39.3 ps (func), met in shift |
 | Hold at SS, TT and FF | slack at least 0 | +8.2 ps (FF) | +4.7 ps (FF) | +5.3 ps (FF) | +8.1 ps (FF) | +10.2 ps (FF) |
@@ -265,6 +270,41 @@ Open at 1.3:
   each is the frozen check's M1 row, a fault of the check, tried again with
   signoff 1.6d in the release run with the same result; `make
   check-lower-layers` stands in for it.
+* Mutants 17, 23, 93 and 101 survive in stepping C, the grade and the compact,
+  as the verification guide lists.
+* Power, IR drop and the paths through the macros rest on the macro's
+  typical-only view, so they are estimates.
+* The order in which software writes `CLASS_RR` across the tiles of a chip
+  (R25) has no chip-level run.
+* The locked limits of every level give `cells = 96000`, about twice the
+  48,000 cells of the requirements, and `macro_mw` counts on top of the
+  macro's Liberty power. Both stay as locked.
+
+## Release 1.4
+
+Release 1.4 is commit `ee50b20`, on which run `release_14` rebuilt the three
+steppings, the 1 GHz grade and the compact derivative from a clean clone and
+ran their whole sign-offs and every own check in 180 minutes
+([runs/release_14.rst](runs/release_14.rst)). The commits after it change only
+documents and run records. The release adds the own checks of steppings B and
+C to `make signoff`: the scan shift through every chain of each routed
+netlist, with every chain held to stepping A's flops, order and inversion, and
+the four-state runs of each patched RTL and routed netlist. The view targets
+now also write a scan chain report (`scan_chains.csv`) from a shift that
+passed; of them only `make views-b` was run. The interface specification
+states when the counters, flags, agent and refilled credit counters take
+effect, and the flits that can follow a partner's link-reset code. No layout
+input of any design changed, every record check passed, and the routed
+layouts of all five designs are those of release 1.3 to the byte. Build the views with `make views views-b views-c views-1ghz
+views-compact`.
+
+Open at 1.4:
+
+* The grade's setup slack is 0.15 ps, on the reset into an agent clock gate.
+* Steppings B and C are not signed off by the command. The one open item of
+  each is the frozen check's M1 row, a fault of the check, tried again with
+  signoff 1.6d (runs `frozen_retry_b` and `frozen_retry_c`) with the same
+  result; `make check-lower-layers` stands in for it.
 * Mutants 17, 23, 93 and 101 survive in stepping C, the grade and the compact,
   as the verification guide lists.
 * Power, IR drop and the paths through the macros rest on the macro's
