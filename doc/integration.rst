@@ -128,9 +128,9 @@ The tile has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]`` on the
 south edge. Every register is on a chain, spare registers included. With
 ``scan_en`` high the chains shift at up to 100 MHz, and the clock gates pass
 the clock. ``scan_en`` must be low in functional mode, where ``scan_out``
-carries no meaning. The chain order and length are given in the chain report
-of each build. On the signed-off layout the chains hold 480 or 481 flops each
-(``make checks``).
+carries no meaning. The chain order, length and inversions are given in the
+chain report (``scan_chains.csv``) of each set of views. The chains of
+steppings A, B and C hold 480 or 481 flops each, in the same order.
 
 .. list-table::
    :header-rows: 1

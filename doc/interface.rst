@@ -609,5 +609,5 @@ Scan and clock gating
 Every register, spare registers included, is on one of 16 scan chains, from
 ``scan_in[k]`` to ``scan_out[k]``. With ``scan_en`` high the chains shift at up
 to 100 MHz and clock gates pass the clock. The chain order is set by the layout
-and given in the chain report of each build. In functional mode ``scan_en`` must
+and given in the chain report of the hand-off views. In functional mode ``scan_en`` must
 be low, and ``scan_out`` carries no functional meaning.

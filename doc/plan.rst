@@ -517,7 +517,8 @@ of equal length, from ``scan_in[k]`` to ``scan_out[k]`` on the south edge.
 With the plan's 4,500 flops and 102 spare flops, a chain holds about 288
 flops. In shift mode ``scan_en`` is held at 1, ``core_clk`` runs at 100 MHz
 (10 ns) and the clock gates pass the clock. ``scan_en`` gets its own buffer
-tree. The chain order is written in the chain report of each build.
+tree. The scan check writes the chain order in a chain report, which the
+hand-off views carry.
 
 Power
 -----
