@@ -88,6 +88,14 @@ the grade and 5b2ca544886579c9... for the compact).
 What was not run
 ----------------
 
-No ``signoff run --release`` was made, and no view was built in this run.
-``make views-b`` on the layouts of run ``stepping_checks`` wrote the chain
-report with the other views of stepping B.
+No ``signoff run --release`` was made, and ``make signoff`` builds no view.
+Afterwards ``make views views-b views-c views-1ghz views-compact THREADS=12``
+ran on the same clone (run ``release_14_views``, exit 0) and wrote every view
+set with its chain report. The scan checks that wrote them passed with 16
+chains in each design (480 to 481 flops in steppings A, B and C, 483 to 484 in
+the grade, 482 to 483 in the compact), and those of steppings B and C found
+every chain as in stepping A.
+
+CI (``.ci/run`` from a fresh clone of commit ``edbfc13``, which differs from
+``ee50b20`` in documents and run records only, with an empty HOME) passed in
+323 s.

@@ -85,3 +85,4 @@ release_14_b,2026-12-22,stepping B in the same run (SIGNOFF OPEN: frozen tool ro
 release_14_c,2026-12-22,stepping C in the same run (SIGNOFF OPEN: frozen tool row; record passed; own checks pass in stepping A's chain order),16.8,0,5.3,,0,6955.4,53.7
 release_14_1ghz,2026-12-22,1 GHz grade in the same run (SIGNOFF PASS; record passed; loop reserve 47.5),0.15,0,8.1,,0,6965.4,
 release_14_compact,2026-12-22,compact derivative in the same run (SIGNOFF PASS; record passed; loop reserve 158.3),39.3,0,10.2,,0,7096.9,56.2
+release_14_views,2026-12-22,hand-off views of all five designs on the release_14 layouts (every set with its scan chain report; scan checks pass),,,,,,,

@@ -291,7 +291,8 @@ C to `make signoff`: the scan shift through every chain of each routed
 netlist, with every chain held to stepping A's flops, order and inversion, and
 the four-state runs of each patched RTL and routed netlist. The view targets
 now also write a scan chain report (`scan_chains.csv`) from a shift that
-passed; of them only `make views-b` was run. The interface specification
+passed, and `make views views-b views-c views-1ghz views-compact` on the
+release run's layouts wrote all five (run `release_14_views`). The interface specification
 states when the counters, flags, agent and refilled credit counters take
 effect, and the flits that can follow a partner's link-reset code. No layout
 input of any design changed, every record check passed, and the routed
